@@ -1,0 +1,275 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, registers and packets of both levels
+.. ---------------------------------------------------------------------------
+
+==========================
+BSR receiver: interface
+==========================
+
+1. Chip pins
+============
+
+The chip pins of ``bsr_top`` are listed below by edge. Every signal pin has its
+own pad. Antenna ``a`` uses ``adc_data[8a+7:8a]`` and ``adc_frame[a]``.
+
+.. table:: Chip pins
+
+   ==================  ===  =====  ========  ==========================================================
+   pin                 dir  width  edge      function
+   ==================  ===  =====  ========  ==========================================================
+   adc_clk             in   1      west      ADC clock, 40 MHz, asynchronous to ref_clk
+   adc_frame           in   4      west      frame start of each antenna, high in the first cycle of five
+   adc_data            in   32     west      ADC data, DDR, 8 pins per antenna (antenna 0 at the north)
+   host_clk            in   1      east      host clock, 25 MHz, asynchronous
+   host_rx_valid       in   1      east      inbound packet in progress
+   host_rx_data        in   4      east      inbound nibble
+   tx_clk              out  1      east      forwarded clock, clk_div4's phase one clk_core period early
+   host_tx_valid       out  1      east      outbound packet in progress
+   host_tx_data        out  4      east      outbound nibble
+   scan_out            out  10     east      scan chain outputs
+   ref_clk             in   1      south     reference clock, 128 MHz (scan clock in shift mode)
+   core_rst_n          in   1      south     core reset, active low
+   adc_rst_n           in   1      south     ADC reset, active low
+   host_rst_n          in   1      south     host reset, active low
+   test_mode           in   1      south     scan mode, changes only while all resets are asserted
+   scan_en             in   1      south     scan shift enable
+   scan_in             in   10     north     scan chain inputs
+   ==================  ===  =====  ========  ==========================================================
+
+ADC inputs are valid 1.5 to 6.0 ns after each adc_clk edge. Host inputs are
+valid 3 to 18 ns after the rising edge of host_clk. Host outputs change on the
+rising edge of clk_div4, about 7.8 ns after the rising edge of tx_clk at the
+pins, and meet 14.0 ns setup and 3.0 ns hold there with a 10 pF load.
+
+2. Partition ports
+==================
+
+Every ``antenna_channel`` port is registered inside the partition, and every
+top signal to or from a partition is registered in the top. Resets are
+asynchronous-assert inputs, timed for release.
+
+.. table:: Partition ports
+
+   ===============  ===  =====  =========  =======  ===================================================
+   port             dir  width  clock      edge     function
+   ===============  ===  =====  =========  =======  ===================================================
+   clk_core         in   1                 east     128 MHz core clock
+   clk_div2         in   1                 east     64 MHz divided clock
+   clk_div4         in   1                 east     32 MHz divided clock
+   rst_core_n       in   1      clk_core   east     reset of the clk_core domain
+   rst_div2_n       in   1      clk_div2   east     reset of the clk_div2 domain
+   rst_div4_n       in   1      clk_div4   east     reset of the clk_div4 domain
+   core_phase       in   2      clk_core   east     clk_core cycle within the clk_div4 period
+   smp_valid        in   1      clk_div4   west     sample present
+   smp_i            in   10     clk_div4   west     sample, I
+   smp_q            in   10     clk_div4   west     sample, Q
+   slot_valid       out  1      clk_div2   east     tracker output present
+   slot_id          out  4      clk_div2   east     slot of the output
+   slot_i           out  16     clk_div2   east     scaled output, I
+   slot_q           out  16     clk_div2   east     scaled output, Q
+   pre_req          in   1      clk_div2   east     replay request
+   pre_slot         in   4      clk_div2   east     slot to replay
+   pre_valid        out  1      clk_div2   east     replayed sample present
+   pre_last         out  1      clk_div2   east     last replayed sample of the slot
+   pre_i            out  10     clk_div2   east     replayed sample, I
+   pre_q            out  10     clk_div2   east     replayed sample, Q
+   cfg_valid        in   1      clk_div2   east     configuration request
+   cfg_write        in   1      clk_div2   east     1 for a write, 0 for a read
+   cfg_addr         in   12     clk_div2   east     register or entry address
+   cfg_wdata        in   64     clk_div2   east     write data
+   cfg_ready        out  1      clk_div2   east     request can be accepted
+   cfg_rvalid       out  1      clk_div2   east     read data present, one cycle
+   cfg_rdata        out  64     clk_div2   east     read data
+   test_mode        in   1      static     east     scan mode, SRAMs disabled
+   scan_en          in   1      scan_clk   east     scan shift enable
+   scan_in          in   2      scan_clk   east     scan chain inputs
+   scan_out         out  2      scan_clk   east     scan chain outputs
+   ===============  ===  =====  =========  =======  ===================================================
+
+2.1 Configuration handshake
+---------------------------
+
+A request is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are
+both high, and the requester holds its request until then. A read returns its
+data with ``cfg_rvalid`` high for exactly one cycle, after the request and
+before the next request is accepted. ``cfg_ready`` stays low from an accepted
+read until its ``cfg_rvalid``, while a calibration access or seed load is in
+progress, and during reset. A write gives no response. A read of an address
+that does not exist returns 0, and a write to one is ignored.
+
+2.2 Slot and replay outputs
+---------------------------
+
+``slot_valid`` is high for one cycle with each tracker output. ``pre_valid`` is
+high for one cycle with each replayed sample, and never in the same cycle as
+``slot_valid``. A replay requested by ``pre_req`` (one cycle, with
+``pre_slot``) delivers the slot's samples oldest first, from the first sample
+of the 16 that the combiner has just correlated, until the sample marked by
+``pre_last``. The first replayed sample follows the request within 250 ns
+when no other replay is queued. Requests are served in arrival order. A
+request for a slot that is already queued or in replay, or for a slot at or
+above ``SLOTS``, is ignored.
+
+3. Partition registers
+======================
+
+The partition registers are on clk_div2 and are reached through ``cfg_*``.
+Reset values apply after ``rst_div2_n``. A register write takes effect within
+four clk_div2 cycles of its acceptance. Samples already in the data path at
+that time may use either the old or the new value, and that order is free.
+
+.. table:: Partition register map
+
+   ===================  ======  ====  =========  =================================================================
+   address              name    type  reset      fields
+   ===================  ======  ====  =========  =================================================================
+   0x000                CTRL    rw    0x8260     [0] track_en, [1] leak_en, [7:4] ki, [11:8] kp, [15:12] lshift
+   0x001                IQ      rw    0x400      [11:0] gain (1024 is unity), [27:16] phase (signed)
+   0x002                HOP     rw    0          [3:0] slot, [13:8] channel; a write starts a seed load
+   0x003                INFO    ro    note 1     [3:0] SLOTS, [7:4] LANES
+   0x004                SAMPLES ro    0          [31:0] valid samples taken since reset, wrapping
+   0x100 + s            FREQ    rw    0          [23:0] frequency word of slot ``s`` (signed, turns times 2^24
+                                                 per sample)
+   0x400 + 64 s + c     CAL     rw    none       [41:0] calibration entry of slot ``s``, channel ``c`` (c < 50)
+   ===================  ======  ====  =========  =================================================================
+
+Note 1: the INFO register gives the elaborated ``SLOTS`` and ``LANES``.
+
+Addresses with ``s >= SLOTS`` or ``c >= 50`` do not exist. A HOP write whose
+slot or channel does not exist stores the value and starts no load. The
+calibration entries are not reset.
+
+3.1 Requests that meet
+----------------------
+
+.. table:: Calibration memory
+
+   ======================================  ===========================================================
+   requests                                outcome
+   ======================================  ===========================================================
+   seed load and host access pending       the seed load is served first
+   host access in progress, HOP written    the access completes, then the load
+   HOP write, then CAL write of the entry  the load reads the old entry, the write then takes effect
+   CAL write, then CAL read of the entry   the read returns the written value
+   CAL write, then HOP of the entry        the load reads the written value
+   ======================================  ===========================================================
+
+.. table:: Preamble buffer
+
+   =====================================  ===========================================================
+   requests                               outcome
+   =====================================  ===========================================================
+   tracker write and replay read          the write takes the macros, the read waits one cycle
+   replay reaches the write count         the sample read last carries ``pre_last``
+   request during a replay                queued, served after the replays before it
+   =====================================  ===========================================================
+
+4. Host link
+============
+
+4.1 Inbound packets
+-------------------
+
+A packet is a run of consecutive host_clk cycles with ``host_rx_valid`` high,
+one nibble a cycle, most significant nibble first. Packets are separated by at
+least one cycle with ``host_rx_valid`` low.
+
+.. table:: Inbound packets
+
+   ======  ======  =======================================  =======
+   opcode  name    nibbles after the opcode                 length
+   ======  ======  =======================================  =======
+   0x1     WRITE   address (4), data (16)                   21
+   0x2     READ    address (4)                              5
+   ======  ======  =======================================  =======
+
+A packet with another opcode or another length is dropped and sets STATUS
+bit 2. The host sends a READ only after the response to its previous READ has
+ended. WRITE packets may follow each other at the packet rate.
+
+4.2 Outbound packets
+--------------------
+
+``host_tx_valid`` is high for each nibble of a packet, one nibble a clk_div4
+cycle, most significant nibble first, with at least one idle cycle between
+packets.
+
+.. table:: Outbound packets
+
+   ======  ========  ==================================================================  ==================
+   opcode  name      nibbles after the opcode                                            length
+   ======  ========  ==================================================================  ==================
+   0xA     RESPONSE  address (4), data (16)                                              21
+   0xC     RECORD    slot (1), time stamp (6), bits (N/4), then for antennas 0 to 3:     8 + N/4 + 24
+                     phase (2), magnitude (4)
+   ======  ========  ==================================================================  ==================
+
+``N`` is REPLY_BITS. The first decoded bit is the most significant bit of the
+first bits nibble. A waiting RESPONSE goes before a waiting RECORD. Every READ
+gets exactly one RESPONSE.
+
+4.3 Address map
+---------------
+
+.. table:: Host address map
+
+   ================  ===================================================================
+   address           target
+   ================  ===================================================================
+   0x0000 - 0x0FFF   partition 0, ``cfg_addr`` = address bits 11:0
+   0x1000 - 0x1FFF   partition 1
+   0x2000 - 0x2FFF   partition 2
+   0x3000 - 0x3FFF   partition 3
+   0x4000 - 0x4FFF   all four partitions: writes go to all, a read answers from partition 0
+   0x8000 - 0x80FF   top registers
+   others            writes ignored, reads answer 0
+   ================  ===================================================================
+
+A broadcast write is complete when all four partitions have accepted it.
+
+4.4 Top registers
+-----------------
+
+The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
+
+.. table:: Top register map
+
+   =======  ===============  ====  ========  ===============================================================
+   address  name             type  reset     fields
+   =======  ===============  ====  ========  ===============================================================
+   0x8000   CTRL             rw    0x400     [0] det_en, [2:1] miller (0 FM0, 1 M2, 2 M4, 3 M8),
+                                             [5:4] chip (R = 2^chip), [11:8] weight_shift
+   0x8001   DET_THRESHOLD    rw    0x1000    [15:0] energy threshold
+   0x8002   VALID_THRESHOLD  rw    0x1000    [19:0] correlation threshold
+   0x8003   REPLY_BITS       rw    0x10      [4:0] bits in units of 4 (0 means 16)
+   0x8004   PREAMBLE         rw    0x1D2B    [15:0] preamble pattern, bit k for sample k
+   0x8010   STATUS           rc    0         [0] align_error, [1] record_dropped, [2] bad_packet;
+                                             sticky, a write clears all three
+   0x8011   START_TIME       ro    0         [23:0] time base at the FIFO reader's first read
+   0x8012   TIME             ro    0         [23:0] time base, clk_div4 cycles since reset
+   0x8013   SAMPLES          ro    0         [31:0] live slot samples taken by the combiner
+   0x8014   RECORDS          ro    0         [15:0] records queued
+   0x8015   INFO             ro    note 1    [3:0] SLOTS
+   =======  ===============  ====  ========  ===============================================================
+
+The record queue holds four records. A record that finds it full is dropped
+and sets STATUS bit 1.
+
+5. Reset and mode behaviour at the ports
+========================================
+
+.. table:: Ports during reset
+
+   ===========  ====================================================================================
+   reset        behaviour at the ports
+   ===========  ====================================================================================
+   core_rst_n   ``host_tx_valid`` low, no packet in progress is finished; ``cfg_ready`` low at every
+                partition; the FIFOs hold nothing valid
+   adc_rst_n    the ADC lanes discard their pins; the FIFO reader presents nothing and restarts at a
+                fill of 3 after the reset
+   host_rst_n   inbound nibbles are discarded and a packet cut short is dropped; outbound traffic goes
+                on
+   ===========  ====================================================================================
+
+In shift mode the chip pins ``scan_in`` and ``scan_out`` carry ten chains, and
+the functional outputs hold no meaning.

@@ -1,0 +1,674 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst : BSR receiver specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+================================
+BSR receiver: design specification
+================================
+
+1. Design
+=========
+
+The BSR receiver is the digital back end of a warehouse RFID reader. Remote
+exciters light the tags, and a four-channel ADC digitizes what four antennas
+receive. For every exciter slot the chip mixes each antenna's signal down to
+the exciter's carrier, decimates it to 4 MS/s, tracks the carrier and cancels
+its leakage, then combines the four antennas under complex weights and decodes
+the tag replies into records for the host.
+
+The chip is built in two levels. The same names serve the RTL module, the
+design description and the sign-off configuration.
+
+.. table:: Levels
+
+   ===================  ==========================================================  =========================
+   level                contents                                                    instances
+   ===================  ==========================================================  =========================
+   ``bsr_top``          pad ring, clock generator, reset synchronizers, ADC          1
+                        receiver, sample distribution, combiner, host link
+   ``antenna_channel``  conditioning, mixer lanes, decimators, carrier tracker,     4 (``u_channel_0`` to
+                        preamble buffer, calibration memory, configuration           ``u_channel_3``)
+   ===================  ==========================================================  =========================
+
+Every port and register is specified in the interface document
+(doc/interface.rst). This document gives the function, the formats, the
+clocking and the floorplan.
+
+2. Sizing
+=========
+
+2.1 The SLOTS parameter
+-----------------------
+
+``SLOTS`` is the number of exciter slots that each antenna channel serves. It
+is a constant of the package ``bsr_pkg`` and is set once for the chip, so the
+partition is instantiated without a parameter override. The RTL elaborates and
+keeps full throughput for every value from 4 to 12. One mixer lane serves four
+slots, so a partition has ``LANES = ceil(SLOTS/4)`` lanes. Slot ``s`` is served
+by lane ``l = s div 4`` at position ``p = s mod 4``.
+
+``SLOTS`` is set to 8 in this release. The value follows from the first
+synthesis (runs/), which is compared with the planned 22,000 cells per
+partition.
+
+2.2 Memory formats
+------------------
+
+The memories hold 64 preamble samples and 50 hop channels for each slot at
+every value of ``SLOTS`` up to 12, which is 768 samples and 600 entries.
+
+The preamble buffer stores 20-bit complex samples (10-bit I in bits 9:0,
+10-bit Q in bits 19:10). The two 256x32 macros are read and written at the
+same address in the same cycle, so they form one 256-row store of 64 bits.
+Each row holds three samples.
+
+.. table:: Preamble buffer row
+
+   ========  ===============================  ===============================
+   position  macro A (``u_bank_a``) bits       macro B (``u_bank_b``) bits
+   ========  ===============================  ===============================
+   0         19:0 = sample bits 19:0           none
+   1         31:20 = sample bits 11:0          7:0 = sample bits 19:12
+   2         none                              27:8 = sample bits 19:0
+   ========  ===============================  ===============================
+
+Sample ``k`` (0 to 63) of slot ``s`` has the global index ``g = 64 s + k``,
+the row ``g div 3`` and the position ``g mod 3``. A write sets only the bits of
+its own position through the bit mask. Bits 31:28 of macro B are unused. The
+regions of neighbouring slots share the rows at their ends.
+
+The calibration memory stores 42-bit entries, three entries in two 64-bit
+words of the 512x64 macro.
+
+.. table:: Calibration entry
+
+   =======  ========  ================================================
+   bits     field     meaning
+   =======  ========  ================================================
+   11:0     phase     NCO phase seed, turns times 4096
+   21:12    gain      tracker gain, unsigned, 512 is unity
+   31:22    leak_i    leakage seed, I, signed
+   41:32    leak_q    leakage seed, Q, signed
+   =======  ========  ================================================
+
+Entry ``(s, c)`` for slot ``s`` and hop channel ``c`` (0 to 49) has the index
+``e = 50 s + c``, the group ``e div 3`` and the position ``e mod 3``. Group
+``n`` occupies words ``2n`` and ``2n + 1``.
+
+.. table:: Calibration group
+
+   ========  ==========================================  ====================
+   position  word 2n                                     word 2n + 1
+   ========  ==========================================  ====================
+   0         41:0 = entry bits 41:0                      none
+   1         63:42 = entry bits 21:0                     19:0 = entry bits 41:22
+   2         none                                        61:20 = entry bits 41:0
+   ========  ==========================================  ====================
+
+Words 400 to 511 and bits 63:62 of odd words are unused.
+
+2.3 Cell estimate
+-----------------
+
+The first synthesis replaces the plan's estimate. The measured figures stand in
+the run records and in the README.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ==========  ===================================  ===========  ===================================================
+   clock       source                               period (ns)  registers
+   ==========  ===================================  ===========  ===================================================
+   clk_core    ref_clk pad, south                   7.8125       mixer lanes, decimators, clock generator
+   clk_div2    divider in ``clock_gen``             15.625       tracker, memories, configuration, combiner,
+                                                                 host link core
+   clk_div4    divider in ``clock_gen``             31.25        conditioning, FIFO read side, sample distribution,
+                                                                 host transmit
+   adc_clk     adc_clk pad, west                    25.0         ADC capture, deframing, FIFO write side
+   host_clk    host_clk pad, east                   40.0         host receive, inbound FIFO write side
+   tx_clk      own flop, clk_div4's phase one       31.25        none (forwarded to the tx_clk pad)
+               clk_core period early
+   scan_clk    ref_clk pad, shift mode only         40.0         every register
+   ==========  ===================================  ===========  ===================================================
+
+The generator holds a 2-bit counter ``count`` on clk_core, reset synchronously.
+Three flops on clk_core decode it. clk_div2 is high while ``count[0]`` was 0,
+clk_div4 is high while ``count`` was 0 or 1, and tx_clk is high while ``count``
+was 3 or 0. All three rise on clk_core edges. Each of the four clocks then
+passes one ``clock_mux`` (``u_core_mux``, ``u_div2_mux``, ``u_div4_mux``,
+``u_tx_mux``), which selects ref_clk while ``test_mode`` is high. The clk_core
+branch also passes a delay stage sized to the divider flop's clock-to-output
+at the slow corner, so that the three clocks leave the generator together.
+
+``core_phase[1:0]`` is a clk_core register that holds 0 in the clk_core cycle
+that starts at a clk_div4 rising edge, then 1, 2 and 3. It is fanned out to the
+partitions, each of which registers it once more on its own clk_core pin, so
+the value inside a partition is the same as at the top.
+
+Paths among clk_core, clk_div2 and clk_div4 are all timed, with no false path
+or clock group between them. Only adc_clk and host_clk cross through
+synchronizers.
+
+3.2 Reset domains
+-----------------
+
+There are three reset pads, each active low.
+
+.. table:: Resets
+
+   =============  =====================================================  =========================================
+   pad            clears                                                 minimum assertion
+   =============  =====================================================  =========================================
+   core_rst_n     divider counter, clk_core, clk_div2 and clk_div4        24 ref_clk cycles (187.5 ns)
+                  domains of the top and of all partitions, both
+                  crossing FIFOs
+   adc_rst_n      ADC lanes, ADC FIFO (both sides)                       8 adc_clk cycles (200 ns)
+   host_rst_n     host receiver, inbound FIFO (both sides), host          8 host_clk cycles (320 ns)
+                  decoder's packet in progress
+   =============  =====================================================  =========================================
+
+Each pad is synchronized at the top once for every clock that it resets, by a
+``reset_sync`` with asynchronous assertion and a two-stage synchronous release.
+The minimum lengths cover the slowest clock that each reset must clear with at
+least four edges. 24 ref_clk cycles are 4.7 host_clk cycles and 7.5 adc_clk
+cycles. 8 adc_clk cycles are 6.4 clk_div4 cycles. 8 host_clk cycles are 20.5
+clk_div2 cycles.
+
+``core_rst_n`` clears the divider counter synchronously on clk_core, so the
+divided clocks change only at clk_core edges and never give a short pulse.
+While it is asserted the dividers keep running from the released counter of
+the previous cycle. On release the counter starts first. ``rst_core_n``,
+``rst_div2_n`` and ``rst_div4_n`` are released together 16 clk_core cycles
+later, at a clk_core edge that is also a clk_div4 rising edge, so every
+divided domain sees at least four clock edges in reset and all four partitions
+leave reset on the same edge. The partitions receive these three resets as
+timed inputs.
+
+A crossing FIFO is reset while either of its domain resets is asserted. Both
+resets are synchronized into both of its clocks, so both pointers and all
+synchronizer stages clear together. The read side presents nothing valid until
+both sides are out of reset. The ADC write side discards samples while the
+read side is in reset. The host decoder drops a packet that either reset cuts
+short.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after a reset ends is served normally.
+
+4. Partition data path
+======================
+
+The partition pipeline runs in the order of the table. Each boundary between
+units is registered.
+
+.. table:: Partition units
+
+   =================  ===================  ===========  ==========================================================
+   unit               module               clock        function
+   =================  ===================  ===========  ==========================================================
+   sample input       ``antenna_channel``  clk_div4     registers ``smp_*``
+   conditioning       ``sample_cond``      clk_div4     DC removal, I/Q gain and phase correction
+   mixer lane         ``mix_lane``         clk_core     NCO, sine and cosine, complex multiply, leakage
+                                                        subtraction, one slot a cycle
+   decimator          ``decimator``        clk_core     second-order CIC, divide by 8, one per lane
+   tracker            ``carrier_tracker``  clk_div2     gain, phase detector and loop filter, leakage step,
+                                                        seed load on a hop
+   preamble buffer    ``preamble_buffer``  clk_div2     last 64 samples of each slot, replay
+   calibration        ``cal_memory``       clk_div2     seeds per slot and hop channel
+   configuration      ``channel_config``   clk_div2     registers and the ``cfg_*`` port
+   slot output        ``antenna_channel``  clk_div2     registers ``slot_*``
+   =================  ===================  ===========  ==========================================================
+
+All arithmetic is two's complement. ``x >>> n`` is an arithmetic shift right
+(rounding toward minus infinity), ``sat_n(x)`` clamps to the signed ``n``-bit
+range, and a sum without ``sat`` is wide enough never to wrap unless stated.
+
+4.1 Sample conditioning
+-----------------------
+
+Each valid input sample ``(xi, xq)`` (10 bits each) passes two stages.
+
+1. DC removal. Two 20-bit accumulators ``dci`` and ``dcq`` start at 0. With
+   ``di = dci >>> 8`` the output is ``ei = xi - di``, and the accumulator is
+   updated to ``dci + ei``. Q is treated alike. ``ei`` and ``eq`` are 12 bits.
+2. I/Q correction with ``gain`` (12 bits unsigned, 1024 is unity) and
+   ``phase`` (12 bits signed) from the IQ register:
+   ``ci = sat12(ei)`` and ``cq = sat12((eq * gain + ei * phase) >>> 10)``.
+
+A sample without ``smp_valid`` changes nothing and gives no output. The
+conditioned sample, its valid flag and the sample count ``n`` (a 3-bit count of
+valid samples since reset, taken before the increment) are held in the
+conditioning output register for one clk_div4 cycle.
+
+4.2 Mixer lanes
+---------------
+
+Each lane holds the state of its four positions in a four-stage ring. The
+position in stage 1 in a cycle is ``core_phase`` of that cycle, so position
+``p`` is read in the ``p``-th clk_core cycle of a clk_div4 period and written
+back before it returns four cycles later. The lane reads the conditioning
+output register in stage 1 of every position (a single-cycle clk_core path).
+Positions with ``4 l + p >= SLOTS`` are idle.
+
+.. table:: Lane state and inputs for slot s
+
+   ==========  =======  =================================================================
+   name        bits     meaning
+   ==========  =======  =================================================================
+   phi         24       NCO phase, turns times 2^24, state
+   leak        2 x 17   leakage estimate, I and Q, 4 fraction bits, state
+   freq        24       frequency word (FREQ register of the slot), signed
+   fcorr       16       tracker's frequency correction, signed
+   lstep       2 x 8    tracker's leakage step, signed
+   seed        32       phase seed (12) and leakage seed (2 x 10) with a load request
+   ==========  =======  =================================================================
+
+For each valid sample of slot ``s``:
+
+1. ``theta = phi[23:14]``. The sine table holds
+   ``T[k] = round(2047 sin(2 pi (k + 0.5) / 1024))`` for ``k = 0 .. 255``.
+   With ``q = theta[9:8]`` and ``k = theta[7:0]``, ``sin`` is ``T[k]``,
+   ``T[255-k]``, ``-T[k]``, ``-T[255-k]`` for ``q = 0, 1, 2, 3``, and ``cos``
+   is the sine of ``theta + 256`` (10 bits, wrapping).
+2. ``mi = ci * cos + cq * sin`` and ``mq = cq * cos - ci * sin``, then
+   ``yi = mi >>> 11`` and ``yq = mq >>> 11``.
+3. ``oi = sat14(yi - (leak_i >>> 4))``, ``oq`` alike. ``(oi, oq)`` goes to the
+   decimator with the slot's position.
+4. State update. If a seed load is pending for the slot, ``phi = phase_seed << 12``
+   and ``leak = leak_seed << 4`` (sign-extended), and the load is acknowledged.
+   Otherwise ``phi = phi + freq + fcorr`` (24 bits, wrapping, ``fcorr``
+   sign-extended) and ``leak = sat17(leak + lstep)``.
+
+A sample without valid changes no state. The state loop (read in stage 1,
+written back by stage 4) has four stages, so it meets the requirement that
+each slot's state comes round every four clk_core cycles. The data path past
+the loop is pipelined further.
+
+4.3 Decimators
+--------------
+
+Each lane has one decimator, time-shared over the lane's positions in the same
+four-cycle order. It is a second-order CIC filter with a rate change of 8 and
+a differential delay of 1. Per position and per component:
+
+* integrators ``a1 = a1 + o`` and ``a2 = a2 + a1`` on every valid sample
+  (20 bits, wrapping);
+* on the slot's decimation phase, ``c1 = a2 - d1``, ``d1 = a2``,
+  ``c2 = c1 - d2``, ``d2 = c1`` (20 bits, wrapping), and the output
+  ``z = sat16(c2 >>> 2)``.
+
+The integrators add the sample first, and the dump uses the updated ``a2``.
+The filter's gain is 64, so ``z`` is 16 times the mixer output in the pass
+band. Its group delay is 7 input samples.
+
+Each slot dumps on its own phase of the 8-sample period, when the sample count
+``n`` of the sample just integrated equals the slot's phase.
+
+.. table:: Decimation phase of lane l, position p
+
+   ==============  ======================================  ======================================
+   SLOTS           phase                                   outputs
+   ==============  ======================================  ======================================
+   4 to 8          ``4 l + p``                             one per clk_div4 cycle at most
+   9 to 12         ``(2 l + (p mod 2) + 4 (p div 2)) mod 8``  one per clk_div2 edge at most
+   ==============  ======================================  ======================================
+
+Positions 0 and 1 of every lane share one clk_div2 capture edge, and positions
+2 and 3 the next. At 9 to 12 slots the positions that share an edge take
+adjacent phases, so no two outputs meet at one clk_div2 edge. Each decimator
+output is held in its output register for the two clk_core cycles ahead of
+its clk_div2 capture edge. The capture into the tracker is a single-cycle
+clk_core path, timed as such, with no multicycle exception.
+
+4.4 Carrier tracker and leakage canceller
+-----------------------------------------
+
+The tracker runs on clk_div2 and takes at most one decimator output ``z`` of
+slot ``s`` per cycle. Per slot it holds the gain ``g`` (10 bits, reset 512),
+the loop integrator ``f`` (20 bits signed, reset 0) and the correction register
+that the lanes read.
+
+.. table:: Tracker arithmetic
+
+   =============================================  ====================================================
+   result                                         formula
+   =============================================  ====================================================
+   scaled sample ``v``                            ``sat16((z * g) >>> 9)``, I and Q
+   slot output                                    ``v`` on ``slot_i``, ``slot_q`` with ``slot_id = s``
+   preamble sample ``b``                          ``sat10(v >>> 6)``, I and Q, written to the buffer
+   phase error ``e``                              ``vq`` if ``vi >= 0``, else ``-vq``
+   integrator                                     ``f = sat20(f + (e >>> ki))`` when tracking is on
+   frequency correction ``fcorr``                 ``sat16((f >>> 4) + (e >>> kp))``, 0 when off
+   leakage step ``lstep``                         ``sat8(z >>> lshift)``, I and Q, 0 when off
+   =============================================  ====================================================
+
+The shifts ``ki``, ``kp`` and ``lshift`` and the enables come from the CTRL
+register. The correction register of slot ``s`` is written once per output of
+the slot. The lanes add ``fcorr`` to the phase step and ``lstep`` to the
+leakage estimate on every sample of the slot, so the canceller integrates the
+residual that the decimator sees. The loop from the tracker back into the lane
+runs through the correction register, which a lane reads in stage 1 of the
+slot's position, so the lane's four-stage loop never waits on clk_div2.
+
+A hop loads the seeds of one slot. A write to the HOP register names the slot
+and the channel. The tracker reads the entry from the calibration memory, loads
+``g``, clears ``f`` and posts the phase and leakage seeds to the lane with a
+load request. The request stays set until the lane acknowledges it at the
+slot's next sample. ``fcorr`` and ``lstep`` of the slot read 0 until the first
+output after the load.
+
+4.5 Preamble buffer and replay
+------------------------------
+
+Every preamble sample ``b`` of slot ``s`` is written at the slot's write count
+``w[s]`` (7 bits, wrapping), at sample ``k = w[s] mod 64`` of the slot's
+region. The write always takes the macros in its cycle.
+
+A replay is requested by ``pre_req`` with ``pre_slot``. The request latches the
+start count ``r[s] = w[s] - 16``, so the replay begins at the first sample of
+the preamble that the combiner has just correlated, and queues the slot.
+Requests are served in arrival order, one replay at a time. A request for a
+slot that is already queued or in replay is ignored.
+
+The replay reads one row in each cycle without a write and delivers one sample
+of the slot per read, oldest first. The sample read with ``r + 1 = w[s]`` (at
+the time of the read) carries ``pre_last``, and the replay then ends. Since
+the replay reads at least twice as fast as the slot is written, it catches the
+write count, and ``pre_last`` marks the sample after which the slot's samples
+come live from ``slot_*`` again. The latency from a row read to ``pre_valid``
+equals the latency from a write to ``slot_valid`` of the same sample, so
+``pre_valid`` and ``slot_valid`` are never high together, and the first live
+sample after the replay leaves the partition after ``pre_last``.
+
+A replay request in the first 16 samples of a slot after reset replays
+whatever the buffer held.
+
+The replay bound: replays run one after another, each reading while the slot
+is written at 4 MS/s. At ``SLOTS = 8`` the replays use the 8 free cycles of 16,
+32 MS/s, and a queued slot's start falls behind the oldest stored sample only
+after 48 samples (12 us). With all eight slots requesting at once, the last
+replay starts after about 4 us (section 10.3), so no preamble sample is
+overwritten before it is read. At 9 to 12 slots the free rate is 16 MS/s and
+the bound no longer holds when more than five slots request together (design
+review table).
+
+4.6 Calibration memory
+----------------------
+
+The calibration memory serves three requesters: host writes and readbacks
+through ``channel_config``, and the tracker's seed load on a hop. An entry at
+position 1 spans two words and takes two accesses. A request is served whole
+before the next one starts. A pending seed load goes before a pending host
+access. A host access waits with ``cfg_ready`` low until it is served. A
+readback that follows a write of the same entry returns the written value,
+because the host link issues one configuration request at a time.
+
+5. Top level
+============
+
+5.1 ADC receiver
+----------------
+
+Each ``adc_lane`` captures its antenna's eight data pins on both edges of
+adc_clk beside its pads. Each adc_clk cycle brings 16 bits: the rising edge
+carries bits 7:0 of the cycle's pair and the falling edge bits 15:8. The frame
+pin is high in the first adc_clk cycle of each five-cycle frame and is sampled
+on the rising edge. A frame carries 80 bits, ``F[16 j + 15 : 16 j]`` in its
+cycle ``j``, which hold four samples: sample ``m`` is ``F[20 m + 19 : 20 m]``
+with I in bits 9:0 and Q in bits 19:10. The four antennas' frames are aligned.
+A lane starts on the first frame pin after its reset and restarts its cycle
+count on every frame pin.
+
+The ``adc_fifo`` has one write pointer for all four antennas and four banks of
+eight 20-bit entries, so an entry is 80 bits. Each complete sample set is
+written on adc_clk, four in every five cycles. The pointers are 4-bit Gray
+counts, each synchronized into the other clock by a ``sync_2ff`` and registered
+at its source, as the reference "Asynchronous FIFO design" describes in its
+answer. The reader on clk_div4 starts once it sees a synchronized fill of at
+least 3 and then reads every cycle. It stops and waits for a fill of 3 again
+if it ever finds the FIFO empty. At equal sample rates on both sides this
+keeps the fill between 2 and 6 at any adc_clk phase.
+
+5.2 Sample distribution
+-----------------------
+
+The FIFO read data goes to the four partitions through two clk_div4 register
+stages, the same for every antenna. The top also keeps a 24-bit count of
+clk_div4 cycles since reset (the time base) and records its value when the
+FIFO reader starts (START_TIME register).
+
+5.3 Combiner
+------------
+
+The combiner runs on clk_div2 and takes the registered ``slot_*`` of all four
+partitions together. For every slot it runs the following sequence.
+
+.. table:: Combiner slot states
+
+   ==========  ====================================================================================
+   state       action
+   ==========  ====================================================================================
+   IDLE        on a live sample with energy ``E > DET_THRESHOLD``, start ACQUIRE with this sample
+   ACQUIRE     accumulate the per-antenna preamble correlation for 16 samples, then either request
+               the replay or return to IDLE
+   REPLAY      decode the replayed samples, ignore the slot's live samples, go to LIVE after
+               ``pre_last``
+   LIVE        decode the slot's live samples until the reply's bits are complete
+   ==========  ====================================================================================
+
+The energy of a live sample is ``E = sum over a of |vi_a| + |vq_a|``. The
+preamble pattern ``P`` (16 bits, PREAMBLE register) gives ``p_k = +1`` where
+``P[k]`` is 1 and ``-1`` otherwise. For ``k = 0 .. 15`` of ACQUIRE, with
+``b = sat10(v >>> 6)`` as in the partition, each antenna accumulates
+``C_a = C_a + p_k b_a`` (I and Q, 15 bits each). After the sixteenth sample the
+combiner sums ``V = sum over a of |Ci_a| + |Cq_a|``. If ``V > VALID_THRESHOLD``
+it takes the weights ``w_a = sat10(C_a >>> WEIGHT_SHIFT)``, stamps the reply
+with the time base of the clk_div2 cycle in which the first ACQUIRE sample
+entered the combiner, and sends ``pre_req`` for the slot to all four
+partitions in the same cycle. Otherwise the slot returns to IDLE.
+
+Replayed samples arrive oldest first from the preamble's first sample. The
+combiner keeps the order of its own requests, so it knows the slot of each
+replay. Each replayed or live sample ``b_a`` of a slot in REPLAY or LIVE gives
+the combined value ``y = sum over a of (wi_a bi_a + wq_a bq_a)`` (the real part
+of ``conj(w) b``), which is 25 bits. The first 16 samples are the preamble and
+are not decoded.
+
+The matched filter decodes FM0 (``M = 1``) and Miller (``M = 2, 4, 8``). The
+chip length is ``R`` samples (1, 2, 4 or 8) and a bit lasts ``2 M R``
+samples. Sample ``j`` of a bit is weighted by the subcarrier sign
+``u_j = -1`` if ``(j div R)`` is odd and ``M > 1``, else ``+1``. Each bit sums
+``h1 = sum of u_j y_j`` over its first half and ``h2`` over its second half
+(32 bits). The bit is the inversion flag ``(h1 < 0) xor (h2 < 0)`` for Miller
+and its complement for FM0. The reply has ``REPLY_BITS`` bits (4 to 64, a
+multiple of 4).
+
+When the last bit is decided the combiner forms a tag record: slot, time
+stamp, the bits (first bit first), and for each antenna the phase of ``C_a``
+(8 bits) and its magnitude ``|Ci_a| + |Cq_a|`` (16 bits, saturated). The phase
+comes from a shared vectoring CORDIC. If ``Ci < 0`` the vector is negated and
+the angle starts at 2048, else at 0 (12-bit angle, 4096 is one turn). For
+``k = 0 .. 7``: if ``q >= 0`` then ``i, q = i + (q >>> k), q - (i >>> k)`` and
+the angle adds ``A[k]``, else ``i, q = i - (q >>> k), q + (i >>> k)`` and the
+angle subtracts ``A[k]``, with ``A = 512, 302, 160, 81, 41, 20, 10, 5``. The
+phase is bits 11:4 of the angle (wrapping). The record goes to the record
+queue and the slot returns to IDLE. If the last bit is decided during the
+replay, the rest of the replay is ignored and the slot returns to IDLE after
+``pre_last``.
+
+The combiner checks on every input cycle that the four partitions agree on
+``slot_valid`` and ``slot_id``, and on ``pre_valid`` and ``pre_last``. A
+disagreement sets the sticky ALIGN_ERROR bit of the STATUS register. It also
+counts the live slot samples that it processes (SAMPLE_COUNT register).
+
+5.4 Host link
+-------------
+
+The host link receives nibble packets on host_clk, moves them to clk_div2
+through an inbound FIFO with Gray pointers, and decodes them on clk_div2. The
+decoder executes one command at a time: register writes and reads of the top,
+and configuration requests to the partitions, which it holds until
+``cfg_ready``. A read answers with one response packet, and every request
+gets exactly one response (a read of an address that does not exist answers
+zero). The record queue and the response wait on clk_div2. The transmitter
+runs on clk_div4: it takes a whole packet from the clk_div2 side through a
+level handshake that holds the packet until the clk_div4 side has taken it,
+and shifts it out a nibble a clk_div4 cycle. A waiting response goes before a
+waiting record. Packets are separated by at least one idle cycle.
+
+``host_tx_*`` are launched on the rising edge of clk_div4, and tx_clk rises one
+clk_core period earlier through the same pad type and load, so the data
+changes about 7.8 ns after the tx_clk edge at the pins.
+
+6. Modes and test
+=================
+
+There are two modes: ``func``, and ``shift`` (scan shift at 25 MHz on ref_clk
+with ``test_mode`` high, the dividers and both outside clocks bypassed by the
+clock muxes). ``test_mode`` changes only while all three resets are asserted.
+With ``test_mode`` high every reset net is driven from its pad instead of its
+synchronizer, so shifted data never resets a register, and every SRAM has
+``A_MEN`` low. Each partition has two scan chains on ``scan_in[1:0]`` and
+``scan_out[1:0]``, declared in its RTL with the outputs tied low until the
+chains are stitched in the layout. The top has two chains of its own, and the
+chip has ``scan_in[9:0]`` and ``scan_out[9:0]``. Chains do not cross clock
+domains without a lockup latch, and no chain ends on a synchronizer's first
+stage.
+
+7. Floorplan and power
+======================
+
+The die is about twice as tall as wide. The four partitions stand in one
+column, channel 0 at the north, with 50 um channels between them. The ADC
+receiver fills a narrow west strip, each ``adc_lane`` beside its own pads and
+partition, with its FIFO bank next to that partition's ``smp_*`` pins. The
+east strip holds the clock generator and the combiner at mid-height and the
+host link beside the host pads. Top signals route on Metal1 to Metal5 and
+cross between partitions only through the channels.
+
+Inside a partition the data flows west to east. The calibration memory lies
+along the north edge with its pins facing south, and the two preamble buffers
+lie side by side along the south edge, mirrored so their pins face north. The
+conditioning and the mixer lanes sit west, the decimators and the tracker
+east between the macros.
+
+The partition grid uses Metal5 and TopMetal1 straps, with Metal5 crossing the
+SRAM supply pins on Metal4 and the partition's supply pins on TopMetal1. The
+top grid uses TopMetal1 and TopMetal2 and joins each partition from TopMetal2.
+The static IR drop limit of 3% per rail is shared as 1.0% in the partition and
+2.0% at the top.
+
+8. Clock distribution
+=====================
+
+The generator sits at mid-height in the east strip. Three matched trunks run
+north and south from it and are tapped at equal latency at each partition's
+clock pins and at the top's local trees. A separate branch runs west through
+the middle channel to the ADC FIFO read side.
+
+.. table:: Clock budget at the slow corner
+
+   ===============================================  =================  =========================
+   figure                                           specification      plan
+   ===============================================  =================  =========================
+   ref_clk pad to generator outputs                 none               1.8 ns
+   ref_clk pad to top registers                     3.5 ns max         3.2 ns
+   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree 1.0
+   arrival at a partition's three clock pins        none               equal within 0.1 ns
+   partition's three trees                          none               equal within 0.1 ns
+   skew within a domain                             0.6 ns             0.6 ns across both levels
+   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns
+   crossing pair
+   ===============================================  =================  =========================
+
+Skew figures are arrival differences at each corner without derates. The 5%
+OCV on the paths that do not share a clock branch (about 2 ns each side) costs
+about 0.2 ns of slack on each single-cycle handoff, and the hold budget of
+those paths carries it.
+
+9. Timing budgets
+=================
+
+9.1 Latency
+-----------
+
+The latency from the FIFO read of the sample that completes a decimation
+window to the clk_div2 edge at which the combiner input register takes the
+slot's output is budgeted in clk_div4 cycles against the limit of 12 beyond
+the decimator's group delay. Every antenna's path has the same registers, so
+the latency is equal for all four by construction, and the combiner checks it
+on every cycle (ALIGN_ERROR).
+
+.. table:: Latency budget
+
+   ===========================================================  ===============
+   segment                                                      clk_div4 cycles
+   ===========================================================  ===============
+   FIFO read to partition input register                        2
+   conditioning                                                 2
+   handoff, NCO and mixer, lane position offset included        2
+   decimator pipeline beyond its group delay                    1
+   tracker and canceller                                        2
+   slot output to combiner input register                       1
+   wait for a clk_div2 slot at 9 to 12 slots                    0.5
+   total                                                        10.5
+   ===========================================================  ===============
+
+The testbench measures it for every slot from the record time stamps and the
+START_TIME register.
+
+9.2 Ports
+---------
+
+The chip's port budgets are the specification's and are counted at the pins.
+ADC inputs have 1.5 to 6.0 ns of input delay from each adc_clk edge. Host
+inputs have 3 to 18 ns from host_clk. Host outputs need 14.0 ns setup and
+3.0 ns hold at the pins against tx_clk, with 10 pF. Setup uncertainty is
+0.25 ns and hold uncertainty 0.05 ns on every clock, with 5% OCV.
+
+A partition input arrives at most 40% of its clock period after the clock at
+the partition pin, and a partition output leaves at most 40% of the period
+after it. Synchronizer crossings carry a ``set_max_delay`` of at most 7.8 ns
+with ``-ignore_clock_latency``, as the reference "How do you calculate Fifo
+depth for Asynchronous clock having same frequency ?" bounds the crossing's
+data path.
+
+10. Derived sizes and margins
+=============================
+
+10.1 Rates
+----------
+
+An ADC lane carries 16 bits per adc_clk cycle, 640 Mb/s per antenna, which is
+20 bits at 32 MS/s. A partition takes one sample per clk_div4 cycle, and each
+slot gives one output per 8 samples, 4 MS/s. At ``SLOTS = 8`` the tracker and
+the buffer take 8 outputs in 16 clk_div2 cycles, and at 12 slots 12 in 16.
+
+10.2 FIFO depth
+---------------
+
+Both FIFO sides run at 32 MS/s. The reader starts at a synchronized fill of 3,
+which lags the true fill by up to two clk_div4 and one adc_clk cycle, and the
+writer's gap of one cycle in five moves the fill by one more. The fill stays
+between 2 and 6 of the 8 entries.
+
+10.3 Replay backlog
+-------------------
+
+At ``SLOTS = 8`` a replay of a slot whose start lies ``A`` samples back takes
+``A * 32 / 28`` reads. The first replay starts at ``A = 16``. Each later slot's
+start has aged by the time of the replays before it, by a factor of 32/28 per
+replay, so the eighth starts at ``A = 16 * (32/28)^7 = 41`` samples, below the
+64 that the buffer holds. At 12 slots the factor is 16/12 and the sixth slot
+reaches 67 samples.
+
+10.4 Host link load
+-------------------
+
+A tag record of 64 bits is 48 nibbles, 1.5 us on the outbound link. A reply of
+64 bits at ``R = 1`` and FM0 lasts 128 samples, 32 us, so eight slots give at
+most one record every 4 us.
