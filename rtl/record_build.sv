@@ -1,0 +1,139 @@
+// ---------------------------------------------------------------------------
+// record_build.sv : tag record assembly with the shared phase CORDIC
+// ---------------------------------------------------------------------------
+
+module record_build
+  import bsr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    finish_valid,
+  input  logic [3:0]              finish_slot,
+  input  logic [SLOTS-1:0][119:0] correlation,
+  input  logic [SLOTS-1:0][23:0]  stamp,
+  input  logic [SLOTS-1:0][63:0]  bits,
+  input  logic [5:0]              last_bit,
+
+  output logic [SLOTS-1:0]        record_pending,
+
+  output logic                    rec_valid,
+  output logic [3:0]              rec_slot,
+  output logic [23:0]             rec_time,
+  output logic [63:0]             rec_bits,
+  output logic [31:0]             rec_phase,
+  output logic [63:0]             rec_mag
+);
+
+  localparam int INDEX_BITS = $clog2(SLOTS);
+
+  // ---------------------------------------------------------------------------
+  // Finished slots in order
+  // ---------------------------------------------------------------------------
+
+  logic                  empty;
+  logic [3:0]            head;
+  logic [INDEX_BITS-1:0] index;
+  logic                  record_done;
+
+  assign index = head[INDEX_BITS-1:0];
+
+  slot_queue u_record_order (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (finish_valid),
+    .push_slot (finish_slot),
+    .pop       (record_done),
+    .empty     (empty),
+    .head      (head)
+  );
+
+  // A slot keeps its correlation and time stamp until its record is out,
+  // because it starts no new detection while it is pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_pending <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (finish_valid && (finish_slot == 4'(s)))
+          record_pending[s] <= 1'b1;
+        else if (record_done && (index == INDEX_BITS'(s)))
+          record_pending[s] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Antenna sequence
+  // ---------------------------------------------------------------------------
+
+  logic        busy;
+  logic [1:0]  antenna;
+  logic        cordic_done;
+  logic [7:0]  cordic_phase_out;
+  logic        start;
+  logic [1:0]  start_antenna;
+  logic [29:0] vector;
+  logic [15:0] magnitude;
+
+  assign record_done   = cordic_done && (antenna == 2'd3);
+  assign start         = busy ? (cordic_done && !record_done) : !empty;
+  assign start_antenna = busy ? antenna + 2'd1 : 2'd0;
+  assign vector        = correlation[index][30*start_antenna +: 30];
+  assign magnitude     = 16'(absolute(vector[14:0])) + 16'(absolute(vector[29:15]));
+
+  function automatic logic [14:0] absolute(input logic [14:0] value);
+    return (value ^ {15{value[14]}}) + 15'(value[14]);
+  endfunction
+
+  cordic_phase u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (start),
+    .in_i  (vector[14:0]),
+    .in_q  (vector[29:15]),
+    .done  (cordic_done),
+    .phase (cordic_phase_out)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy    <= 1'b0;
+      antenna <= '0;
+    end else begin
+      if (start) begin
+        busy    <= 1'b1;
+        antenna <= start_antenna;
+      end else if (record_done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      rec_slot  <= '0;
+      rec_time  <= '0;
+      rec_bits  <= '0;
+      rec_phase <= '0;
+      rec_mag   <= '0;
+    end else begin
+      rec_valid <= record_done;
+      if (start)
+        rec_mag[16*start_antenna +: 16] <= magnitude;
+      if (cordic_done)
+        rec_phase[8*antenna +: 8] <= cordic_phase_out;
+      if (record_done) begin
+        rec_slot <= head;
+        rec_time <= stamp[index];
+        rec_bits <= bits[index] << (6'd63 - last_bit);
+      end
+    end
+  end
+
+endmodule
