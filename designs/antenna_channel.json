@@ -1,0 +1,113 @@
+{
+  "top": "antenna_channel",
+  "files": [
+    "rtl/bsr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/sine_rom.sv",
+    "rtl/sample_cond.sv",
+    "rtl/mix_lane.sv",
+    "rtl/decimator.sv",
+    "rtl/carrier_tracker.sv",
+    "rtl/channel_config.sv",
+    "rtl/preamble_buffer.sv",
+    "rtl/cal_memory.sv",
+    "rtl/antenna_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "clk_div2",
+      "period_ns": 15.625,
+      "target_ns": 15.625
+    },
+    {
+      "port": "clk_div4",
+      "period_ns": 31.25,
+      "target_ns": 31.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_div2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_div4_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bsr_top_tb",
+    "files": [
+      "rtl/adc_fifo.sv",
+      "rtl/adc_lane.sv",
+      "rtl/clock_delay.sv",
+      "rtl/clock_gen.sv",
+      "rtl/clock_mux.sv",
+      "rtl/combiner.sv",
+      "rtl/cordic_phase.sv",
+      "rtl/host_decode.sv",
+      "rtl/host_fifo.sv",
+      "rtl/host_link.sv",
+      "rtl/host_rx.sv",
+      "rtl/host_tx.sv",
+      "rtl/matched_filter.sv",
+      "rtl/pad_in.sv",
+      "rtl/pad_out.sv",
+      "rtl/pad_supply_iovdd.sv",
+      "rtl/pad_supply_iovss.sv",
+      "rtl/pad_supply_vdd.sv",
+      "rtl/pad_supply_vss.sv",
+      "rtl/record_build.sv",
+      "rtl/record_queue.sv",
+      "rtl/reset_sync.sv",
+      "rtl/slot_control.sv",
+      "rtl/slot_queue.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/top_registers.sv",
+      "rtl/weighted_sum.sv",
+      "rtl/bsr_top.sv",
+      "tb/bsr_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_channel_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/antenna_channel/config.mk",
+    "sdc": [
+      "sdc/antenna_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# config.mk : layout flow settings of the antenna channel partition
+# ---------------------------------------------------------------------------
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME     = antenna_channel
+export DESIGN_NICKNAME = antenna_channel
+export PLATFORM        = ihp-sg13g2
+
+# ---------------------------------------------------------------------------
+# Netlist and constraints
+# ---------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/antenna_channel/synth/netlist.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = $(PROJECT)/sdc/antenna_channel_func.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS       = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+# Repair works on both corners, so hold is fixed where sign-off sees it
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The outline is derived from the netlist's cell area before initialization
+export PARTITION_UTILIZATION = 0.64
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
+
+# Scan flops go in before the power grid is built
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO            = 10.0
+export MACRO_PLACE_HALO      = $(MACRO_HALO) $(MACRO_HALO)
+export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/rows.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# Metal1 carries the cell pins and rails, so signal routes start on Metal2.
+# Metal5 is the top signal layer, and TopMetal1 is left to the grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.62
+export TNS_END_PERCENT     = 100
+export HOLD_SLACK_MARGIN   = 0.1
+export SETUP_SLACK_MARGIN  = 0.05

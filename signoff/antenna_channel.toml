@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# antenna_channel.toml : sign-off configuration of the antenna channel
+# ---------------------------------------------------------------------------
+
+include = "signoff/antenna_channel.limits.toml"
+design  = "designs/antenna_channel.json"
+
+[files]
+synth = "build/antenna_channel/synth/netlist.v"
+def   = "build/antenna_channel/results/ihp-sg13g2/antenna_channel/base/6_final.def"
+gds   = "build/antenna_channel/results/ihp-sg13g2/antenna_channel/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/antenna_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/antenna_channel_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan, and the two chains are stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Inputs arrive by 40% of their clock period after the mean register clock,
+# and outputs leave by 40%, which leaves the top 60%. The drivers and loads
+# are the top's registers and clock buffers across a channel.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 40]
+output_pct = [0, 60]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
