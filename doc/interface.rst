@@ -90,7 +90,10 @@ asynchronous-assert inputs, timed for release.
 ---------------------------
 
 A request is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are
-both high, and the requester holds its request until then. A read returns its
+both high, and the requester holds its request until then. After it accepts
+a request the partition holds ``cfg_ready`` low for at least one cycle, so a
+requester that sees ``cfg_ready`` through a register may keep ``cfg_valid``
+high for one cycle after the acceptance without a second request being taken. A read returns its
 data with ``cfg_rvalid`` high for exactly one cycle, after the request and
 before the next request is accepted. ``cfg_ready`` stays low from an accepted
 read until its ``cfg_rvalid``, while a calibration access or seed load is in
@@ -241,7 +244,7 @@ The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
                                              [5:4] chip (R = 2^chip), [11:8] weight_shift
    0x8001   DET_THRESHOLD    rw    0x1000    [15:0] energy threshold
    0x8002   VALID_THRESHOLD  rw    0x1000    [19:0] correlation threshold
-   0x8003   REPLY_BITS       rw    0x10      [4:0] bits in units of 4 (0 means 16)
+   0x8003   REPLY_BITS       rw    0x10      [4:0] bits in units of 4 (0 and 17 to 31 mean 16)
    0x8004   PREAMBLE         rw    0x1D2B    [15:0] preamble pattern, bit k for sample k
    0x8010   STATUS           rc    0         [0] align_error, [1] record_dropped, [2] bad_packet;
                                              sticky, a write clears all three

@@ -181,8 +181,8 @@ clk_div2 cycles.
 
 ``core_rst_n`` clears the divider counter synchronously on clk_core, so the
 divided clocks change only at clk_core edges and never give a short pulse.
-While it is asserted the dividers keep running from the released counter of
-the previous cycle. On release the counter starts first. ``rst_core_n``,
+While it is asserted the counter is held at 0 and the divided clocks stop
+high. On release the counter starts first. ``rst_core_n``,
 ``rst_div2_n`` and ``rst_div4_n`` are released together 16 clk_core cycles
 later, at a clk_core edge that is also a clk_div4 rising edge, so every
 divided domain sees at least four clock edges in reset and all four partitions
@@ -496,7 +496,9 @@ the angle starts at 2048, else at 0 (12-bit angle, 4096 is one turn). For
 the angle adds ``A[k]``, else ``i, q = i - (q >>> k), q + (i >>> k)`` and the
 angle subtracts ``A[k]``, with ``A = 512, 302, 160, 81, 41, 20, 10, 5``. The
 phase is bits 11:4 of the angle (wrapping). The record goes to the record
-queue and the slot returns to IDLE. If the last bit is decided during the
+queue and the slot returns to IDLE. Records leave in the order their last
+bits are decided, and a slot whose record still waits for the CORDIC starts
+no new detection. If the last bit is decided during the
 replay, the rest of the replay is ignored and the slot returns to IDLE after
 ``pre_last``.
 
