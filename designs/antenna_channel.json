@@ -86,7 +86,10 @@
     "inc": [],
     "instance": "dut.u_channel_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +adc_phase_ps=1100 +host_phase_ps=5300"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": null,
