@@ -21,6 +21,12 @@ module preamble_buffer
   output logic [19:0] read_sample
 );
 
+  logic       replay_active;
+  logic [3:0] replay_slot;
+  logic [6:0] replay_count;
+  logic       replay_read;
+  logic       replay_last;
+
   // ---------------------------------------------------------------------------
   // Write counts
   // ---------------------------------------------------------------------------
@@ -61,29 +67,27 @@ module preamble_buffer
     logic [6:0] start;
   } replay_entry_t;
 
-  replay_entry_t           queue [SLOTS];
-  logic [POINTER_BITS-1:0] queue_head;
-  logic [POINTER_BITS-1:0] queue_tail;
-  logic [POINTER_BITS:0]   queue_fill;
-  logic [SLOTS-1:0]        slot_busy;
-  logic [15:0]             busy_flags;
-  logic                    push;
-  logic                    pop;
+  replay_entry_t [SLOTS-1:0] queue;
+  replay_entry_t [15:0]      queue_table;
+  replay_entry_t             queue_front;
+  logic [POINTER_BITS-1:0]   queue_head;
+  logic [POINTER_BITS-1:0]   queue_tail;
+  logic [POINTER_BITS:0]     queue_fill;
+  logic [SLOTS-1:0]          slot_busy;
+  logic [15:0]               busy_flags;
+  logic                      push;
+  logic                      pop;
 
-  logic                    replay_active;
-  logic [3:0]              replay_slot;
-  logic [6:0]              replay_count;
-  logic                    replay_read;
-  logic                    replay_last;
 
-  assign busy_flags = 16'(slot_busy);
+  assign busy_flags  = 16'(slot_busy);
+  assign queue_table = (16 * $bits(replay_entry_t))'(queue);
+  assign queue_front = queue_table[queue_head];
   assign push       = request_valid && (request_slot < 4'(SLOTS)) && !busy_flags[request_slot];
   assign pop  = !replay_active && (queue_fill != '0);
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
-      for (int entry = 0; entry < SLOTS; entry++)
-        queue[entry] <= '0;
+      queue      <= '0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_fill <= '0;
@@ -117,8 +121,8 @@ module preamble_buffer
     end else begin
       if (pop) begin
         replay_active <= 1'b1;
-        replay_slot   <= queue[queue_head].slot;
-        replay_count  <= queue[queue_head].start;
+        replay_slot   <= queue_front.slot;
+        replay_count  <= queue_front.start;
       end else if (replay_read) begin
         replay_count <= replay_count + 7'd1;
         if (replay_last)
