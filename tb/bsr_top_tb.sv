@@ -100,11 +100,12 @@ module bsr_top_tb;
 
   int errors;
   int checks;
+  logic too_many_errors = 1'b0;
 
   task automatic fail(input string message);
     errors++;
     if (errors <= 40) $display("ERROR at %0.3f us [%s] %s", $realtime / 1000.0, test_name, message);
-    if (errors == 200) finish_run();
+    if (errors == 200) too_many_errors = 1'b1;
   endtask
 
   initial begin
@@ -183,6 +184,12 @@ module bsr_top_tb;
     #1;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0d us", limit_us));
+    finish_run();
+  end
+
+  // Stop early once the run has failed beyond doubt
+  initial begin
+    wait (too_many_errors);
     finish_run();
   end
 
