@@ -246,8 +246,8 @@ The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
    0x8002   VALID_THRESHOLD  rw    0x1000    [19:0] correlation threshold
    0x8003   REPLY_BITS       rw    0x10      [4:0] bits in units of 4 (0 and 17 to 31 mean 16)
    0x8004   PREAMBLE         rw    0x1D2B    [15:0] preamble pattern, bit k for sample k
-   0x8010   STATUS           rc    0         [0] align_error, [1] record_dropped, [2] bad_packet;
-                                             sticky, a write clears all three
+   0x8010   STATUS           rc    0         [0] align_error, [2] bad_packet (bit 1 reads 0);
+                                             sticky, a write clears both
    0x8011   START_TIME       ro    0         [23:0] time base at the FIFO reader's first read
    0x8012   TIME             ro    0         [23:0] time base, clk_div4 cycles since reset
    0x8013   SAMPLES          ro    0         [31:0] live slot samples taken by the combiner
@@ -255,8 +255,8 @@ The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
    0x8015   INFO             ro    note 1    [3:0] SLOTS
    =======  ===============  ====  ========  ===============================================================
 
-The record queue holds four records. A record that finds it full is dropped
-and sets STATUS bit 1.
+The record queue holds four records. A finished record waits in the combiner
+until the queue has room, so no record is lost.
 
 5. Reset and mode behaviour at the ports
 ========================================

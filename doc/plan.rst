@@ -154,6 +154,14 @@ Paths among clk_core, clk_div2 and clk_div4 are all timed, with no false path
 or clock group between them. Only adc_clk and host_clk cross through
 synchronizers.
 
+A register that feeds a slower one of the three clocks changes only at
+clk_core edges that are not edges of the capturing clock, and its data and
+valid flag change together. This gives every handoff into a slower clock at
+least one full clk_core cycle in hardware. It also keeps a zero-delay
+simulation in step with the hardware, because there the divided clocks rise
+after the clk_core registers of the same edge have already taken their new
+values.
+
 3.2 Reset domains
 -----------------
 
@@ -320,8 +328,9 @@ Each slot dumps on its own phase of the 8-sample period, when the sample count
 Positions 0 and 1 of every lane share one clk_div2 capture edge, and positions
 2 and 3 the next. At 9 to 12 slots the positions that share an edge take
 adjacent phases, so no two outputs meet at one clk_div2 edge. Each decimator
-output is held in its output register for the two clk_core cycles ahead of
-its clk_div2 capture edge. The capture into the tracker is a single-cycle
+output register is loaded at a clk_core edge between two clk_div2 edges and
+held for two clk_core cycles, and the tracker captures it at the clk_div2 edge
+in between. The capture into the tracker is a single-cycle
 clk_core path, timed as such, with no multicycle exception.
 
 4.4 Carrier tracker and leakage canceller
@@ -496,7 +505,7 @@ the angle starts at 2048, else at 0 (12-bit angle, 4096 is one turn). For
 the angle adds ``A[k]``, else ``i, q = i - (q >>> k), q + (i >>> k)`` and the
 angle subtracts ``A[k]``, with ``A = 512, 302, 160, 81, 41, 20, 10, 5``. The
 phase is bits 11:4 of the angle (wrapping). The record goes to the record
-queue and the slot returns to IDLE. Records leave in the order their last
+queue when the queue has room, and the slot then returns to IDLE. Records leave in the order their last
 bits are decided, and a slot whose record still waits for the CORDIC starts
 no new detection. If the last bit is decided during the
 replay, the rest of the replay is ignored and the slot returns to IDLE after

@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------------------
+# config.mk : layout flow settings of the chip
+# ---------------------------------------------------------------------------
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME     = bsr_top
+export DESIGN_NICKNAME = bsr_top
+export PLATFORM        = ihp-sg13g2
+
+# ---------------------------------------------------------------------------
+# Netlist and constraints
+# ---------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/bsr_top/synth/netlist.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = $(PROJECT)/sdc/bsr_top_func.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# The partition is a hardened block, read from its abstract and its timing
+# view of each corner. The pad cells are added by the platform.
+export PARTITION_VIEWS ?= $(PROJECT)/build/antenna_channel/abstract
+
+export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/antenna_channel.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/antenna_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/antenna_channel_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/antenna_channel_typ.lib
+
+export CORNERS = slow fast
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The outline follows from the partition abstract, the top's cell area and
+# the pads, so it is computed before initialization.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export TOP_UTILIZATION    = 0.55
+export PARTITION_CHANNEL  = 50.0
+export CORE_EDGE_MARGIN   = 40.0
+export WEST_STRIP_MIN     = 60.0
+export EAST_STRIP_MIN     = 120.0
+
+# Bond pad 70, seal ring offset 70, I/O cell 180 and core ring 30 um
+export IO_BONDPAD_SIZE    = 70
+export IO_SEALRING_OFFSET = 70
+export IO_LENGTH          = 180
+export IO_CORE_GAP        = 30
+
+# Partitions and pad ring in the floorplan step, strip regions once the
+# partitions stand
+export FOOTPRINT_TCL        = $(FLOW_DIR)/footprint.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strips.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export MACRO_HALO           = 5.0
+
+# The partitions are placed by script. With a halo, the macro placer also
+# bars the strips beside the outer partitions, so it gets none.
+export MACRO_PLACE_HALO     = 0 0
+
+# Pads sit on the ports, so the ports get no buffer of their own
+export DONT_BUFFER_PORTS = 1
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# Signals on Metal2 to Metal5, the grid on TopMetal1 and TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export TNS_END_PERCENT     = 100
+export HOLD_SLACK_MARGIN   = 0.1
+export SETUP_SLACK_MARGIN  = 0.05
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : chip power grid on TopMetal1 and TopMetal2
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Supply connections
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD   -pin_pattern {^VDD$}   -power
+add_global_connection -net VSS   -pin_pattern {^VSS$}   -ground
+add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
+add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+# The core ring sits in the 30 um between the core and the pad cells and
+# takes its supply from the pads' core rails. The rails drop from TopMetal1
+# straps, which run upright in the strips and channels and stop at the
+# partitions. TopMetal2 straps cross the whole core, partitions included.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 \
+  -core_offsets 4.0 -connect_to_pads
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 50.40 -offset 20.00 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 50.40 -offset 20.00 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ---------------------------------------------------------------------------
+# Partition grid
+# ---------------------------------------------------------------------------
+
+# Each partition brings its own TopMetal1 straps as supply pins. The core
+# grid's TopMetal2 straps above them only need the vias down.
+define_pdn_grid -name partition -macro -cells antenna_channel -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
