@@ -199,6 +199,11 @@ module carrier_tracker
   logic [SLOTS-1:0] output_hit;
   logic [SLOTS-1:0] loop_clock;
   logic [SLOTS-1:0] seed_clock;
+  logic             in_reset;
+
+  // Both gates stay open in reset so that the banks are cleared at a clock
+  // edge as well, which a simulator needs when the reset is low from time zero.
+  assign in_reset = !rst_div2_n;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
 
@@ -207,14 +212,14 @@ module carrier_tracker
 
     clock_gate u_loop_gate (
       .clk         (clk_div2),
-      .enable      (load_hit[slot] | output_hit[slot]),
+      .enable      (load_hit[slot] | output_hit[slot] | in_reset),
       .test_enable (scan_en),
       .gclk        (loop_clock[slot])
     );
 
     clock_gate u_seed_gate (
       .clk         (clk_div2),
-      .enable      (load_hit[slot]),
+      .enable      (load_hit[slot] | in_reset),
       .test_enable (scan_en),
       .gclk        (seed_clock[slot])
     );

@@ -108,20 +108,27 @@ module channel_config
   logic write_iq;
   logic ctrl_clock;
   logic iq_clock;
+  logic in_reset;
+
+  // The gates stay open while the reset is asserted, so every gated bank
+  // takes its reset value at a clock edge too. A reset that is low from time
+  // zero gives the simulator no edge, and the banks would keep their
+  // initial values.
+  assign in_reset = !rst_div2_n;
 
   assign write_ctrl = accept && cfg_write && (cfg_addr == ADDRESS_CTRL);
   assign write_iq   = accept && cfg_write && (cfg_addr == ADDRESS_IQ);
 
   clock_gate u_ctrl_gate (
     .clk         (clk_div2),
-    .enable      (write_ctrl),
+    .enable      (write_ctrl | in_reset),
     .test_enable (scan_en),
     .gclk        (ctrl_clock)
   );
 
   clock_gate u_iq_gate (
     .clk         (clk_div2),
-    .enable      (write_iq),
+    .enable      (write_iq | in_reset),
     .test_enable (scan_en),
     .gclk        (iq_clock)
   );
@@ -169,7 +176,7 @@ module channel_config
 
     clock_gate u_freq_gate (
       .clk         (clk_div2),
-      .enable      (accept && cfg_write && is_freq && (cfg_addr[3:0] == 4'(slot))),
+      .enable      ((accept && cfg_write && is_freq && (cfg_addr[3:0] == 4'(slot))) || in_reset),
       .test_enable (scan_en),
       .gclk        (freq_clock)
     );
