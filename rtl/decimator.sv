@@ -58,7 +58,7 @@ module decimator (
   logic [19:0]        base_sum_q;
   logic [18:0]        base_weighted_i;
   logic [18:0]        base_weighted_q;
-  logic [1:0]         fresh;
+  logic [2:0]         fresh;
   logic signed [18:0] product_sum_i;
   logic signed [18:0] product_sum_q;
   logic signed [17:0] product_weighted_i;
@@ -95,7 +95,7 @@ module decimator (
       ring[1] <= ring[0];
       ring[2] <= ring[1];
       ring[3] <= ring[2];
-      fresh   <= {fresh[0], in_valid & dump};
+      fresh   <= {fresh[1:0], in_valid & dump};
     end
   end
 
@@ -103,14 +103,15 @@ module decimator (
   // Output register
   // ---------------------------------------------------------------------------
 
-  // Loaded at the end of phases 1 and 3, when entry 1 holds position 0 or 2
-  // and entry 0 holds position 1 or 3, and held for the two cycles ahead of
-  // the next clk_div2 edge.
+  // Loaded at the end of phases 2 and 0, the clk_core edges between two
+  // clk_div2 edges, when entry 2 holds position 0 or 2 and entry 1 holds
+  // position 1 or 3. The register then holds across the next clk_div2 edge,
+  // which captures it, and never changes at an edge that the tracker shares.
   logic [19:0] dumped_i;
   logic [19:0] dumped_q;
 
-  assign dumped_i = fresh[1] ? ring[1].sum_i : ring[0].sum_i;
-  assign dumped_q = fresh[1] ? ring[1].sum_q : ring[0].sum_q;
+  assign dumped_i = fresh[2] ? ring[2].sum_i : ring[1].sum_i;
+  assign dumped_q = fresh[2] ? ring[2].sum_q : ring[1].sum_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -118,9 +119,9 @@ module decimator (
       out_position <= '0;
       out_i        <= '0;
       out_q        <= '0;
-    end else if (phase[0]) begin
-      out_valid    <= |fresh;
-      out_position <= {phase[1], ~fresh[1]};
+    end else if (!phase[0]) begin
+      out_valid    <= fresh[2] | fresh[1];
+      out_position <= {~phase[1], ~fresh[2]};
       out_i        <= 16'(clamp(32'($signed(dumped_i[19:2])), 16));
       out_q        <= 16'(clamp(32'($signed(dumped_q[19:2])), 16));
     end
