@@ -42,21 +42,22 @@ module mix_lane #(
 
   // Entry 0 is stage 1 and holds the position given by phase. The state of a
   // position is updated once on its way from stage 1 to stage 2.
-  lane_state_t ring [4];
-  lane_state_t updated;
-  logic [3:0]  position_active;
-  logic        take;
-  logic        pending;
-  logic [23:0] step;
-  logic [17:0] leak_sum_i;
-  logic [17:0] leak_sum_q;
+  lane_state_t     ring [4];
+  lane_state_t     updated;
+  logic [3:0]      position_active;
+  logic [3:0][1:0] acknowledged;
+  logic            take;
+  logic            pending;
+  logic [23:0]     step;
+  logic [17:0]     leak_sum_i;
+  logic [17:0]     leak_sum_q;
 
   for (genvar position = 0; position < 4; position++) begin : g_active
     assign position_active[position] = (4 * LANE + position < SLOTS);
   end
 
   assign take    = smp_valid & position_active[phase];
-  assign pending = (seed_request[phase] != seed_acknowledge[phase]);
+  assign pending = (seed_request[phase] != acknowledged[phase]);
   assign step    = freq[phase] + 24'($signed(fcorr[phase]));
 
   assign leak_sum_i = 18'($signed(ring[0].leak_i)) + 18'($signed(lstep_i[phase]));
@@ -89,9 +90,19 @@ module mix_lane #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
-      seed_acknowledge <= '0;
+      acknowledged <= '0;
     else if (take && pending)
-      seed_acknowledge[phase] <= seed_request[phase];
+      acknowledged[phase] <= seed_request[phase];
+  end
+
+  // The tracker reads a copy that is loaded only at the clk_core edges
+  // between two clk_div2 edges, so it never changes at an edge it shares
+  // with the tracker.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      seed_acknowledge <= '0;
+    else if (!phase[0])
+      seed_acknowledge <= acknowledged;
   end
 
   // ---------------------------------------------------------------------------
