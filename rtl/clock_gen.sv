@@ -96,19 +96,15 @@ module clock_gen
   );
 
   // ---------------------------------------------------------------------------
-  // Reset sequence
+  // Core phase
   // ---------------------------------------------------------------------------
 
-  // The domain resets are released 16 clk_core cycles after the counter
-  // starts, on a clk_div4 rising edge, so every divided domain sees four of
-  // its own edges in reset. The wait count runs in step with the counter but
-  // reads nothing from the divider, which is clocked ahead of clk_core by the
-  // delay cell.
+  // The phase runs in step with the divider counter without reading it, since
+  // the divider is clocked ahead of clk_core by the delay cell. It is sent one
+  // cycle early, because each partition registers it once more and must see 0
+  // in the cycle that starts at a clk_div4 rising edge.
   logic       run_core;
-  logic [4:0] wait_count;
-  logic       rst_core_q;
-  logic       rst_div2_q;
-  logic       rst_div4_q;
+  logic [1:0] phase;
 
   always_ff @(posedge clk_core or negedge rst_sync_n) begin
     if (!rst_sync_n)
@@ -119,47 +115,60 @@ module clock_gen
 
   always_ff @(posedge clk_core or negedge rst_sync_n) begin
     if (!rst_sync_n)
-      wait_count <= 5'd0;
-    else if (run_core && !wait_count[4])
-      wait_count <= wait_count + 5'd1;
+      phase <= 2'd0;
+    else if (run_core)
+      phase <= phase + 2'd1;
   end
 
-  // ---------------------------------------------------------------------------
-  // Core phase
-  // ---------------------------------------------------------------------------
-
-  // core_phase counts on clk_core one cycle behind the divider counter, so it
-  // is 0 in the cycle that starts at a clk_div4 rising edge.
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
-      core_phase <= 2'd0;
-    else if (wait_count != 5'd0)
-      core_phase <= core_phase + 2'd1;
-  end
+  assign core_phase = phase;
 
   // ---------------------------------------------------------------------------
   // Domain resets
   // ---------------------------------------------------------------------------
 
+  // One clk_core register releases all three resets. It is set on the edge
+  // that starts the last clk_core cycle of a clk_div4 period, and each reset
+  // flop samples it at the next edge, which all three clocks share. A divided
+  // domain therefore never sees the release in the same edge it is made.
+  logic [3:0] wait_count;
+  logic       release_q;
+  logic       rst_core_q;
+  logic       rst_div2_q;
+  logic       rst_div4_q;
+
+  always_ff @(posedge clk_core or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      wait_count <= 4'd0;
+    else if (run_core && (wait_count != 4'd15))
+      wait_count <= wait_count + 4'd1;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      release_q <= 1'b0;
+    else if ((wait_count == 4'd15) && (phase == 2'd3))
+      release_q <= 1'b1;
+  end
+
   always_ff @(posedge clk_core or negedge rst_sync_n) begin
     if (!rst_sync_n)
       rst_core_q <= 1'b0;
     else
-      rst_core_q <= wait_count[4];
+      rst_core_q <= release_q;
   end
 
   always_ff @(posedge clk_div2 or negedge rst_sync_n) begin
     if (!rst_sync_n)
       rst_div2_q <= 1'b0;
     else
-      rst_div2_q <= wait_count[4];
+      rst_div2_q <= release_q;
   end
 
   always_ff @(posedge clk_div4 or negedge rst_sync_n) begin
     if (!rst_sync_n)
       rst_div4_q <= 1'b0;
     else
-      rst_div4_q <= wait_count[4];
+      rst_div4_q <= release_q;
   end
 
   // Reset nets come straight from the pad in test mode.
