@@ -244,10 +244,17 @@ module bsr_top
     .rst_n     (rst_adc_n)
   );
 
+  // The host receiver also follows the core reset pad directly, because the
+  // core domains come out of reset long after the pad is released and a
+  // packet sent in the first host_clk cycle after the release must be taken.
+  logic host_side_rst_n;
+
+  assign host_side_rst_n = host_rst_n_in & core_rst_n_in;
+
   reset_sync u_reset_host (
     .clk       (host_clock),
     .test_mode (test_mode_in),
-    .rst_in_n  (host_rst_n_in),
+    .rst_in_n  (host_side_rst_n),
     .rst_n     (rst_host_n)
   );
 

@@ -51,20 +51,17 @@ module host_link
   // Inbound resets
   // ---------------------------------------------------------------------------
 
-  // Either reset clears both sides of the inbound FIFO and the packet being
-  // assembled, so a packet cut short by either one is dropped.
+  // rst_host_n already follows both the host and the core reset pads and is
+  // released on host_clk, so the receiver takes a packet that starts in the
+  // first cycle after either release. The read side and the packet being
+  // assembled are cleared by either reset too, so a packet cut short by
+  // either one is dropped.
   logic either_rst_n;
   logic inbound_write_rst_n;
   logic inbound_read_rst_n;
 
-  assign either_rst_n = rst_host_n & rst_div2_n;
-
-  reset_sync u_reset_inbound_write (
-    .clk       (host_clk),
-    .test_mode (test_mode),
-    .rst_in_n  (either_rst_n),
-    .rst_n     (inbound_write_rst_n)
-  );
+  assign either_rst_n        = rst_host_n & rst_div2_n;
+  assign inbound_write_rst_n = rst_host_n;
 
   reset_sync u_reset_inbound_read (
     .clk       (clk_div2),

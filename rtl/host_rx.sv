@@ -18,43 +18,37 @@ module host_rx
   // Input registers
   // ---------------------------------------------------------------------------
 
-  // rx_valid resets high, so only a low pin can arm the receiver.
+  // The pin registers have no reset, so they already hold the cycle before
+  // the release, and a packet that starts in the first cycle after a reset
+  // is recognised by its rising valid.
   logic       rx_valid;
+  logic       rx_valid_last;
   logic [3:0] rx_data;
 
-  always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n)
-      rx_valid <= 1'b1;
-    else
-      rx_valid <= rx_valid_pin;
-  end
-
   always_ff @(posedge host_clk) begin
-    rx_data <= rx_data_pin;
+    rx_valid      <= rx_valid_pin;
+    rx_valid_last <= rx_valid;
+    rx_data       <= rx_data_pin;
   end
 
   // ---------------------------------------------------------------------------
   // Packet framing
   // ---------------------------------------------------------------------------
 
-  // After a reset the receiver waits for an idle cycle, so the rest of a
-  // packet that the reset cut short is never taken. Each nibble is held one
-  // cycle until the next cycle shows whether it was the last one.
-  logic       armed;
+  // A packet is taken only from its first nibble, so the rest of a packet
+  // that a reset cut short is never taken. Each nibble is held one cycle
+  // until the next cycle shows whether it was the last one.
   logic       taken;
   logic       held;
   logic [3:0] held_data;
 
-  assign taken = armed && rx_valid;
+  assign taken = rx_valid && (held || !rx_valid_last);
 
   always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-      held  <= 1'b0;
-    end else begin
-      armed <= armed || !rx_valid;
-      held  <= taken;
-    end
+    if (!rst_n)
+      held <= 1'b0;
+    else
+      held <= taken;
   end
 
   always_ff @(posedge host_clk) begin
