@@ -57,15 +57,24 @@ module channel_config
   // at the pins one cycle earlier, when cfg_ready was high. cfg_ready is never
   // high in two cycles in a row, which leaves a cycle to lower it again after
   // a read or a calibration access.
+  //
+  // cfg_ready may rise only on alternate cycles counted from the reset, the
+  // same cycles in all four partitions. A read or a calibration access in one
+  // partition therefore never shifts its acceptance against the others, and a
+  // broadcast write takes effect at the same sample in every channel.
   logic ready_last;
+  logic ready_turn;
   logic accept;
   logic read_waiting;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
-    if (!rst_div2_n)
+    if (!rst_div2_n) begin
       ready_last <= 1'b0;
-    else
+      ready_turn <= 1'b0;
+    end else begin
       ready_last <= cfg_ready_now;
+      ready_turn <= !ready_turn;
+    end
   end
 
   assign accept = cfg_valid && ready_last;
@@ -98,7 +107,7 @@ module channel_config
       read_waiting <= 1'b0;
   end
 
-  assign cfg_ready_next = !cfg_ready_now && !cal_busy && !read_waiting && !(accept && (!cfg_write || is_cal || seed_request));
+  assign cfg_ready_next = !ready_turn && !cal_busy && !read_waiting && !(accept && (!cfg_write || is_cal || seed_request));
 
   // ---------------------------------------------------------------------------
   // Registers
