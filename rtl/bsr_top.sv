@@ -440,6 +440,7 @@ module bsr_top
   logic        align_error;
   logic        sample_tick;
   logic        rec_valid;
+  logic        rec_ready;
   logic [3:0]  rec_slot;
   logic [23:0] rec_time;
   logic [63:0] rec_bits;
@@ -479,6 +480,7 @@ module bsr_top
     .align_error     (align_error),
     .sample_tick     (sample_tick),
     .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
     .rec_slot        (rec_slot),
     .rec_time        (rec_time),
     .rec_bits        (rec_bits),
@@ -528,6 +530,7 @@ module bsr_top
     .align_error     (align_error),
     .sample_tick     (sample_tick),
     .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
     .rec_slot        (rec_slot),
     .rec_time        (rec_time),
     .rec_bits        (rec_bits),

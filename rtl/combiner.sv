@@ -35,6 +35,7 @@ module combiner
   output logic        sample_tick,
 
   output logic        rec_valid,
+  input  logic        rec_ready,
   output logic [3:0]  rec_slot,
   output logic [23:0] rec_time,
   output logic [63:0] rec_bits,
@@ -274,6 +275,7 @@ module combiner
     .last_bit       (last_bit),
     .record_pending (record_pending),
     .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
     .rec_slot       (rec_slot),
     .rec_time       (rec_time),
     .rec_bits       (rec_bits),

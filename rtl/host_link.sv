@@ -29,6 +29,7 @@ module host_link
   input  logic         align_error,
   input  logic         sample_tick,
   input  logic         rec_valid,
+  output logic         rec_ready,
   input  logic [3:0]   rec_slot,
   input  logic [23:0]  rec_time,
   input  logic [63:0]  rec_bits,
@@ -115,7 +116,6 @@ module host_link
   logic [63:0] response_data;
   logic        response_taken;
   logic        record_queued;
-  logic        record_dropped;
 
   host_decode u_decode (
     .clk            (clk_div2),
@@ -150,7 +150,6 @@ module host_link
     .wdata           (reg_wdata),
     .rdata           (reg_rdata),
     .align_error     (align_error),
-    .record_dropped  (record_dropped),
     .bad_packet      (bad_packet),
     .sample_tick     (sample_tick),
     .record_queued   (record_queued),
@@ -189,8 +188,8 @@ module host_link
     .push_bits    (rec_bits),
     .push_phase   (rec_phase),
     .push_mag     (rec_mag),
+    .ready        (rec_ready),
     .queued       (record_queued),
-    .dropped      (record_dropped),
     .pop          (record_taken),
     .head_valid   (head_valid),
     .head_nibbles (head_nibbles),

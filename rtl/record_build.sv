@@ -18,6 +18,7 @@ module record_build
   output logic [SLOTS-1:0]        record_pending,
 
   output logic                    rec_valid,
+  input  logic                    rec_ready,
   output logic [3:0]              rec_slot,
   output logic [23:0]             rec_time,
   output logic [63:0]             rec_bits,
@@ -48,8 +49,12 @@ module record_build
     .head      (head)
   );
 
-  // A slot keeps its correlation and time stamp until its record is out,
-  // because it starts no new detection while it is pending.
+  // A finished record waits in the record registers until the queue takes
+  // it, and its slot starts no new detection until then.
+  logic handover;
+
+  assign handover = rec_valid && rec_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_pending <= '0;
@@ -57,7 +62,7 @@ module record_build
       for (int s = 0; s < SLOTS; s++) begin
         if (finish_valid && (finish_slot == 4'(s)))
           record_pending[s] <= 1'b1;
-        else if (record_done && (index == INDEX_BITS'(s)))
+        else if (handover && (rec_slot == 4'(s)))
           record_pending[s] <= 1'b0;
       end
     end
@@ -77,7 +82,7 @@ module record_build
   logic [15:0] magnitude;
 
   assign record_done   = cordic_done && (antenna == 2'd3);
-  assign start         = busy ? (cordic_done && !record_done) : !empty;
+  assign start         = busy ? (cordic_done && !record_done) : (!empty && (!rec_valid || rec_ready));
   assign start_antenna = busy ? antenna + 2'd1 : 2'd0;
   assign vector        = correlation[index][30*start_antenna +: 30];
   assign magnitude     = 16'(absolute(vector[14:0])) + 16'(absolute(vector[29:15]));
@@ -123,7 +128,10 @@ module record_build
       rec_phase <= '0;
       rec_mag   <= '0;
     end else begin
-      rec_valid <= record_done;
+      if (record_done)
+        rec_valid <= 1'b1;
+      else if (rec_ready)
+        rec_valid <= 1'b0;
       if (start)
         rec_mag[16*start_antenna +: 16] <= magnitude;
       if (cordic_done)

@@ -15,8 +15,8 @@ module record_queue
   input  logic [63:0] push_bits,
   input  logic [31:0] push_phase,
   input  logic [63:0] push_mag,
+  output logic        ready,
   output logic        queued,
-  output logic        dropped,
 
   input  logic        pop,
   output logic        head_valid,
@@ -44,6 +44,7 @@ module record_queue
   logic [WIDTH-1:0] entry [4];
 
   assign full    = count[2];
+  assign ready   = !full;
   assign nibbles = ((reply_bits == 5'd0) || (reply_bits > 5'd16)) ? 5'd16 : reply_bits;
 
   always_ff @(posedge clk) begin
@@ -68,10 +69,8 @@ module record_queue
       read_ptr  <= 2'd0;
       count     <= 3'd0;
       queued    <= 1'b0;
-      dropped   <= 1'b0;
     end else begin
-      queued  <= push && !full;
-      dropped <= push && full;
+      queued <= push && !full;
       if (push && !full)
         write_ptr <= write_ptr + 2'd1;
       if (take)

@@ -14,7 +14,6 @@ module top_registers
   output logic [63:0] rdata,
 
   input  logic        align_error,
-  input  logic        record_dropped,
   input  logic        bad_packet,
   input  logic        sample_tick,
   input  logic        record_queued,
@@ -79,7 +78,7 @@ module top_registers
   // ---------------------------------------------------------------------------
 
   // A write to STATUS clears it, but an event in the same cycle still sets
-  // its bit.
+  // its bit. Bit 1 is reserved and reads 0.
   logic [2:0]  status;
   logic [31:0] samples;
   logic [15:0] records;
@@ -93,7 +92,7 @@ module top_registers
       samples <= 32'd0;
       records <= 16'd0;
     end else begin
-      status  <= (status_clear ? 3'd0 : status) | {bad_packet, record_dropped, align_error};
+      status  <= (status_clear ? 3'd0 : status) | {bad_packet, 1'b0, align_error};
       samples <= samples + 32'(sample_tick);
       records <= records + 16'(record_queued);
     end
