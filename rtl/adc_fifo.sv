@@ -112,8 +112,9 @@ module adc_fifo
     );
   end
 
-  assign fill = from_gray(write_gray_sync) - read_bin;
-  assign read = reading ? (fill != 4'd0) : (fill >= 4'd3);
+  assign fill       = from_gray(write_gray_sync) - read_bin;
+  assign read       = reading ? (fill != 4'd0) : (fill >= 4'd3);
+  assign read_start = read && !reading;
 
   always_ff @(posedge clk_div4 or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -121,11 +122,9 @@ module adc_fifo
       read_gray  <= 4'd0;
       reading    <= 1'b0;
       read_valid <= 1'b0;
-      read_start <= 1'b0;
     end else begin
       reading    <= read;
       read_valid <= read;
-      read_start <= read && !reading;
       if (read) begin
         read_bin  <= read_bin + 4'd1;
         read_gray <= to_gray(read_bin + 4'd1);

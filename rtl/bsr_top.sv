@@ -361,6 +361,8 @@ module bsr_top
   // Time base
   // ---------------------------------------------------------------------------
 
+  // START_TIME takes the time base of the cycle in which the reader makes
+  // its first read, at the same clk_div4 edge as that read.
   logic [23:0] time_base;
   logic [23:0] start_time;
 
