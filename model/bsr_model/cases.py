@@ -553,6 +553,18 @@ def traffic(case, first, period, rounds, top, amplitude=80, slots=range(SLOTS), 
             for r in range(rounds) for k, s in enumerate(slots)]
 
 
+def restore_value(address):
+    """Value written back after a field test.
+
+    HOP's reset value names slot 0 and channel 0, which exist, so writing it
+    back would start a seed load from an unwritten entry. Channel 63 names
+    none and leaves the seeds alone.
+    """
+    if address == P_HOP:
+        return 0x3F00
+    return PARTITION_RESET[address]
+
+
 def register_checks(case):
     """Reset values, field widths and addresses that do not exist."""
     for antenna in range(4):
@@ -567,7 +579,7 @@ def register_checks(case):
         case.write(BROADCAST + address, FULL)
         for antenna in range(4):
             case.read(partition_base(antenna) + address, width)
-        case.write(BROADCAST + address, PARTITION_RESET[address])
+        case.write(BROADCAST + address, restore_value(address))
     case.write(BROADCAST + freq_address(0), FULL)
     case.read(freq_address(0), 0xFFFFFF)
     for address, width in TOP_FIELDS.items():
