@@ -160,7 +160,9 @@ valid flag change together. This gives every handoff into a slower clock at
 least one full clk_core cycle in hardware. It also keeps a zero-delay
 simulation in step with the hardware, because there the divided clocks rise
 after the clk_core registers of the same edge have already taken their new
-values.
+values. Configuration registers are the one exception, since a sample
+in flight may use the old or the new value of a register write (interface
+section 3).
 
 3.2 Reset domains
 -----------------
