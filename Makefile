@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD := $(CURDIR)/build
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # ---------------------------------------------------------------------------
 # Content checksums
@@ -27,6 +28,7 @@ endef
 CLEAN_DIRS :=
 
 include $(sort $(wildcard flow/*/level.mk))
+include $(sort $(wildcard flow/*/equiv.mk))
 
 .PHONY: FORCE clean
 FORCE:
