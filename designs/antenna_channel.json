@@ -74,6 +74,7 @@
       "rtl/pad_supply_vss.sv",
       "rtl/record_build.sv",
       "rtl/record_queue.sv",
+      "rtl/reset_mux.sv",
       "rtl/reset_sync.sv",
       "rtl/slot_control.sv",
       "rtl/slot_queue.sv",

@@ -35,6 +35,7 @@
     "rtl/pad_supply_vss.sv",
     "rtl/record_build.sv",
     "rtl/record_queue.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/slot_control.sv",
     "rtl/slot_queue.sv",
@@ -105,7 +106,8 @@
   "model": "model/bsr_model/__init__.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "antenna_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

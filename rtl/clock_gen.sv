@@ -172,8 +172,25 @@ module clock_gen
   end
 
   // Reset nets come straight from the pad in test mode.
-  assign rst_core_n = test_mode ? rst_pad_n : rst_core_q;
-  assign rst_div2_n = test_mode ? rst_pad_n : rst_div2_q;
-  assign rst_div4_n = test_mode ? rst_pad_n : rst_div4_q;
+  reset_mux u_core_bypass (
+    .rst_func_n (rst_core_q),
+    .rst_test_n (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_core_n)
+  );
+
+  reset_mux u_div2_bypass (
+    .rst_func_n (rst_div2_q),
+    .rst_test_n (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_div2_n)
+  );
+
+  reset_mux u_div4_bypass (
+    .rst_func_n (rst_div4_q),
+    .rst_test_n (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_div4_n)
+  );
 
 endmodule

@@ -9,7 +9,10 @@ module pad_in
   output logic core
 );
 
-  // Pad supplies are joined by the pad ring, not in the netlist.
+  // Pad supplies are joined by the pad ring, not in the netlist. The cell is
+  // kept, since a pad whose input nothing reads yet (spare scan inputs) would
+  // otherwise be removed from the ring.
+  (* keep *)
   sg13g2_IOPadIn u_cell (
     .pad (pad),
     .p2c (core)

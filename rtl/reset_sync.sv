@@ -22,6 +22,11 @@ module reset_sync
 
   // In test mode the reset net follows its input directly, so shifted data
   // never resets a register.
-  assign rst_n = test_mode ? rst_in_n : released;
+  reset_mux u_bypass (
+    .rst_func_n (released),
+    .rst_test_n (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
 
 endmodule
