@@ -145,10 +145,11 @@ passes one ``clock_mux`` (``u_core_mux``, ``u_div2_mux``, ``u_div4_mux``,
 branch also passes a delay stage sized to the divider flop's clock-to-output
 at the slow corner, so that the three clocks leave the generator together.
 
-``core_phase[1:0]`` is a clk_core register that holds 0 in the clk_core cycle
-that starts at a clk_div4 rising edge, then 1, 2 and 3. It is fanned out to the
-partitions, each of which registers it once more on its own clk_core pin, so
-the value inside a partition is the same as at the top.
+``core_phase[1:0]`` tells the partitions which clk_core cycle of the clk_div4
+period is current. Inside a partition it holds 0 in the clk_core cycle that
+starts at a clk_div4 rising edge, then 1, 2 and 3. Each partition registers
+the port once on clk_core, so the generator's register runs one cycle ahead
+(it holds 3 in that cycle).
 
 Paths among clk_core, clk_div2 and clk_div4 are all timed, with no false path
 or clock group between them. Only adc_clk and host_clk cross through
@@ -184,6 +185,13 @@ There are three reset pads, each active low.
 
 Each pad is synchronized at the top once for every clock that it resets, by a
 ``reset_sync`` with asynchronous assertion and a two-stage synchronous release.
+The host receiver and the inbound FIFO's write side are reset by either
+``host_rst_n`` or ``core_rst_n``, taken together at the pads into one
+synchronizer on host_clk, so a packet that starts two host_clk cycles after the
+later release is taken. The FIFO's read side and the decoder wait for
+``rst_div2_n`` as well. In test mode every reset net passes a ``reset_mux`` (one
+kit multiplexer) that selects the pad, so the pad path leaves timing when
+``test_mode`` is held low.
 The minimum lengths cover the slowest clock that each reset must clear with at
 least four edges. 24 ref_clk cycles are 4.7 host_clk cycles and 7.5 adc_clk
 cycles. 8 adc_clk cycles are 6.4 clk_div4 cycles. 8 host_clk cycles are 20.5
@@ -194,7 +202,9 @@ divided clocks change only at clk_core edges and never give a short pulse.
 While it is asserted the counter is held at 0 and the divided clocks stop
 high. On release the counter starts first. ``rst_core_n``,
 ``rst_div2_n`` and ``rst_div4_n`` are released together 16 clk_core cycles
-later, at a clk_core edge that is also a clk_div4 rising edge, so every
+later. One clk_core register is set at the edge that starts phase 3, and the
+reset flop of each of the three domains takes it at the next edge, which is a
+rising edge of all three clocks. So every
 divided domain sees at least four clock edges in reset and all four partitions
 leave reset on the same edge. The partitions receive these three resets as
 timed inputs.
