@@ -663,8 +663,12 @@ module bsr_top_tb;
   // ---------------------------------------------------------------------------
   // Command interpreter
   // ---------------------------------------------------------------------------
+  logic run_finished = 1'b0;
+
   task automatic finish_run();
     int missing;
+    if (run_finished) return;
+    run_finished = 1'b1;
     missing = 0;
     for (int r = 0; r < rec_count; r++) begin
       if (!rec_matched[r]) begin

@@ -395,7 +395,7 @@ def case_workload():
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups, entries, channels)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     case.command("wait_index", 8 * 20)
     case.command("rate", 0)
     case.command("wait_index", 8 * 350)
@@ -417,7 +417,7 @@ def case_round():
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups, entries, channels)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     case.command("wait_records", 8, 0, 200)
     case.read(T_STATUS, 0, 0x3)
     final_checks(case, len(records))
@@ -444,7 +444,7 @@ def case_replay():
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups, entries, channels)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     final_checks(case, len(records), 1200)
     add_exact(case, records)
     return case
@@ -499,7 +499,7 @@ def case_calibration():
         case.read(partition_base(antenna) + P_HOP, 9 | (2 << 8), 0xFFFF)
         case.read(partition_base(antenna) + cal_address(5, channels[5]), (1 << 42) - 1)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     final_checks(case, len(records))
     add_exact(case, records)
     return case
@@ -539,7 +539,7 @@ def case_modes():
     _, records = finish_exact(case, replies, setups, segments[0][1], segments)
     configure(case, segments[0][1], setups, entries, channels)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     for start, top in segments[1:]:
         case.command("wait_index", 8 * start)
         write_top(case, top)
@@ -551,6 +551,17 @@ def case_modes():
 def traffic(case, first, period, rounds, top, amplitude=80, slots=range(SLOTS), spacing=9):
     return [make_reply(case, s, first + spacing * k + period * r, top, amplitude)
             for r in range(rounds) for k, s in enumerate(slots)]
+
+
+def start_time_after_start(case):
+    """Read START_TIME once the FIFO reader has surely started.
+
+    The reader starts about 12 samples into the stream (fill of 3, two
+    synchronizer stages), so an immediate read can meet the start edge and
+    read 0. Sample 40 lies well after it at every clock phase.
+    """
+    case.command("wait_index", 40)
+    case.command("start_time")
 
 
 def restore_value(address):
@@ -615,7 +626,7 @@ def case_readback():
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     for step in range(60):
         case.command("wait_index", 8 * (30 + 3 * step))
         case.read([T_TIME, T_SAMPLES, T_INFO, P_INFO, 0x3000 + P_CTRL][step % 5],
@@ -637,7 +648,7 @@ def case_host_reset():
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     # Writes cut short must leave DET_THRESHOLD as it was
     for index, nibble in enumerate((1, 5, 13, 20)):
         case.command("wait_index", 8 * (60 + 40 * index))
@@ -682,7 +693,7 @@ def case_core_reset():
     early = [r for r in records if r.end < 160]
     configure(case, top, setups)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     case.command("wait_records", len(early), 0, 200)
     epochs = []
     for e, (index, length_core) in enumerate(((180, 128), (380, MIN_CORE))):
@@ -718,7 +729,7 @@ def case_adc_reset():
     early = [r for r in records if r.end < 125]
     configure(case, top, setups)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     case.command("wait_records", len(early), 0, 200)
     epochs = []
     total = len(early)
@@ -755,7 +766,7 @@ def case_min_resets():
     early = [r for r in records if r.end < 120]
     configure(case, top, setups)
     case.command("stream")
-    case.command("start_time")
+    start_time_after_start(case)
     case.command("wait_records", len(early), 0, 200)
     epochs = []
     total = len(early)
