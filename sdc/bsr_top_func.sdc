@@ -139,7 +139,5 @@ foreach {launch capture} {
 set_input_delay -clock clk_core -max 3.125 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0   [get_ports {scan_in[*]}]
 
-# scan_out shows the last register of each chain, which carries test data
-# only in shift mode, and nothing outside samples it in this mode. The path
-# exists once the chains are stitched.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out is driven low until the chains are stitched in the layout, so it
+# has no timing path and takes no constraint in this mode.

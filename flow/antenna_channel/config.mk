@@ -41,6 +41,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 
 # The outline is derived from the netlist's cell area before initialization
 export PARTITION_UTILIZATION = 0.64
+export PLACEMENT_GROWTH      = 1.04
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
 
 # Scan flops go in before the power grid is built

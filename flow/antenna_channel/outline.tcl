@@ -50,6 +50,11 @@ set site_width  0.48
 set row_height  3.78
 set margin      4.80
 
+# Placement adds tie cells and repair buffers, about 4% of the cell area in
+# the first placements, so the outline allows for them and the placed design
+# lands on the target utilization.
+set placement_growth $::env(PLACEMENT_GROWTH)
+set cell_area  [expr {$cell_area * $placement_growth}]
 set core_area  [expr {($cell_area + $macro_area) / $utilization}]
 set min_width  [expr {$macro_row_width + 2 * $halo + 2 * 40.0}]
 set core_width [expr {max(sqrt($core_area), $min_width)}]
