@@ -132,10 +132,15 @@ module record_build
         rec_valid <= 1'b1;
       else if (rec_ready)
         rec_valid <= 1'b0;
-      if (start)
-        rec_mag[16*start_antenna +: 16] <= magnitude;
-      if (cordic_done)
-        rec_phase[8*antenna +: 8] <= cordic_phase_out;
+      // Fixed slices with an antenna compare, because a slice at a variable
+      // offset becomes a shifted read past the ends of the field in a
+      // flattened netlist, which some simulators return as zero.
+      for (int a = 0; a < 4; a++) begin
+        if (start && (start_antenna == 2'(a)))
+          rec_mag[16*a +: 16] <= magnitude;
+        if (cordic_done && (antenna == 2'(a)))
+          rec_phase[8*a +: 8] <= cordic_phase_out;
+      end
       if (record_done) begin
         rec_slot <= head;
         rec_time <= stamp[index];
