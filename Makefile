@@ -35,3 +35,47 @@ FORCE:
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# ---------------------------------------------------------------------------
+# Placed design checks
+# ---------------------------------------------------------------------------
+
+.PHONY: check-placed-antenna_channel check-placed-bsr_top test-check-placed
+
+# Legal placement, macros included, and VDD and VSS in one piece
+check-placed-antenna_channel: $(CHANNEL_RESULTS)/3_place.def
+	ODB=$(CHANNEL_RESULTS)/3_place.odb \
+	  $(call layout_script,scripts/check_placed.tcl,$(CHANNEL_BUILD)/place/check_placed.log)
+
+check-placed-bsr_top: $(TOP_RESULTS)/3_place.def
+	ODB=$(TOP_RESULTS)/3_place.odb \
+	  $(call layout_script,scripts/check_placed.tcl,$(TOP_BUILD)/place/check_placed.log)
+
+# The check must fail on two SRAMs placed over each other
+test-check-placed: $(CHANNEL_RESULTS)/3_place.def
+	ODB=$(CHANNEL_RESULTS)/3_place.odb BAD_ODB=$(BUILD)/bad_overlap.odb \
+	  $(call layout_script,tests/faults/overlap_macro.tcl,$(BUILD)/bad_overlap.log)
+	! ( ODB=$(BUILD)/bad_overlap.odb \
+	  $(call layout_script,scripts/check_placed.tcl,$(BUILD)/bad_overlap_check.log) )
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: check check-model check-function check-flow check-equiv
+
+# Function first, then both levels through placement, then the proofs
+check: check-model check-function check-flow check-equiv
+
+check-model:
+	python3 -m pytest -q model/tests
+
+check-function:
+	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
+	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
+
+check-flow: place-antenna_channel check-floorplan-antenna_channel test-check-floorplan \
+            check-placed-antenna_channel test-check-placed early-antenna_channel \
+            place-bsr_top check-placed-bsr_top early-bsr_top picture-antenna_channel picture-bsr_top
+
+check-equiv: equiv-antenna_channel equiv-bsr_top test-equiv-fails
