@@ -2,9 +2,9 @@
 .. design_review.rst : review findings, fixes and covering checks
 .. ---------------------------------------------------------------------------
 
-==========================
+============================
 BSR receiver: design review
-==========================
+============================
 
 1. Findings
 ===========
@@ -17,45 +17,52 @@ A check that does not exist yet is marked as open.
 
 .. table:: Review findings
 
-   =====  ========  ==========================================  ==========================================  ==========================================
-   id     severity  failing case                                fix                                         covering test or run
-   =====  ========  ==========================================  ==========================================  ==========================================
-   DR-1   serious   A 7 mm2 die with a 350 um pad ring leaves   Partition outline from the measured cell    First floorplan run record, signoff/pending
-                    3.56 mm2 of core, while four partitions at  area at 64%; die area carried as a miss     key die_area; open until the first top
-                    64% need about 0.97 mm2 each.               from the first floorplan; cell count not    floorplan.
-                                                                cut to fit.
-   DR-2   serious   ``adc_rst_n`` alone clears the write        Each crossing FIFO reset by either domain   Testbench reset runs (open until the
-                    pointer while the reader keeps its own:     reset, synchronized into both clocks;       testbench lands).
-                    the reader sees 14 entries of 8 and         nothing valid until both sides are out of
-                    replays stale samples.                      reset; host decoder drops cut packets.
-   DR-3   serious   An asynchronous ``core_rst_n`` on the       Divider counter reset synchronously on      Testbench reset runs at minimum length
-                    divider flops cuts a clk_div2 pulse to      clk_core; domain resets released 16         from a random start state; four-state
-                    0.25 ns, and the divided domains stay       clk_core cycles after the dividers;         simulation (open).
-                    unreset while the clocks are stopped.       minimum lengths in plan section 3.2.
-   DR-4   serious   A weight pass of 64 reads before the        Weights from the live correlation; one      Testbench run with every slot detecting in
-                    replay loses the oldest preamble samples,   replay per detection, oldest first, from    one round (open).
-                    and the eighth slot finds none.             the preamble's first sample.
-   DR-5   serious   With a common decimation phase, eight       Staggered decimation phase per slot         Testbench latency measurement for every
-                    outputs meet in one clk_div4 cycle and the  (plan section 4.3); output held two         slot; placed timing of the decimator to
-                    last slot waits 15.5 cycles against 12.     clk_core cycles before its capture edge.    tracker handoff (open).
-   DR-6   serious   At 9 to 12 slots the first memory formats   Three samples in two words and three        Testbench calibration run over all 50
-                    hold 42 samples and 42 channels per slot.   entries in two words (plan section 2.2).    channels of every slot; replays covering
-                                                                                                            all 64 positions (open).
-   DR-7   serious   Host data launched on the tx_clk edge       tx_clk from its own flop one clk_core       Sign-off output timing of ``host_tx_*`` at
-                    misses 3.0 ns of hold by about 3.2 ns.      period ahead of clk_div4.                   both corners (open until routing).
-   DR-8   serious   Crossing skew among the three clocks left   Pin arrival and partition trees matched     Project insertion and skew script (open
-                    no room for OCV under 0.6 ns.               within 0.1 ns, trees at most 1.0 ns.        until the clock trees are built).
-   DR-9   minor     ADC FIFO read side fed through the          Separate west branch through the middle     Insertion script, west strip (open).
-                    partition taps reaches 3.6 ns insertion.    channel.
-   DR-10  minor     A one-cycle ``cfg_rvalid`` is lost before   Decode, readback and record queue on        Testbench readback run with an assertion
-                    the next clk_div4 edge; a request held one  clk_div2; only the transmitter on           of one response per request (open).
-                    clk_div4 cycle is taken twice.              clk_div4.
-   DR-11  minor     ``test_mode`` falling mid-cycle, shifted    ``test_mode`` changes only under reset;     Scan shift simulation; four-state
-                    zeros through reset synchronizers, SRAM     resets from the pads in test mode; SRAMs    simulation (open).
-                    writes during shift.                        disabled in test mode.
-   DR-12  serious   At 9 to 12 slots replays run at 16 MS/s     None in this release. ``SLOTS`` is 8, where  Plan section 10.3 (arithmetic); testbench
-                    against 4 MS/s of writes per slot. With     the eighth replay starts at 41 samples of   run with every slot detecting in one round
-                    six or more slots detecting together the    64. A larger ``SLOTS`` needs a faster       at the configured value (open).
-                    sixth replay's start is 67 samples old and  replay or a longer buffer region.
-                    is overwritten before it is read.
-   =====  ========  ==========================================  ==========================================  ==========================================
+   ======  =========  ============================================  ============================================  ============================================
+   id      severity   failing case                                  fix                                           covering test or run                        
+   ======  =========  ============================================  ============================================  ============================================
+   DR-1    serious    A 7 mm2 die with a 350 um pad ring leaves     Partition outline from the measured cell      runs/bsr_top_first_placement.rst (9.48 mm2);
+                      3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  signoff/pending key die_area.
+                      64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to
+                                                                    fit.
+   DR-2    serious    adc_rst_n alone clears the write pointer      Each crossing FIFO reset by either domain     Testbench runs host_reset, core_reset and
+                      while the reader keeps its own: the reader    reset, synchronized into both clocks;         adc_reset (each reset alone in traffic, an
+                      sees 14 entries of 8 and replays stale        nothing valid until both sides are out of     access in the first cycle after release).
+                      samples.                                      reset; host decoder drops cut packets.
+   DR-3    serious    An asynchronous core_rst_n on the divider     Divider counter reset synchronously on        Testbench runs min_resets and adc_reset
+                      flops cuts a clk_div2 pulse to 0.25 ns, and   clk_core; domain resets released 16 clk_core  (minimum lengths alone and together, from
+                      the divided domains stay unreset while the    cycles after the dividers; minimum lengths    the start state at time zero). Four-state
+                      clocks are stopped.                           in plan section 3.2.                          simulation open.
+   DR-4    serious    A weight pass of 64 reads before the replay   Weights from the live correlation; one        Testbench run round (every slot detecting in
+                      loses the oldest preamble samples, and the    replay per detection, oldest first, from the  one round, twice, exact records).
+                      eighth slot finds none.                       preamble's first sample.
+   DR-5    serious    With a common decimation phase, eight         Staggered decimation phase per slot (plan     Testbench runs round and workload (latency
+                      outputs meet in one clk_div4 cycle and the    section 4.3); decimator output held across    of every slot, 9 of 12). Fast-corner timing
+                      last slot waits 15.5 cycles against 12.       its capture edge.                             of the handoff open until the clock tree.
+   DR-6    serious    At 9 to 12 slots the first memory formats     Three samples in two words and three entries  Testbench runs calibration (all 50 channels
+                      hold 42 samples and 42 channels per slot.     in two words (plan section 2.2).              of every slot on every partition) and replay
+                                                                                                                  (all 64 positions of every slot's region).
+   DR-7    serious    Host data launched on the tx_clk edge misses  tx_clk from its own flop one clk_core period  Sign-off output timing of host_tx_* at both
+                      3.0 ns of hold by about 3.2 ns.               ahead of clk_div4.                            corners (open until routing). Placed slow-
+                                                                                                                  corner setup slack of tx_clk is +4.4 ns.
+   DR-8    serious    Crossing skew among the three clocks left no  Pin arrival and partition trees matched       Project insertion and skew script (open
+                      room for OCV under 0.6 ns.                    within 0.1 ns, trees at most 1.0 ns.          until the clock trees are built).
+   DR-9    minor      ADC FIFO read side fed through the partition  Separate west branch through the middle       Insertion script, west strip (open).
+                      taps reaches 3.6 ns insertion.                channel.
+   DR-10   minor      A one-cycle cfg_rvalid is lost before the     Decode, readback and record queue on          Testbench run readback, and an assertion of
+                      next clk_div4 edge; a request held one        clk_div2; only the transmitter on clk_div4.   one response per request in every run.
+                      clk_div4 cycle is taken twice.
+   DR-11   minor      test_mode falling mid-cycle, shifted zeros    test_mode changes only under reset; resets    Scan shift simulation; four-state simulation
+                      through reset synchronizers, SRAM writes      from the pads in test mode; SRAMs disabled    (both open).
+                      during shift.                                 in test mode.
+   DR-12   serious    At 9 to 12 slots replays run at 16 MS/s       None in this release. SLOTS is 8, where the   Plan section 10.3 (arithmetic); testbench
+                      against 4 MS/s of writes per slot. With six   eighth replay starts at 41 samples of 64. A   run round at SLOTS = 8.
+                      or more slots detecting together the sixth    larger SLOTS needs a faster replay or a
+                      replay's start is 67 samples old and is       longer buffer region.
+                      overwritten before it is read.
+   DR-13   serious    Zero-delay simulation: the divided clocks     Registers feeding a slower clock change only  Testbench run workload (slot rate 100%).
+                      rise after the clk_core registers of the      between its edges (plan section 3.1);
+                      same edge have updated, so a clk_core         decimator output, seed acknowledge and reset
+                      register changing at a shared edge is seen a  release reworked.
+                      cycle early (lane position 3 lost all
+                      outputs in the first chip run).
+   ======  =========  ============================================  ============================================  ============================================

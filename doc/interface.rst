@@ -123,18 +123,18 @@ that time may use either the old or the new value, and that order is free.
 
 .. table:: Partition register map
 
-   ===================  ======  ====  =========  =================================================================
-   address              name    type  reset      fields
-   ===================  ======  ====  =========  =================================================================
-   0x000                CTRL    rw    0x8260     [0] track_en, [1] leak_en, [7:4] ki, [11:8] kp, [15:12] lshift
-   0x001                IQ      rw    0x400      [11:0] gain (1024 is unity), [27:16] phase (signed)
-   0x002                HOP     rw    0          [3:0] slot, [13:8] channel; a write starts a seed load
-   0x003                INFO    ro    note 1     [3:0] SLOTS, [7:4] LANES
-   0x004                SAMPLES ro    0          [31:0] valid samples taken since reset, wrapping
-   0x100 + s            FREQ    rw    0          [23:0] frequency word of slot ``s`` (signed, turns times 2^24
-                                                 per sample)
-   0x400 + 64 s + c     CAL     rw    none       [41:0] calibration entry of slot ``s``, channel ``c`` (c < 50)
-   ===================  ======  ====  =========  =================================================================
+   ===================  =======  ====  =========  =================================================================
+   address              name     type  reset      fields
+   ===================  =======  ====  =========  =================================================================
+   0x000                CTRL     rw    0x8260     [0] track_en, [1] leak_en, [7:4] ki, [11:8] kp, [15:12] lshift
+   0x001                IQ       rw    0x400      [11:0] gain (1024 is unity), [27:16] phase (signed)
+   0x002                HOP      rw    0          [3:0] slot, [13:8] channel; a write starts a seed load
+   0x003                INFO     ro    note 1     [3:0] SLOTS, [7:4] LANES
+   0x004                SAMPLES  ro    0          [31:0] valid samples taken since reset, wrapping
+   0x100 + s            FREQ     rw    0          [23:0] frequency word of slot ``s`` (signed, turns times 2^24
+                                                  per sample)
+   0x400 + 64 s + c     CAL      rw    none       [41:0] calibration entry of slot ``s``, channel ``c`` (c < 50)
+   ===================  =======  ====  =========  =================================================================
 
 Note 1: the INFO register gives the elaborated ``SLOTS`` and ``LANES``.
 

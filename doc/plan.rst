@@ -2,9 +2,9 @@
 .. plan.rst : BSR receiver specification, floorplan and clocking
 .. ---------------------------------------------------------------------------
 
-================================
+==================================
 BSR receiver: design specification
-================================
+==================================
 
 1. Design
 =========
@@ -330,12 +330,12 @@ Each slot dumps on its own phase of the 8-sample period, when the sample count
 
 .. table:: Decimation phase of lane l, position p
 
-   ==============  ======================================  ======================================
-   SLOTS           phase                                   outputs
-   ==============  ======================================  ======================================
-   4 to 8          ``4 l + p``                             one per clk_div4 cycle at most
-   9 to 12         ``(2 l + (p mod 2) + 4 (p div 2)) mod 8``  one per clk_div2 edge at most
-   ==============  ======================================  ======================================
+   ==============  ===========================================  ======================================
+   SLOTS           phase                                        outputs
+   ==============  ===========================================  ======================================
+   4 to 8          ``4 l + p``                                  one per clk_div4 cycle at most
+   9 to 12         ``(2 l + (p mod 2) + 4 (p div 2)) mod 8``    one per clk_div2 edge at most
+   ==============  ===========================================  ======================================
 
 Positions 0 and 1 of every lane share one clk_div2 capture edge, and positions
 2 and 3 the next. At 9 to 12 slots the positions that share an edge take

@@ -21,22 +21,22 @@ west edge).
 
 The main figures of the run are listed below.
 
-========================================= ================================
-figure                                    value
-========================================= ================================
-cells after synthesis (SRAMs aside)       21,411
-cell area after synthesis                 333,372 um2
+========================================== ================================
+figure                                     value
+========================================== ================================
+cells after synthesis (SRAMs aside)        21,411
+cell area after synthesis                  333,372 um2
 cell area with scan flops, for the outline 380,966 um2
-SRAM area                                 249,079 um2
-core                                      992.64 x 994.14 um (0.987 mm2)
-die                                       1002.24 x 1003.74 um
-scan flops                                3,272
-cells after placement                     24,006
-utilization after placement               65.9%
-setup WNS, slow corner, placement         +0.947 ns
-setup TNS                                 0.000 ns
-hold, ideal clocks, before the tree       -0.453 ns
-========================================= ================================
+SRAM area                                  249,079 um2
+core                                       992.64 x 994.14 um (0.987 mm2)
+die                                        1002.24 x 1003.74 um
+scan flops                                 3,272
+cells after placement                      24,006
+utilization after placement                65.9%
+setup WNS, slow corner, placement          +0.947 ns
+setup TNS                                  0.000 ns
+hold, ideal clocks, before the tree        -0.453 ns
+========================================== ================================
 
 2. Cells per unit
 =================
