@@ -32,12 +32,9 @@ module record_build
   // Finished slots in order
   // ---------------------------------------------------------------------------
 
-  logic                  empty;
-  logic [3:0]            head;
-  logic [INDEX_BITS-1:0] index;
-  logic                  record_done;
-
-  assign index = head[INDEX_BITS-1:0];
+  logic       empty;
+  logic [3:0] head;
+  logic       record_done;
 
   slot_queue u_record_order (
     .clk       (clk),
@@ -69,6 +66,63 @@ module record_build
   end
 
   // ---------------------------------------------------------------------------
+  // Head slot
+  // ---------------------------------------------------------------------------
+
+  // The head slot is registered first, as a number and as a one-hot select,
+  // and its correlation one cycle later. Neither the queue pointer nor the
+  // slot multiplexer then lies on the path into the magnitude sum. The slot's
+  // values hold still until its record is handed over, because the slot
+  // starts no detection meanwhile.
+  logic                  chosen;
+  logic                  loaded;
+  logic [3:0]            slot;
+  logic [SLOTS-1:0]      slot_select;
+  logic [INDEX_BITS-1:0] index;
+  logic [119:0]          selected;
+  logic [119:0]          slot_correlation;
+
+  assign index = slot[INDEX_BITS-1:0];
+
+  always_comb begin
+    selected = '0;
+    for (int s = 0; s < SLOTS; s++)
+      selected |= correlation[s] & {120{slot_select[s]}};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen      <= 1'b0;
+      loaded      <= 1'b0;
+      slot        <= '0;
+      slot_select <= '0;
+    end else begin
+      if (record_done) begin
+        chosen <= 1'b0;
+        loaded <= 1'b0;
+      end else if (!chosen) begin
+        chosen <= !empty;
+      end else begin
+        loaded <= 1'b1;
+      end
+      if (!chosen) begin
+        slot <= head;
+        for (int s = 0; s < SLOTS; s++)
+          slot_select[s] <= (head == 4'(s));
+      end
+    end
+  end
+
+  // The load depends on the two flags alone, so that the CORDIC's step count
+  // stays off the enable of these registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_correlation <= '0;
+    else if (chosen && !loaded)
+      slot_correlation <= selected;
+  end
+
+  // ---------------------------------------------------------------------------
   // Antenna sequence
   // ---------------------------------------------------------------------------
 
@@ -82,9 +136,9 @@ module record_build
   logic [15:0] magnitude;
 
   assign record_done   = cordic_done && (antenna == 2'd3);
-  assign start         = busy ? (cordic_done && !record_done) : (!empty && (!rec_valid || rec_ready));
+  assign start         = busy ? (cordic_done && !record_done) : (loaded && (!rec_valid || rec_ready));
   assign start_antenna = busy ? antenna + 2'd1 : 2'd0;
-  assign vector        = correlation[index][30*start_antenna +: 30];
+  assign vector        = slot_correlation[30*start_antenna +: 30];
   assign magnitude     = 16'(absolute(vector[14:0])) + 16'(absolute(vector[29:15]));
 
   function automatic logic [14:0] absolute(input logic [14:0] value);
@@ -142,7 +196,7 @@ module record_build
           rec_phase[8*a +: 8] <= cordic_phase_out;
       end
       if (record_done) begin
-        rec_slot <= head;
+        rec_slot <= slot;
         rec_time <= stamp[index];
         rec_bits <= bits[index] << (6'd63 - last_bit);
       end
