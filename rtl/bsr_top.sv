@@ -460,6 +460,7 @@ module bsr_top
   combiner u_combiner (
     .clk             (clk_div2),
     .rst_n           (rst_div2_n),
+    .test_mode       (test_mode_in),
     .slot_valid      (slot_valid),
     .slot_id         (slot_id),
     .slot_i          (slot_i),

@@ -7,6 +7,7 @@ module combiner
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [3:0]  slot_valid,
   input  logic [15:0] slot_id,
@@ -44,6 +45,31 @@ module combiner
 );
 
   // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The domain reset is registered once more inside the combiner, so that
+  // its own registers take their release from a flop placed among them
+  // rather than from the end of the chip-wide reset net. The combiner leaves
+  // reset one clock cycle after the other clk_div2 registers.
+  logic release_q;
+  logic local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      release_q <= 1'b0;
+    else
+      release_q <= 1'b1;
+  end
+
+  reset_mux u_reset_bypass (
+    .rst_func_n (release_q),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (local_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
   // Antenna agreement
   // ---------------------------------------------------------------------------
 
@@ -73,7 +99,7 @@ module combiner
 
   slot_queue u_replay_order (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (local_rst_n),
     .push      (pre_req),
     .push_slot (pre_slot),
     .pop       (replay_take && pre_last[0]),
@@ -121,8 +147,8 @@ module combiner
   logic [39:0] in_sample_q;
   logic [23:0] in_time;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       in_valid    <= 1'b0;
       in_replayed <= 1'b0;
       in_last     <= 1'b0;
@@ -183,7 +209,7 @@ module combiner
 
   slot_control u_slot_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .in_valid        (in_valid),
     .in_replayed     (in_replayed),
     .in_last         (in_last),
@@ -228,7 +254,7 @@ module combiner
 
   weighted_sum u_weighted_sum (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .in_valid     (decode_valid),
     .in_slot      (decode_slot),
     .in_negate    (decode_negate),
@@ -252,7 +278,7 @@ module combiner
 
   matched_filter u_matched_filter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .in_valid    (sum_valid),
     .in_slot     (sum_slot),
     .in_negate   (sum_negate),
@@ -266,7 +292,7 @@ module combiner
 
   record_build u_record_build (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .finish_valid   (finish_valid),
     .finish_slot    (finish_slot),
     .correlation    (correlation),
