@@ -133,13 +133,20 @@ module record_build
   logic        start;
   logic [1:0]  start_antenna;
   logic [29:0] vector;
-  logic [15:0] magnitude;
+  logic [63:0] magnitude;
 
   assign record_done   = cordic_done && (antenna == 2'd3);
   assign start         = busy ? (cordic_done && !record_done) : (loaded && (!rec_valid || rec_ready));
   assign start_antenna = busy ? antenna + 2'd1 : 2'd0;
   assign vector        = slot_correlation[30*start_antenna +: 30];
-  assign magnitude     = 16'(absolute(vector[14:0])) + 16'(absolute(vector[29:15]));
+
+  // Each antenna has its own magnitude sum on the loaded correlation, so the
+  // antenna multiplexer stays off the path into the record.
+  always_comb begin
+    for (int a = 0; a < 4; a++)
+      magnitude[16*a +: 16] = 16'(absolute(slot_correlation[30*a +: 15]))
+                            + 16'(absolute(slot_correlation[30*a + 15 +: 15]));
+  end
 
   function automatic logic [14:0] absolute(input logic [14:0] value);
     return (value ^ {15{value[14]}}) + 15'(value[14]);
@@ -191,7 +198,7 @@ module record_build
       // flattened netlist, which some simulators return as zero.
       for (int a = 0; a < 4; a++) begin
         if (start && (start_antenna == 2'(a)))
-          rec_mag[16*a +: 16] <= magnitude;
+          rec_mag[16*a +: 16] <= magnitude[16*a +: 16];
         if (cordic_done && (antenna == 2'(a)))
           rec_phase[8*a +: 8] <= cordic_phase_out;
       end
