@@ -293,8 +293,8 @@ def check_scan(design, require_chains, report):
         for terminal in terminals:
             net_of[terminal] = net
 
-    # Buffers and inverter pairs are passed through, and a terminal that is
-    # reached through an odd number of inverters is not counted.
+    # Buffers, lockup latches and inverter pairs are passed through, and a
+    # terminal that is reached through an odd number of inverters is not counted.
     def reached(net):
         found = []
         pending = [(net, 0)]
@@ -308,6 +308,10 @@ def check_scan(design, require_chains, report):
                 master = components.get(instance, ("",))[0]
                 if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
                     output = net_of.get((instance, "X"))
+                    if output:
+                        pending.append((output, inversions))
+                elif re.match(r"sg13g2_dllrq_", master) and pin == "D":
+                    output = net_of.get((instance, "Q"))
                     if output:
                         pending.append((output, inversions))
                 elif re.match(r"sg13g2_inv_", master) and pin == "A":

@@ -71,3 +71,6 @@ export PLACE_DENSITY       = 0.62
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
 export SETUP_SLACK_MARGIN  = 0.05
+
+# Chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -6,7 +6,7 @@ CHANNEL_BUILD   := $(BUILD)/antenna_channel
 CHANNEL_RESULTS := $(CHANNEL_BUILD)/results/ihp-sg13g2/antenna_channel/base
 CHANNEL_CONFIG  := flow/antenna_channel/config.mk
 CHANNEL_SDC     := sdc/antenna_channel_func.sdc
-CHANNEL_HOOKS   := $(CHANNEL_CONFIG) $(sort $(wildcard flow/antenna_channel/*.tcl))
+CHANNEL_HOOKS   := $(CHANNEL_CONFIG) $(addprefix flow/antenna_channel/,outline.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl)
 CHANNEL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/antenna_channel.json"))["files"]))')
 CHANNEL_NETLIST := $(CHANNEL_BUILD)/synth/netlist.v
 
@@ -56,7 +56,7 @@ $(CHANNEL_RESULTS)/2_floorplan.def: $(CHANNEL_BUILD)/floorplan/inputs.sum
 place-antenna_channel: $(CHANNEL_BUILD)/place/timing_slow.rpt
 
 $(CHANNEL_BUILD)/place/inputs.sum: $(CHANNEL_RESULTS)/2_floorplan.def FORCE
-	$(call update_sum,$(CHANNEL_RESULTS)/2_floorplan.def $(CHANNEL_CONFIG))
+	$(call update_sum,$(CHANNEL_RESULTS)/2_floorplan.def $(CHANNEL_CONFIG) flow/antenna_channel/scan_stitch.tcl)
 
 $(CHANNEL_RESULTS)/3_place.def: $(CHANNEL_BUILD)/place/inputs.sum
 	rm -f $(CHANNEL_RESULTS)/3_*
@@ -81,7 +81,7 @@ $(CHANNEL_BUILD)/place/layout.png: $(CHANNEL_RESULTS)/3_place.def scripts/layout
 # ---------------------------------------------------------------------------
 
 check-floorplan-antenna_channel: $(CHANNEL_RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --lef $(SYNTH_LEF_FILES) --config $(CHANNEL_CONFIG)
+	python3 scripts/check_floorplan.py --chains --def $< --lef $(SYNTH_LEF_FILES) --config $(CHANNEL_CONFIG)
 
 # The check must fail on a layout that breaks the plan
 test-check-floorplan:
