@@ -207,7 +207,10 @@ reset flop of each of the three domains takes it at the next edge, which is a
 rising edge of all three clocks. So every
 divided domain sees at least four clock edges in reset and all four partitions
 leave reset on the same edge. The partitions receive these three resets as
-timed inputs.
+timed inputs. The combiner takes ``rst_div2_n`` through one register of its
+own, which asserts at once and releases one clk_div2 cycle later, so the
+reset's fan-out starts inside the combiner's region. Its inputs hold their
+reset values in that cycle.
 
 A crossing FIFO is reset while either of its domain resets is asserted. Both
 resets are synchronized into both of its clocks, so both pointers and all
