@@ -106,12 +106,15 @@ proc place_near {inst reference} {
   $inst setPlacementStatus PLACED
 }
 
+# Timing repair removes buffers that it finds needless, so the port
+# buffers are kept from it.
 proc place_at_pin {inst bterm core} {
   set box [$bterm getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
 }
 
 set lockups 0
