@@ -7,4 +7,6 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 2.5 $::env(PNG)
+# Microns a pixel; a routed layout needs a coarser picture to stay small
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.5}]
+save_image -resolution $resolution $::env(PNG)

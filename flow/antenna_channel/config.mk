@@ -54,6 +54,9 @@ export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL           = $(FLOW_DIR)/rows.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 
+# Tracks on the cells' own grid, which the platform's tracks miss
+export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
+
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
@@ -74,3 +77,29 @@ export SETUP_SLACK_MARGIN  = 0.05
 
 # Chains are stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The library's fanout limit of 8 holds on clock nets too. The tree's own
+# options, the skew limit among them, are set by the tools' hook.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE     = 200
+export CTS_SKEW_LIMIT       = 0.08
+export PRE_CTS_TCL          = $(PROJECT)/tools/cts_args.tcl
+
+# The port delays follow the tree, so the SDC is read again before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CHANNEL_SDC_FILE       = $(PROJECT)/sdc/antenna_channel_func.sdc
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# Decap cells break the Metal1 spacing rule of the kit's deck
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

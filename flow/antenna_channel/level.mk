@@ -6,14 +6,22 @@ CHANNEL_BUILD   := $(BUILD)/antenna_channel
 CHANNEL_RESULTS := $(CHANNEL_BUILD)/results/ihp-sg13g2/antenna_channel/base
 CHANNEL_CONFIG  := flow/antenna_channel/config.mk
 CHANNEL_SDC     := sdc/antenna_channel_func.sdc
-CHANNEL_HOOKS   := $(CHANNEL_CONFIG) $(addprefix flow/antenna_channel/,outline.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl)
+CHANNEL_HOOKS   := $(CHANNEL_CONFIG) $(addprefix flow/antenna_channel/,outline.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl)
 CHANNEL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/antenna_channel.json"))["files"]))')
 CHANNEL_NETLIST := $(CHANNEL_BUILD)/synth/netlist.v
+CHANNEL_SRAMS   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Liberty of each corner, standard cells first
+channel_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach name,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(name)_$(2).lib)
+CHANNEL_SLOW_LIBS := $(call channel_libs,slow_1p08V_125C,slow_1p08V_125C)
+CHANNEL_TYP_LIBS  := $(call channel_libs,typ_1p20V_25C,typ_1p20V_25C)
+CHANNEL_FAST_LIBS := $(call channel_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
 CLEAN_DIRS += $(CHANNEL_BUILD)
 
 .PHONY: synth-antenna_channel floorplan-antenna_channel place-antenna_channel
 .PHONY: picture-antenna_channel check-floorplan-antenna_channel early-antenna_channel test-check-floorplan
+.PHONY: cts-antenna_channel grt-antenna_channel route-antenna_channel final-antenna_channel views-antenna_channel
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -75,6 +83,101 @@ picture-antenna_channel: $(CHANNEL_BUILD)/place/layout.png
 $(CHANNEL_BUILD)/place/layout.png: $(CHANNEL_RESULTS)/3_place.def scripts/layout_picture.tcl
 	DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES)" \
 	  $(call layout_picture,scripts/layout_picture.tcl,$(CHANNEL_BUILD)/place/picture.log)
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+cts-antenna_channel: $(CHANNEL_BUILD)/cts/clocks.rpt
+
+$(CHANNEL_BUILD)/cts/inputs.sum: $(CHANNEL_RESULTS)/3_place.def FORCE
+	$(call update_sum,$(CHANNEL_RESULTS)/3_place.def $(CHANNEL_CONFIG) $(CHANNEL_SDC) flow/antenna_channel/cts_repair.tcl tools/cts_args.tcl)
+
+$(CHANNEL_RESULTS)/4_cts.def: $(CHANNEL_BUILD)/cts/inputs.sum
+	rm -f $(CHANNEL_RESULTS)/4_* $(CHANNEL_RESULTS)/5_* $(CHANNEL_RESULTS)/6_*
+	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),cts) \
+	  > $(CHANNEL_BUILD)/cts/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/cts/flow.log; exit 1)
+	ODB=$(CHANNEL_RESULTS)/4_cts.odb DEF=$@ \
+	  $(call layout_script,scripts/write_def.tcl,$(CHANNEL_BUILD)/cts/def.log)
+
+# Insertion and skew of each clock at both corners
+$(CHANNEL_BUILD)/cts/clocks.rpt: $(CHANNEL_RESULTS)/4_cts.def scripts/report_clocks.tcl
+	ODB=$(CHANNEL_RESULTS)/4_cts.odb SDC=$(CHANNEL_SDC) REPORT=$@ PARASITICS=placement \
+	  CHANNEL_SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" CHANNEL_FAST_LIBS="$(CHANNEL_FAST_LIBS)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  $(call layout_script,scripts/report_clocks.tcl,$(CHANNEL_BUILD)/cts/clocks.log)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global routing is judged on its own, before the detailed router starts
+grt-antenna_channel: $(CHANNEL_RESULTS)/5_1_grt.odb
+
+$(CHANNEL_BUILD)/route/inputs.sum: $(CHANNEL_RESULTS)/4_cts.def FORCE
+	$(call update_sum,$(CHANNEL_RESULTS)/4_cts.def $(CHANNEL_CONFIG) flow/antenna_channel/route_layers.tcl)
+
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_BUILD)/route/inputs.sum
+	rm -f $(CHANNEL_RESULTS)/5_* $(CHANNEL_RESULTS)/6_*
+	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),$(CHANNEL_RESULTS)/5_1_grt.odb) \
+	  > $(CHANNEL_BUILD)/route/grt.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/route/grt.log; exit 1)
+
+route-antenna_channel: $(CHANNEL_RESULTS)/5_route.def
+
+$(CHANNEL_RESULTS)/5_route.def: $(CHANNEL_RESULTS)/5_1_grt.odb
+	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),route) \
+	  > $(CHANNEL_BUILD)/route/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/route/flow.log; exit 1)
+	ODB=$(CHANNEL_RESULTS)/5_route.odb DEF=$@ \
+	  $(call layout_script,scripts/write_def.tcl,$(CHANNEL_BUILD)/route/def.log)
+
+# ---------------------------------------------------------------------------
+# Final stage and views
+# ---------------------------------------------------------------------------
+
+final-antenna_channel: $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_BUILD)/final/clocks.rpt \
+                       $(CHANNEL_BUILD)/final/layout.png views-antenna_channel
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.def
+	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),finish) \
+	  > $(CHANNEL_BUILD)/final/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/final/flow.log; exit 1)
+
+# Trees and slack on the extracted layout, nominal wires at both corners
+$(CHANNEL_BUILD)/final/clocks.rpt: $(CHANNEL_RESULTS)/6_final.gds scripts/report_clocks.tcl
+	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(CHANNEL_SDC) REPORT=$@ PARASITICS=extracted \
+	  SPEF_SLOW=$(CHANNEL_RESULTS)/6_final.spef SPEF_FAST=$(CHANNEL_RESULTS)/6_final.spef \
+	  CHANNEL_SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" CHANNEL_FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
+	  $(call layout_script,scripts/report_clocks.tcl,$(CHANNEL_BUILD)/final/clocks.log)
+
+$(CHANNEL_BUILD)/final/layout.png: $(CHANNEL_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	DEF=$(CHANNEL_RESULTS)/6_final.def PNG=$@ RESOLUTION=3.2 LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES)" \
+	  $(call layout_picture,scripts/layout_picture.tcl,$(CHANNEL_BUILD)/final/picture.log)
+
+CHANNEL_VIEWS   := $(CHANNEL_BUILD)/views
+CHANNEL_CORNERS := slow typ fast
+
+views-antenna_channel: $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_VIEWS)/antenna_channel_$(corner).lib) \
+                       $(CHANNEL_VIEWS)/antenna_channel.lef $(CHANNEL_VIEWS)/antenna_channel.v \
+                       $(CHANNEL_VIEWS)/antenna_channel.spef
+
+$(CHANNEL_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.v $@
+
+$(CHANNEL_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.spef $@
+
+# The views read an SDC whose driving cells name no library cell, since
+# the slow library's buffer would count in every arc of every corner.
+$(CHANNEL_VIEWS)/views.sdc: $(CHANNEL_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(CHANNEL_VIEWS)/antenna_channel.lef: $(CHANNEL_VIEWS)/antenna_channel_slow.lib
+
+$(CHANNEL_VIEWS)/antenna_channel_%.lib: $(CHANNEL_VIEWS)/antenna_channel.spef $(CHANNEL_VIEWS)/views.sdc scripts/write_views.tcl
+	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(CHANNEL_VIEWS)/views.sdc SPEF=$< CORNER=$* OUT=$(CHANNEL_VIEWS) \
+	  LIBS="$(CHANNEL_$(shell echo $* | tr a-z A-Z)_LIBS)" $(if $(filter slow,$*),GEOMETRY=1) \
+	  $(call layout_script,scripts/write_views.tcl,$(CHANNEL_VIEWS)/$*.log)
 
 # ---------------------------------------------------------------------------
 # Checks
