@@ -35,6 +35,8 @@ module bsr_top_tb;
   localparam logic [7:0] OP_CUT_WRITE = 8'h0D;
   localparam logic [7:0] OP_REC_COUNT = 8'h0E;
   localparam logic [7:0] OP_READ_RST  = 8'h0F;
+  localparam logic [7:0] OP_HALT      = 8'h12;
+  localparam logic [7:0] OP_RANGE     = 8'h13;
 
   // ---------------------------------------------------------------------------
   // Chip pins
@@ -512,12 +514,13 @@ module bsr_top_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic hold_adc(input int cycles);
+  task automatic hold_adc(input int cycles, input logic resume);
     repeat (cycles) @(posedge adc_clk);
     #2;
     adc_rst_n   = 1'b1;
     adc_realign = 1'b1;
     adc_hold    = 1'b0;
+    if (resume) streaming = 1'b1;
   endtask
 
   task automatic hold_host(input int cycles);
@@ -545,7 +548,7 @@ module bsr_top_tb;
     if (which[2]) host_rst_n = 1'b0;
     fork
       if (which[0]) hold_core(int'(lengths[47:32]));
-      if (which[1]) hold_adc(int'(lengths[31:16]));
+      if (which[1]) hold_adc(int'(lengths[31:16]), flags[29]);
       if (which[2]) hold_host(int'(lengths[15:0]));
     join
   endtask
@@ -770,7 +773,7 @@ module bsr_top_tb;
           if (pc == 0 && extra[30]) begin
             fork
               if (argument[0]) hold_core(int'(data[47:32]));
-              if (argument[1]) hold_adc(int'(data[31:16]));
+              if (argument[1]) hold_adc(int'(data[31:16]), 1'b0);
               if (argument[2]) hold_host(int'(data[15:0]));
             join
           end else begin
@@ -809,6 +812,18 @@ module bsr_top_tb;
                            records_since_reset));
         end
         OP_READ_RST: read_during_reset(argument[15:0], data);
+        OP_HALT: begin
+          while (stream_index < int'(argument)) @(posedge adc_clk);
+          streaming = 1'b0;
+          if (stream_index != int'(argument))
+            fail($sformatf("stream halted at sample %0d, expected %0d", stream_index, argument));
+        end
+        OP_RANGE: begin
+          host_read(argument[15:0], value);
+          checks++;
+          if (value < data || value > 64'(extra))
+            fail($sformatf("READ %04h: expected %0d to %0d, got %0d", argument[15:0], data, extra, value));
+        end
         OP_END: finish_run();
         default: begin
           fail($sformatf("unknown command %02h at line %0d", op, pc));
