@@ -99,7 +99,8 @@
       "+test=host_reset +adc_phase_ps=14900 +host_phase_ps=29300",
       "+test=core_reset +adc_phase_ps=17200 +host_phase_ps=33700",
       "+test=adc_reset +adc_phase_ps=19500 +host_phase_ps=36100",
-      "+test=min_resets +adc_phase_ps=21800 +host_phase_ps=2700"
+      "+test=min_resets +adc_phase_ps=21800 +host_phase_ps=2700",
+      "+test=antennas +adc_phase_ps=24100 +host_phase_ps=11900"
     ]
   },
   "spec": "doc/plan.rst",

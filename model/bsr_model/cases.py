@@ -10,7 +10,8 @@ import numpy as np
 from .combiner import TopSetup, decode_slot, energy
 from .memories import CAL_CHANNELS, pack_entry
 from .partition import ChannelSetup, Seed, decimation_phase, run_partition
-from .stimulus import Reply, random_gains, reply_start, slot_frequency, synthesize
+from .stimulus import (REPLY_LEAD, Reply, random_gains, reply_start, shape, slot_frequency,
+                       synthesize)
 
 SLOTS = 8
 LANES = (SLOTS + 3) // 4
@@ -52,7 +53,8 @@ TOP_FIELDS = {T_CTRL: 0xF37, T_DET: 0xFFFF, T_VALID: 0xFFFFF, T_BITS: 0x1F,
 OPS = {"write": 0x01, "read": 0x02, "mask": 0x03, "stream": 0x04, "wait_index": 0x05,
        "wait_ns": 0x06, "reset": 0x07, "wait_records": 0x08, "rate": 0x09,
        "start_time": 0x0A, "bad_packet": 0x0B, "end": 0x0C, "cut_write": 0x0D,
-       "records_count": 0x0E, "read_reset": 0x0F, "monitor": 0x10, "epoch": 0x11}
+       "records_count": 0x0E, "read_reset": 0x0F, "monitor": 0x10, "epoch": 0x11,
+       "halt": 0x12, "read_range": 0x13}
 
 RESET_CORE, RESET_ADC, RESET_HOST = 1, 2, 4
 MIN_CORE, MIN_ADC, MIN_HOST = 24, 8, 8
@@ -89,11 +91,16 @@ class Case:
         self.command("read", address, expect & mask, 1)
 
     def reset(self, which, core=MIN_CORE, adc=MIN_ADC, host=MIN_HOST, adc_offset=None,
-              from_zero=False):
+              from_zero=False, resume=False):
         extra = 0 if adc_offset is None else (0x80000000 | adc_offset)
         if from_zero:
             extra |= 0x40000000
+        if resume:
+            extra |= 0x20000000
         self.command("reset", which, (core << 32) | (adc << 16) | host, extra)
+
+    def read_range(self, address, low, high):
+        self.command("read_range", address, low, high)
 
     # File writers
 
@@ -789,5 +796,150 @@ def case_min_resets():
     return case
 
 
+# ---------------------------------------------------------------------------
+# One antenna at a time, failed detections and sample counts
+# ---------------------------------------------------------------------------
+
+def carried(case, slot, first, top, amplitude, antenna, angle=None, sparse=False):
+    """Reply that reaches one antenna only."""
+    if sparse:
+        bits = [int(b) for b in case.rng.random(top.bits) < 0.25]
+    else:
+        bits = [int(b) for b in case.rng.integers(0, 2, top.bits)]
+    if angle is None:
+        angle = case.rng.uniform(0, 2 * np.pi)
+    gains = [0j] * 4
+    gains[antenna] = np.exp(1j * angle)
+    return Reply(slot, first, bits, gains, amplitude, top)
+
+
+def carrier_burst(length, slot, first, samples, amplitude, antenna):
+    """Unmodulated carrier of a slot on one antenna, over whole slot samples."""
+    extra = [np.zeros(length, dtype=complex) for _ in range(4)]
+    omega = 2 * np.pi * slot_frequency(slot) / 2**24
+    start = 8 * first + decimation_phase(slot, SLOTS) - REPLY_LEAD
+    levels = shape([1] * samples)
+    span = np.arange(start, start + len(levels))
+    extra[antenna][span] = amplitude * levels * np.exp(1j * omega * span)
+    return extra
+
+
+def slot_samples(count):
+    """Slot outputs that the first count samples give, over all slots."""
+    return sum((count - decimation_phase(s, SLOTS) + 7) // 8 for s in range(SLOTS))
+
+
+def case_antennas():
+    case = Case("antennas", 21)
+    top = TopSetup(det_en=1, weight_shift=3, reply_bits=2, chip=1, preamble=0x0FF0)
+    setups = base_setups()
+
+    # All slots at once, each on its own antenna, so that late replays
+    # decide most bits from one antenna's buffer. Mostly zeros, because a
+    # stale buffer word reads as a run of ones in FM0. The late replays
+    # carry their signal in I, which macro A alone holds for two of the
+    # three row positions.
+    replies = [carried(case, s, 40, top, 160, s % 4, sparse=True,
+                       angle=0.1 + np.pi * (s % 2) if s >= 4 else None) for s in range(SLOTS)]
+    # One slot alone, again and again
+    replies += [carried(case, 5, first, top, 160, 1) for first in (140, 200, 260)]
+    # In each pair of slots, a carrier burst that fails VALID_THRESHOLD while
+    # the other slot replies, then a reply of the burst slot. The weak reply
+    # of slot 6 sets DET_THRESHOLD to its first energy, so it is detected one
+    # sample late.
+    boundary = carried(case, 6, 382, top, 100, 2, angle=np.pi + 0.35)
+    bursts = []
+    for even in range(0, SLOTS, 2):
+        odd = even + 1
+        replies.append(carried(case, odd, 322, top, 160, odd % 4))
+        bursts.append((even, 330, even % 4))
+        if even != boundary.slot:
+            replies.append(carried(case, even, 382, top, 160, even % 4))
+        bursts.append((odd, 390, odd % 4))
+        replies.append(carried(case, odd, 442, top, 160, odd % 4))
+    replies.append(boundary)
+
+    length = 8 * 560
+    extra = [np.zeros(length, dtype=complex) for _ in range(4)]
+    for slot, first, antenna in bursts:
+        burst = carrier_burst(length, slot, first, 16, 160, antenna)
+        for a in range(4):
+            extra[a] += burst[a]
+    plan_exact(case, length, replies, setups, top, leak=6.0, extra=extra)
+    outputs = slot_outputs(case.streams, setups)
+
+    # Thresholds
+    busy = {s: set() for s in range(SLOTS)}
+    starts = [(r.slot, r.first, r.setup.reply_length) for r in replies]
+    starts += [(slot, first, 16) for slot, first, _ in bursts]
+    for slot, first, span in starts:
+        busy[slot].update(range(first - 1, first + span + 3))
+    quiet = max(energy(outputs[s], k) for s in range(SLOTS)
+                for k in range(24, len(outputs[s][0].vi)) if k not in busy[s])
+    lead = max(energy(outputs[slot], first - 1) for slot, first, _ in starts)
+    others = min(energy(outputs[slot], first) for slot, first, _ in starts
+                 if (slot, first) != (boundary.slot, boundary.first))
+    level = energy(outputs[boundary.slot], boundary.first)
+    sign = int(outputs[boundary.slot][2].vi[boundary.first])
+    if not (max(quiet, lead) < level < others and sign >= 16):
+        raise RuntimeError(f"antennas: boundary reply unusable: quiet {quiet} lead {lead} "
+                           f"level {level} others {others} vi {sign}")
+    top.det_threshold = level
+
+    planned = sorted((r.slot, r.first + (r is boundary)) for r in replies)
+    probe = dataclasses.replace(top, valid_threshold=0)
+    found = decode_all(outputs, [(0, probe)])
+    weakest = min(sum(r.magnitude) for r in found if (r.slot, r.detect) in planned)
+    strongest = 1
+    for slot, first, _ in bursts:
+        _, attempts = decode_slot(slot, outputs[slot], probe)
+        strongest = max([strongest] + [total for detect, total in attempts if abs(detect - first) <= 1])
+    top.valid_threshold = int((weakest * strongest) ** 0.5)
+    records = decode_all(outputs, [(0, top)])
+
+    # Every reply once, the weak one a sample late, and both bursts rejected
+    if sorted((r.slot, r.detect) for r in records) != planned:
+        raise RuntimeError(f"antennas: records {[(r.slot, r.detect) for r in records]}")
+    for record in records:
+        reply = [r for r in replies
+                 if r.slot == record.slot and r.first + (r is boundary) == record.detect][0]
+        if reply is not boundary and record.bits != reply.bits:
+            raise RuntimeError(f"antennas: slot {record.slot} at {record.detect} decodes wrong bits")
+    for slot, first, _ in bursts:
+        _, attempts = decode_slot(slot, outputs[slot], top)
+        totals = [total for detect, total in attempts if detect in (first - 1, first, first + 1)]
+        if len(totals) != 1 or 1.5 * totals[0] > top.valid_threshold:
+            raise RuntimeError(f"antennas: burst of slot {slot} gives {attempts}")
+
+    # The stream starts with the ADC reset's release. The lanes leave reset
+    # two adc_clk edges after the pin, so the frame whose pin comes at the
+    # first edge is dropped and the partitions count from the next one.
+    lost = 4
+    case.streams = [(np.concatenate((np.full(lost, 300), xi)), np.concatenate((np.full(lost, -300), xq)))
+                    for xi, xq in case.streams]
+    case.length += lost
+    configure(case, top, setups)
+    case.reset(RESET_ADC, adc=12, adc_offset=0, resume=True)
+    start_time_after_start(case)
+    case.command("wait_records", len(records), 0, 400)
+    case.read(T_STATUS, 0, 0x7)
+    case.command("records_count")
+
+    # Counts frozen by an ADC reset once the stream stops. The reset discards
+    # the frame at the pins and what the lanes and the FIFO still hold, 9 to
+    # 14 samples at any clock phase.
+    halt = 4444
+    case.command("halt", halt)
+    case.reset(RESET_ADC, adc=12, adc_offset=0)
+    case.command("wait_ns", 0, 0, 2000)
+    low = halt - lost - 14
+    high = halt - lost - 9
+    for antenna in range(4):
+        case.read_range(partition_base(antenna) + P_SAMPLES, low, high)
+    case.read_range(T_SAMPLES, slot_samples(low), slot_samples(high))
+    add_exact(case, records)
+    return case
+
+
 RUNS = (case_workload, case_round, case_replay, case_calibration, case_modes, case_readback,
-        case_host_reset, case_core_reset, case_adc_reset, case_min_resets)
+        case_host_reset, case_core_reset, case_adc_reset, case_min_resets, case_antennas)
