@@ -69,7 +69,7 @@ $(PARTITION_LIBS) $(PARTITION_LEF) &: $(CHANNEL_RESULTS)/3_place.def flow/bsr_to
 # left out. Pads and partition come after the standard cells.
 synth-bsr_top: $(TOP_NETLIST)
 
-$(TOP_BUILD)/synth/inputs.sum: FORCE
+$(TOP_BUILD)/synth/inputs.sum: $(PARTITION_LIBS) $(PARTITION_LEF) FORCE
 	$(call update_sum,$(TOP_FILES) $(TOP_SDC) $(PARTITION_VIEWS)/antenna_channel_slow.lib tools/synth.tcl tools/tools.mk)
 
 $(TOP_NETLIST): SYNTH_LIB_FILES += $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(PARTITION_VIEWS)/antenna_channel_slow.lib
