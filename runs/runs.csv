@@ -3,3 +3,6 @@ antenna_channel_first_placement,2026-12-22,antenna_channel,synthesis,-1.164,-160
 antenna_channel_first_placement,2026-12-22,antenna_channel,placement,0.947,0.000,-0.453,,,24006,399072,slow corner with ideal clocks and placement parasitics; hold before the tree; chains not stitched
 bsr_top_first_placement,2026-12-22,bsr_top,synthesis,-0.010,,,,,32240,1942422,synthesis estimate; partitions as hardened cells; cells and area include the 95 pad cells
 bsr_top_first_placement,2026-12-22,bsr_top,placement,-3.163,-1243.509,0.228,0.097,,37846,586882,slow corner with ideal clocks; top standard cells only; misses from the reset bypass's consensus term; die 9.477 mm2
+antenna_channel_first_route,2026-12-22,antenna_channel,clock tree,1.188,0.000,0.100,,,24714,413442,flow figures at both corners with placement parasitics; three trees balanced to 1.19 ns at the slow corner
+antenna_channel_first_route,2026-12-22,antenna_channel,global route,1.280,0.000,0.100,0,,,,flow figures with global route parasitics; no overflow after five extra rounds
+antenna_channel_first_route,2026-12-22,antenna_channel,detailed route,1.028,0.000,0.075,0,0,24882,414823,sign-off with extracted parasitics; setup at the slow corner and hold at the fast corner in shift mode; cell area without fill
