@@ -8,13 +8,17 @@
 # Netlist
 # ---------------------------------------------------------------------------
 
-# The last netlist of the flow; the routed one replaces it once routing runs
-CHANNEL_LAST_NETLIST ?= $(CHANNEL_BUILD)/place/netlist.v
+# The last netlist of the flow, written from the routed layout
+CHANNEL_LAST_NETLIST ?= $(CHANNEL_BUILD)/final/netlist.v
 CHANNEL_NO_LOGIC     := sg13g2_fill* sg13g2_decap* sg13g2_antennanp
 
 $(CHANNEL_BUILD)/place/netlist.v: $(CHANNEL_RESULTS)/3_place.def scripts/write_netlist.tcl
 	ODB=$(CHANNEL_RESULTS)/3_place.odb NETLIST=$@ REMOVE_CELLS="$(CHANNEL_NO_LOGIC)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(CHANNEL_BUILD)/place/netlist.log)
+
+$(CHANNEL_BUILD)/final/netlist.v: $(CHANNEL_RESULTS)/6_final.gds scripts/write_netlist.tcl
+	ODB=$(CHANNEL_RESULTS)/6_final.odb NETLIST=$@ REMOVE_CELLS="$(CHANNEL_NO_LOGIC)" \
+	  $(call layout_script,scripts/write_netlist.tcl,$(CHANNEL_BUILD)/final/netlist.log)
 
 # ---------------------------------------------------------------------------
 # Equivalence
