@@ -209,6 +209,12 @@ related clocks (no ``related_clocks`` entry), the surviving mutants of the
 partition's RTL and the missing sign-off record row are not matters of the
 layout and stay open.
 
+Each Liberty view was written in a session with its own corner alone. The
+clock-to-output of ``slot_valid`` at the smallest load reads 1.62 ns in the
+slow view, 1.02 ns in the typical and 0.69 ns in the fast one. The routed
+netlist, lockup latches included, is proved equal to the RTL with
+``scan_en`` held low.
+
 Not yet checked: no scan shift simulation has been run through the chains,
 and the Liberty views have not been compared with flat timing at the top.
 
