@@ -73,24 +73,39 @@ module cordic_phase
   // Load and iterate
   // ---------------------------------------------------------------------------
 
+  // The vector is taken into a register first and turned into the right
+  // half plane one cycle later, so the antenna multiplexer ahead of this unit
+  // and the negation do not share a cycle with each other or the iterations.
+  logic        [14:0] raw_i;
+  logic        [14:0] raw_q;
+  logic               loading;
   logic signed [17:0] load_i;
   logic signed [17:0] load_q;
 
-  assign load_i = 18'($signed(in_i));
-  assign load_q = 18'($signed(in_q));
+  assign load_i = 18'($signed(raw_i));
+  assign load_q = 18'($signed(raw_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      raw_i    <= '0;
+      raw_q    <= '0;
+      loading  <= 1'b0;
       vector_i <= '0;
       vector_q <= '0;
       angle    <= '0;
       step     <= '0;
       running  <= 1'b0;
     end else if (start) begin
-      vector_i <= in_i[14] ? -load_i : load_i;
-      vector_q <= in_i[14] ? -load_q : load_q;
-      angle    <= in_i[14] ? 12'd2048 : 12'd0;
+      raw_i    <= in_i;
+      raw_q    <= in_q;
+      loading  <= 1'b1;
+      running  <= 1'b0;
+    end else if (loading) begin
+      vector_i <= raw_i[14] ? -load_i : load_i;
+      vector_q <= raw_i[14] ? -load_q : load_q;
+      angle    <= raw_i[14] ? 12'd2048 : 12'd0;
       step     <= '0;
+      loading  <= 1'b0;
       running  <= 1'b1;
     end else if (running) begin
       vector_i <= second[47:30];

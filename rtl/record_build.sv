@@ -113,12 +113,14 @@ module record_build
     end
   end
 
-  // The load depends on the two flags alone, so that the CORDIC's step count
-  // stays off the enable of these registers.
+  // Loaded on every cycle with no enable. The selected slot and its values
+  // stay still from the cycle after the choice until the record is done, so
+  // the register holds them unchanged, and no enable net fans out to its 120
+  // flops (placement buffered that net into a chain 2.5 ns too slow).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       slot_correlation <= '0;
-    else if (chosen && !loaded)
+    else
       slot_correlation <= selected;
   end
 
