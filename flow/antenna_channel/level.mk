@@ -137,6 +137,7 @@ final-antenna_channel: $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_BUILD)/final/clo
                        $(CHANNEL_BUILD)/final/layout.png views-antenna_channel
 
 $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.def
+	mkdir -p $(CHANNEL_BUILD)/final
 	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),finish) \
 	  > $(CHANNEL_BUILD)/final/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/final/flow.log; exit 1)
 
