@@ -76,6 +76,14 @@ check-function:
 
 check-flow: place-antenna_channel check-floorplan-antenna_channel test-check-floorplan \
             check-placed-antenna_channel test-check-placed early-antenna_channel \
+            final-antenna_channel check-routed-antenna_channel \
             place-bsr_top check-placed-bsr_top early-bsr_top picture-antenna_channel picture-bsr_top
+
+# The routed partition: router rules, opens and shorts, antennas, slack in
+# every mode and corner, electrical limits and the clock trees
+.PHONY: check-routed-antenna_channel
+check-routed-antenna_channel: final-antenna_channel
+	signoff run signoff/antenna_channel.toml --only routing,antenna,slack,electrical,clocks \
+	  --out $(BUILD)/ci/antenna_channel_routed
 
 check-equiv: equiv-antenna_channel equiv-bsr_top test-equiv-fails
