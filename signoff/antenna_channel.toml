@@ -5,6 +5,9 @@
 include = "signoff/antenna_channel.limits.toml"
 design  = "designs/antenna_channel.json"
 
+# The three clocks come from one divider at the top and rise together
+related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
+
 [files]
 synth = "build/antenna_channel/synth/netlist.v"
 def   = "build/antenna_channel/results/ihp-sg13g2/antenna_channel/base/6_final.def"
@@ -78,3 +81,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[42]", "cfg_wdata[43]", "cfg_wdata[44]", "cfg_wdata[45]", "cfg_wdata[46]", "cfg_wdata[47]", "cfg_wdata[48]", "cfg_wdata[49]", "cfg_wdata[50]", "cfg_wdata[51]", "cfg_wdata[52]", "cfg_wdata[53]", "cfg_wdata[54]", "cfg_wdata[55]", "cfg_wdata[56]", "cfg_wdata[57]", "cfg_wdata[58]", "cfg_wdata[59]", "cfg_wdata[60]", "cfg_wdata[61]", "cfg_wdata[62]", "cfg_wdata[63]"]
+reason = "the widest register, a calibration entry, holds 42 bits, so the upper write data bits have no register to go to"
