@@ -6,3 +6,5 @@ bsr_top_first_placement,2026-12-22,bsr_top,placement,-3.163,-1243.509,0.228,0.09
 antenna_channel_first_route,2026-12-22,antenna_channel,clock tree,1.188,0.000,0.100,,,24714,413442,flow figures at both corners with placement parasitics; three trees balanced to 1.19 ns at the slow corner
 antenna_channel_first_route,2026-12-22,antenna_channel,global route,1.280,0.000,0.100,0,,,,flow figures with global route parasitics; no overflow after five extra rounds
 antenna_channel_first_route,2026-12-22,antenna_channel,detailed route,1.028,0.000,0.075,0,0,24882,414823,sign-off with extracted parasitics; setup at the slow corner and hold at the fast corner in shift mode; cell area without fill
+chip_second_placement,2026-12-22,antenna_channel,placement,0.902,0.000,-0.386,,,,,slow corner with ideal clocks; scan chains stitched; utilization 64.2%
+chip_second_placement,2026-12-22,bsr_top,placement,0.094,0.000,0.228,,,,,slow corner with ideal clocks; clean build of commit 4c149c5; reset bypass multiplexer and pipelined record path
