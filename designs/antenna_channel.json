@@ -87,7 +87,17 @@
     "inc": [],
     "instance": "dut.u_channel_0",
     "plusargs": [
-      "+test=workload +adc_phase_ps=1100 +host_phase_ps=5300"
+      "+test=workload +adc_phase_ps=1100 +host_phase_ps=5300",
+      "+test=round +adc_phase_ps=3400 +host_phase_ps=9100",
+      "+test=replay +adc_phase_ps=5700 +host_phase_ps=13700",
+      "+test=calibration +adc_phase_ps=8000 +host_phase_ps=17300",
+      "+test=modes +adc_phase_ps=10300 +host_phase_ps=21100",
+      "+test=readback +adc_phase_ps=12600 +host_phase_ps=25900",
+      "+test=host_reset +adc_phase_ps=14900 +host_phase_ps=29300",
+      "+test=core_reset +adc_phase_ps=17200 +host_phase_ps=33700",
+      "+test=adc_reset +adc_phase_ps=19500 +host_phase_ps=36100",
+      "+test=min_resets +adc_phase_ps=21800 +host_phase_ps=2700",
+      "+test=antennas +adc_phase_ps=24100 +host_phase_ps=11900"
     ],
     "data": [
       "tests/cases"
