@@ -22,6 +22,7 @@ class Reply:
     gains: list                # complex channel gain per antenna
     amplitude: float
     setup: TopSetup
+    offset: int = 0            # carrier offset from the slot's FREQ word
 
 
 def slot_frequency(slot):
@@ -87,7 +88,7 @@ def synthesize(length, slots, replies, rng, leak=6.0, noise=1.0, dc=3.0, extra=N
             omega = 2 * np.pi * slot_frequency(slot) / 2**24
             x += leak * np.exp(1j * (omega * n + tone_phase[antenna, slot]))
         for reply in replies:
-            omega = 2 * np.pi * slot_frequency(reply.slot) / 2**24
+            omega = 2 * np.pi * (slot_frequency(reply.slot) + reply.offset) / 2**24
             start = reply_start(reply, slots)
             levels = shape(reply_levels(reply))
             stop = min(length, start + len(levels))
