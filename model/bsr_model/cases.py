@@ -9,6 +9,7 @@ import numpy as np
 
 from .combiner import TopSetup, decode_slot, energy
 from .memories import CAL_CHANNELS, pack_entry
+from .loops import Loops, run_partition_loops
 from .partition import ChannelSetup, Seed, decimation_phase, run_partition
 from .stimulus import (REPLY_LEAD, Reply, random_gains, reply_start, shape, slot_frequency,
                        synthesize)
@@ -374,6 +375,73 @@ def dc_state(case, index):
 
 
 # ---------------------------------------------------------------------------
+# Tracking and leakage loops
+# ---------------------------------------------------------------------------
+
+TRACK_OFFSET = 700
+
+
+def exciter_step(length, start, offset, amplitude, seed=5):
+    """Exciter tone off every slot's FREQ word, present from a sample on."""
+    rng = np.random.default_rng(seed)
+    extra = [np.zeros(length, dtype=complex) for _ in range(4)]
+    span = np.arange(start, length)
+    for antenna in range(4):
+        for slot in range(SLOTS):
+            omega = 2 * np.pi * (slot_frequency(slot) + offset) / 2**24
+            angle = rng.uniform(0, 2 * np.pi)
+            extra[antenna][span] += amplitude * np.exp(1j * (omega * span + angle))
+    return extra
+
+
+def tracked_epoch(case, replies, setups, top, loops, exact, write_index):
+    """Records of replies that arrive with both loops on, in tolerance bands.
+
+    The sample at which the CTRL write takes effect and the lanes' delay in
+    using a correction are not known at the pins, so every record must decode
+    to its own bits in each variant, and phases and magnitudes are given as
+    ranges over the variants.
+    """
+    variants = []
+    for start in (write_index, write_index + 40, write_index + 100):
+        for delay in (1, 4, 7):
+            timing = dataclasses.replace(loops, start=start, delay=delay)
+            per_antenna = [run_partition_loops(*case.streams[a], setups[a], timing)
+                           for a in range(4)]
+            outputs = [[per_antenna[a][s] for a in range(4)] for s in range(SLOTS)]
+            records = decode_all(outputs, [(0, top)])
+            early = [(r.slot, r.detect, r.bits) for r in records if r.detect < write_index // 8]
+            if early != [(r.slot, r.detect, r.bits) for r in exact]:
+                raise RuntimeError(f"{case.name}: loop model differs before the loops start")
+            late = [r for r in records if r.detect >= write_index // 8]
+            got = sorted((r.slot, r.detect, r.bits) for r in late)
+            planned = sorted((r.slot, r.first, r.bits) for r in replies)
+            if got != planned:
+                raise RuntimeError(f"{case.name}: loops variant {start} {delay} gives "
+                                   f"{[(r.slot, r.detect) for r in late]}")
+            variants.append(late)
+    for index, record in enumerate(variants[0]):
+        rel = [[], [], []]
+        mags = [[], [], [], []]
+        for records in variants:
+            other = [r for r in records if r.slot == record.slot and r.detect == record.detect][0]
+            for a in range(1, 4):
+                rel[a - 1].append((other.phase[a] - other.phase[0]) % 256)
+            for a in range(4):
+                mags[a].append(other.magnitude[a])
+        rel_low, rel_high = [], []
+        for values in rel:
+            centre = values[0]
+            spread = [((v - centre + 128) % 256) - 128 for v in values]
+            rel_low.append((centre + min(spread) - 6) % 256)
+            rel_high.append((centre + max(spread) + 6) % 256)
+        mag_low = [max(0, int(min(v) * 0.85) - 8) for v in mags]
+        mag_high = [min(0xFFFF, int(max(v) * 1.15) + 8) for v in mags]
+        case.robust.append((record.slot, len(record.bits), record.bits_value, rel_low, rel_high,
+                            mag_low, mag_high, index))
+
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
@@ -417,18 +485,31 @@ def case_round():
     top = TopSetup(det_en=1, weight_shift=3, reply_bits=1, preamble=0x0FF0)
     setups = base_setups()
     replies = [make_reply(case, s, first, top, 60) for first in (60, 150) for s in range(SLOTS)]
+    tracked = [make_reply(case, s, first, top, 60) for first in (290, 350) for s in range(SLOTS)]
+    for reply in tracked:
+        reply.offset = TRACK_OFFSET
     leak = 12.0
-    tone_phase = plan_exact(case, 8 * 230, replies, setups, top, leak=leak)
+    length = 8 * 400
+    tone = exciter_step(length, 8 * 215, TRACK_OFFSET, 24.0)
+    tone_phase = plan_exact(case, length, replies + tracked, setups, top, leak=leak, extra=tone)
     channels = {s: (11 * s + 5) % CAL_CHANNELS for s in range(SLOTS)}
     entries = hop_seeds(case, tone_phase, setups, leak, channels)
-    _, records = finish_exact(case, replies, setups, top)
+    _, records = finish_exact(case, replies, setups, top, limit=8 * 200)
     configure(case, top, setups, entries, channels)
     case.command("stream")
     start_time_after_start(case)
     case.command("wait_records", 8, 0, 200)
     case.read(T_STATUS, 0, 0x3)
-    final_checks(case, len(records))
+    case.command("wait_records", len(records), 0, 200)
+
+    # Both loops on, then an exciter tone and replies off the FREQ words
+    case.command("wait_index", 8 * 200)
+    loops = Loops(start=0, delay=0, ki=6, kp=2, lshift=7)
+    case.write(BROADCAST + P_CTRL, loops.ctrl)
+    case.read(partition_base(3) + P_CTRL, loops.ctrl)
+    final_checks(case, len(records) + len(tracked))
     add_exact(case, records)
+    tracked_epoch(case, tracked, setups, top, loops, records, 8 * 200)
     return case
 
 
