@@ -20,6 +20,7 @@ class Loops:
     ki: int = 6
     kp: int = 2
     lshift: int = 8
+    iq_change: tuple = None   # (first sample, IQ gain, IQ phase) of a later IQ write
 
     @property
     def ctrl(self):
@@ -101,6 +102,13 @@ def track_slot(ci, cq, setup, slot, loops):
 
 def run_partition_loops(xi, xq, setup, loops):
     """Slot outputs of one partition whose loops switch on at loops.start."""
-    ci, cq = condition(np.asarray(xi, dtype=np.int64), np.asarray(xq, dtype=np.int64),
-                       setup.iq_gain, setup.iq_phase, setup.dc_start)
+    xi = np.asarray(xi, dtype=np.int64)
+    xq = np.asarray(xq, dtype=np.int64)
+    ci, cq = condition(xi, xq, setup.iq_gain, setup.iq_phase, setup.dc_start)
+    if loops.iq_change is not None:
+        # DC removal comes ahead of the I/Q correction, so the two settings splice exactly
+        first, gain, phase = loops.iq_change
+        later_i, later_q = condition(xi, xq, gain, phase, setup.dc_start)
+        ci = np.concatenate((ci[:first], later_i[first:]))
+        cq = np.concatenate((cq[:first], later_q[first:]))
     return [track_slot(ci, cq, setup, slot, loops) for slot in range(setup.slots)]
