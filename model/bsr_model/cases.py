@@ -211,14 +211,19 @@ def choose_thresholds(outputs, replies, top):
     return int((low * high) ** 0.5)
 
 
-def hop_seeds(case, tone_phase, setups, leak, channels):
-    """Calibration entries that cancel each leak tone, one hop channel per slot."""
+def hop_seeds(case, tone_phase, setups, leak, channels, chosen=None):
+    """Calibration entries that cancel each leak tone, one hop channel per slot.
+
+    chosen maps (antenna, slot) to a phase seed and gain that replace the drawn ones.
+    """
     entries = []
     for antenna in range(4):
         table = {}
         for slot in range(SLOTS):
             phase = int(case.rng.integers(0, 4096))
             gain = int(case.rng.integers(640, 900))
+            if chosen and (antenna, slot) in chosen:
+                phase, gain = chosen[(antenna, slot)]
             omega = 2 * np.pi * slot_frequency(slot) / 2**24
             angle = tone_phase[antenna, slot] + omega - 2 * np.pi * phase / 4096
             value = leak * 2047 / 2048 * np.exp(1j * angle)
@@ -379,6 +384,7 @@ def dc_state(case, index):
 # ---------------------------------------------------------------------------
 
 TRACK_OFFSET = 700
+STRONG_SLOT, STRONG_ANTENNA = 2, 1
 
 
 def exciter_step(length, start, offset, amplitude, seed=5):
@@ -394,31 +400,56 @@ def exciter_step(length, start, offset, amplitude, seed=5):
     return extra
 
 
-def tracked_epoch(case, replies, setups, top, loops, exact, write_index):
+def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=None,
+                  iq_index=None):
     """Records of replies that arrive with both loops on, in tolerance bands.
 
     The sample at which the CTRL write takes effect and the lanes' delay in
     using a correction are not known at the pins, so every record must decode
     to its own bits in each variant, and phases and magnitudes are given as
-    ranges over the variants.
+    ranges over the variants. The strong reply (slot, antenna, first output)
+    is distorted on purpose and its image reaches other slots, so the records
+    from then on are the model's, the same in every variant. It must saturate
+    the scaled output.
+    Its antenna's IQ gain goes to 4095 from about iq_index on.
     """
+    def distorted(record):
+        return strong is not None and record.detect >= strong[2] - 1
+
+    planned = sorted((r.slot, r.first, r.bits) for r in replies
+                     if strong is None or (r.slot, r.first) != (strong[0], strong[2]))
     variants = []
-    for start in (write_index, write_index + 40, write_index + 100):
+    lags = (0, 60) if strong is not None else (0,)
+    for start, lag in [(s, g) for s in (write_index, write_index + 40, write_index + 100) for g in lags]:
         for delay in (1, 4, 7):
             timing = dataclasses.replace(loops, start=start, delay=delay)
-            per_antenna = [run_partition_loops(*case.streams[a], setups[a], timing)
-                           for a in range(4)]
+            per_antenna = []
+            for antenna in range(4):
+                if strong is not None and antenna == strong[1]:
+                    timing = dataclasses.replace(timing, iq_change=(iq_index + lag, 4095, 0))
+                else:
+                    timing = dataclasses.replace(timing, iq_change=None)
+                per_antenna.append(run_partition_loops(*case.streams[antenna], setups[antenna],
+                                                       timing))
             outputs = [[per_antenna[a][s] for a in range(4)] for s in range(SLOTS)]
             records = decode_all(outputs, [(0, top)])
             early = [(r.slot, r.detect, r.bits) for r in records if r.detect < write_index // 8]
             if early != [(r.slot, r.detect, r.bits) for r in exact]:
                 raise RuntimeError(f"{case.name}: loop model differs before the loops start")
             late = [r for r in records if r.detect >= write_index // 8]
-            got = sorted((r.slot, r.detect, r.bits) for r in late)
-            planned = sorted((r.slot, r.first, r.bits) for r in replies)
+            got = sorted((r.slot, r.detect, r.bits) for r in late if not distorted(r))
             if got != planned:
                 raise RuntimeError(f"{case.name}: loops variant {start} {delay} gives "
-                                   f"{[(r.slot, r.detect) for r in late]}")
+                                   f"{[(r.slot, r.detect, r.bits) for r in late]}")
+            if strong is not None:
+                slot, antenna, first = strong
+                own = [(r.slot, r.detect, r.bits) for r in late if distorted(r)]
+                if not own or (variants and own != [(r.slot, r.detect, r.bits) for r in variants[0]
+                                                    if distorted(r)]):
+                    raise RuntimeError(f"{case.name}: strong reply gives {own} in variant "
+                                       f"{start} {delay}")
+                if outputs[slot][antenna].vq[first:first + 8].min() > -32768:
+                    raise RuntimeError(f"{case.name}: strong reply does not saturate")
             variants.append(late)
     for index, record in enumerate(variants[0]):
         rel = [[], [], []]
@@ -486,14 +517,20 @@ def case_round():
     setups = base_setups()
     replies = [make_reply(case, s, first, top, 60) for first in (60, 150) for s in range(SLOTS)]
     tracked = [make_reply(case, s, first, top, 60) for first in (290, 350) for s in range(SLOTS)]
-    for reply in tracked:
+    strong = carried(case, STRONG_SLOT, 440, top, 430, STRONG_ANTENNA, angle=0.0)
+    for reply in tracked + [strong]:
         reply.offset = TRACK_OFFSET
     leak = 12.0
-    length = 8 * 400
+    length = 8 * 480
     tone = exciter_step(length, 8 * 215, TRACK_OFFSET, 24.0)
-    tone_phase = plan_exact(case, length, replies + tracked, setups, top, leak=leak, extra=tone)
+    tone_phase = plan_exact(case, length, replies + tracked + [strong], setups, top, leak=leak,
+                            extra=tone)
+
+    # The slot's phase seed puts the strong reply on the Q axis
+    turns = (TRACK_OFFSET * reply_start(strong, SLOTS) + slot_frequency(STRONG_SLOT)) / 2**24 - 0.25
+    chosen = {(STRONG_ANTENNA, STRONG_SLOT): (int(round(turns * 4096)) % 4096, 1023)}
     channels = {s: (11 * s + 5) % CAL_CHANNELS for s in range(SLOTS)}
-    entries = hop_seeds(case, tone_phase, setups, leak, channels)
+    entries = hop_seeds(case, tone_phase, setups, leak, channels, chosen)
     _, records = finish_exact(case, replies, setups, top, limit=8 * 200)
     configure(case, top, setups, entries, channels)
     case.command("stream")
@@ -507,9 +544,16 @@ def case_round():
     loops = Loops(start=0, delay=0, ki=6, kp=2, lshift=7)
     case.write(BROADCAST + P_CTRL, loops.ctrl)
     case.read(partition_base(3) + P_CTRL, loops.ctrl)
-    final_checks(case, len(records) + len(tracked))
+
+    # Four times the gain in Q on one antenna, so that its strong reply
+    # saturates the scaled output
+    case.command("wait_index", 8 * 385)
+    case.write(partition_base(STRONG_ANTENNA) + P_IQ, 4095)
+    case.read(partition_base(STRONG_ANTENNA) + P_IQ, 4095)
     add_exact(case, records)
-    tracked_epoch(case, tracked, setups, top, loops, records, 8 * 200)
+    tracked_epoch(case, tracked + [strong], setups, top, loops, records, 8 * 200,
+                  strong=(STRONG_SLOT, STRONG_ANTENNA, strong.first), iq_index=8 * 385)
+    final_checks(case, len(records) + len(case.robust))
     return case
 
 
