@@ -410,8 +410,7 @@ def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=
     ranges over the variants. The strong reply (slot, antenna, first output)
     is distorted on purpose and its image reaches other slots, so the records
     from then on are the model's, the same in every variant. It must saturate
-    the scaled output.
-    Its antenna's IQ gain goes to 4095 from about iq_index on.
+    the scaled output, with its antenna's IQ gain at 4095 from about iq_index.
     """
     def distorted(record):
         return strong is not None and record.detect >= strong[2] - 1
@@ -420,7 +419,8 @@ def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=
                      if strong is None or (r.slot, r.first) != (strong[0], strong[2]))
     variants = []
     lags = (0, 60) if strong is not None else (0,)
-    for start, lag in [(s, g) for s in (write_index, write_index + 40, write_index + 100) for g in lags]:
+    starts = (write_index, write_index + 40, write_index + 100)
+    for start, lag in [(s, g) for s in starts for g in lags]:
         for delay in (1, 4, 7):
             timing = dataclasses.replace(loops, start=start, delay=delay)
             per_antenna = []

@@ -97,7 +97,8 @@ def track_slot(ci, cq, setup, slot, loops):
         else:
             pending = (n + loops.delay, 0, 0, 0)
 
-    return SlotOutput(*(np.asarray(values, dtype=np.int64) for values in (vi, vq, bi, bq, complete)))
+    columns = (vi, vq, bi, bq, complete)
+    return SlotOutput(*(np.asarray(values, dtype=np.int64) for values in columns))
 
 
 def run_partition_loops(xi, xq, setup, loops):
