@@ -1,0 +1,827 @@
+// ---------------------------------------------------------------------------
+// replay_tb.sv : directed testbench of the partition's preamble replay
+// ---------------------------------------------------------------------------
+`timescale 1ns / 10fs
+
+module replay_tb;
+  import bsr_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Sizes, addresses and stimulus constants
+  // ---------------------------------------------------------------------------
+  localparam int LIVE_DEPTH   = 2048;
+  localparam int REPLAY_DEPTH = 1024;
+  localparam int SAMPLE_DEPTH = 32768;
+  localparam int BUFFER_DEPTH = 64;
+  localparam int PREAMBLE     = 16;
+  localparam int PERIOD_DIV2  = 16;
+
+  localparam int CASE_A = 1;
+  localparam int CASE_B = 2;
+  localparam int CASE_C = 3;
+
+  localparam logic [11:0] A_IQ   = 12'h001;
+  localparam logic [11:0] A_HOP  = 12'h002;
+  localparam logic [11:0] A_INFO = 12'h003;
+  localparam logic [11:0] A_FREQ = 12'h100;
+  localparam logic [11:0] A_CAL  = 12'h400;
+
+  // The bound of 250 ns is 16 clk_div2 cycles
+  localparam real DIV2_NS     = 15.625;
+  localparam real LATENCY_NS  = 250.0;
+  localparam real TIMEOUT_NS  = 400000.0;
+
+  // Input tone in turns per sample, and each slot's carrier a little below it
+  localparam real TONE        = 0.0917;
+  localparam real SLOT_OFFSET = 0.0019;
+
+  // ---------------------------------------------------------------------------
+  // Partition ports
+  // ---------------------------------------------------------------------------
+  logic        clk_core;
+  logic        clk_div2;
+  logic        clk_div4;
+  logic        rst_core_n;
+  logic        rst_div2_n;
+  logic        rst_div4_n;
+  logic [1:0]  core_phase;
+  logic        smp_valid;
+  logic [9:0]  smp_i;
+  logic [9:0]  smp_q;
+  logic        slot_valid;
+  logic [3:0]  slot_id;
+  logic [15:0] slot_i;
+  logic [15:0] slot_q;
+  logic        pre_req;
+  logic [3:0]  pre_slot;
+  logic        pre_valid;
+  logic        pre_last;
+  logic [9:0]  pre_i;
+  logic [9:0]  pre_q;
+  logic        cfg_valid;
+  logic        cfg_write;
+  logic [11:0] cfg_addr;
+  logic [63:0] cfg_wdata;
+  logic        cfg_ready;
+  logic        cfg_rvalid;
+  logic [63:0] cfg_rdata;
+  logic        test_mode;
+  logic        scan_en;
+  logic [1:0]  scan_in;
+  logic [1:0]  scan_out;
+
+  antenna_channel dut (
+    .clk_core   (clk_core),
+    .clk_div2   (clk_div2),
+    .clk_div4   (clk_div4),
+    .rst_core_n (rst_core_n),
+    .rst_div2_n (rst_div2_n),
+    .rst_div4_n (rst_div4_n),
+    .core_phase (core_phase),
+    .smp_valid  (smp_valid),
+    .smp_i      (smp_i),
+    .smp_q      (smp_q),
+    .slot_valid (slot_valid),
+    .slot_id    (slot_id),
+    .slot_i     (slot_i),
+    .slot_q     (slot_q),
+    .pre_req    (pre_req),
+    .pre_slot   (pre_slot),
+    .pre_valid  (pre_valid),
+    .pre_last   (pre_last),
+    .pre_i      (pre_i),
+    .pre_q      (pre_q),
+    .cfg_valid  (cfg_valid),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ready  (cfg_ready),
+    .cfg_rvalid (cfg_rvalid),
+    .cfg_rdata  (cfg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // One divider on clk_core makes both divided clocks. They change in the
+  // same time step as the clk_core registers, after those have updated.
+  logic [1:0] count;
+
+  initial begin
+    clk_core = 1'b0;
+    forever #3.90625 clk_core = ~clk_core;
+  end
+
+  initial begin
+    count    = 2'd0;
+    clk_div2 = 1'b1;
+    clk_div4 = 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    count    <= count + 2'd1;
+    clk_div2 <= !count[0];
+    clk_div4 <= !count[1];
+  end
+
+  // Registered once more in the partition, so it reads 0 in the clk_core
+  // cycle that starts at a clk_div4 rising edge
+  assign core_phase = count;
+
+  // ---------------------------------------------------------------------------
+  // Check counting
+  // ---------------------------------------------------------------------------
+  int checks;
+  int failures;
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      if (failures <= 60)
+        $display("ERROR %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sample stimulus
+  // ---------------------------------------------------------------------------
+
+  // A complex tone whose amplitude changes every few samples, plus noise, so
+  // that every slot output differs from the next and from the one 64 back
+  bit  streaming;
+  int  amplitude_floor;
+  real tone_phase;
+  real amplitude;
+  int  amplitude_hold;
+
+  function automatic logic [9:0] to_sample(input real value);
+    int rounded;
+    rounded = $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
+    if (rounded > 511)
+      rounded = 511;
+    if (rounded < -512)
+      rounded = -512;
+    return 10'(rounded);
+  endfunction
+
+  initial begin
+    streaming       = 1'b0;
+    amplitude_floor = 150;
+    tone_phase      = 0.0;
+    amplitude       = 400.0;
+    amplitude_hold  = 0;
+    smp_valid       = 1'b0;
+    smp_i           = '0;
+    smp_q           = '0;
+  end
+
+  // Inputs change 1 ns after the edge, away from every sampling edge, so
+  // that the order of processes in one time step never matters
+  always @(posedge clk_div4) begin
+    real noise_i;
+    real noise_q;
+    #1;
+    if (streaming) begin
+      if (amplitude_hold == 0) begin
+        amplitude      = $itor(amplitude_floor + $urandom_range(511 - amplitude_floor));
+        amplitude_hold = 4 + $urandom_range(12);
+      end
+      amplitude_hold = amplitude_hold - 1;
+      tone_phase     = tone_phase + TONE;
+      if (tone_phase >= 1.0)
+        tone_phase = tone_phase - 1.0;
+      noise_i   = $itor($urandom_range(30)) - 15.0;
+      noise_q   = $itor($urandom_range(30)) - 15.0;
+      smp_valid = 1'b1;
+      smp_i     = to_sample(amplitude * $cos(6.283185307179586 * tone_phase) + noise_i);
+      smp_q     = to_sample(amplitude * $sin(6.283185307179586 * tone_phase) + noise_q);
+    end else begin
+      smp_valid = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration port
+  // ---------------------------------------------------------------------------
+
+  // Drivers run 1 ns after a clk_div2 edge and read what the monitor sampled
+  // at that edge.
+  logic        seen_ready;
+  logic        seen_rvalid;
+  logic [63:0] seen_rdata;
+  int          seen_live_slot;
+
+  task automatic tick();
+    @(posedge clk_div2);
+    #1;
+  endtask
+
+  // The request is taken at the first edge that samples cfg_valid and
+  // cfg_ready both high.
+  task automatic cfg_access(input logic write, input logic [11:0] address,
+                            input logic [63:0] data, output logic [63:0] read_data);
+    int waited;
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    waited    = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!seen_ready && waited < 1000);
+    cfg_valid = 1'b0;
+    check(waited < 1000, $sformatf("cfg_ready never rose for address 0x%03h", address));
+    read_data = '0;
+    if (!write) begin
+      waited = 0;
+      do begin
+        tick();
+        waited++;
+      end while (!seen_rvalid && waited < 1000);
+      check(waited < 1000, $sformatf("no cfg_rvalid for address 0x%03h", address));
+      read_data = seen_rdata;
+    end
+  endtask
+
+  task automatic cfg_write_word(input logic [11:0] address, input logic [63:0] data);
+    logic [63:0] unused;
+    cfg_access(1'b1, address, data, unused);
+  endtask
+
+  // Calibration entry with zero leakage seeds, then a hop that loads it
+  task automatic load_gain(input int slot, input int channel, input int gain, input int phase_seed);
+    logic [63:0] entry;
+    entry        = '0;
+    entry[11:0]  = 12'(phase_seed);
+    entry[21:12] = 10'(gain);
+    cfg_write_word(A_CAL + 12'(64 * slot + channel), entry);
+    cfg_write_word(A_HOP, {50'd0, 6'(channel), 4'd0, 4'(slot)});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Port monitor
+  // ---------------------------------------------------------------------------
+
+  // Every live output is kept by slot and index. Requests are modelled as
+  // the specification states: a request latches the start (samples seen at
+  // the ports before the request's edge, less 16) and joins the queue, and
+  // a request for a slot that is queued, in replay or missing is ignored.
+  bit  monitoring;
+  int  cycle;
+
+  logic signed [15:0] live_i     [SLOTS][LIVE_DEPTH];
+  logic signed [15:0] live_q     [SLOTS][LIVE_DEPTH];
+  int                 live_count [SLOTS];
+  int                 last_live_cycle [SLOTS];
+
+  int  replays;
+  int  replay_slot       [REPLAY_DEPTH];
+  int  replay_start      [REPLAY_DEPTH];
+  int  replay_expected   [REPLAY_DEPTH];
+  int  replay_case       [REPLAY_DEPTH];
+  int  replay_phase      [REPLAY_DEPTH];
+  int  replay_request    [REPLAY_DEPTH];
+  int  replay_last_live  [REPLAY_DEPTH];
+  bit  replay_timed      [REPLAY_DEPTH];
+  int  replay_length     [REPLAY_DEPTH];
+  int  replay_age        [REPLAY_DEPTH];
+  int  replay_latency    [REPLAY_DEPTH];
+  int  replay_gap        [REPLAY_DEPTH];
+  bit  replay_done       [REPLAY_DEPTH];
+  int  queue_ids[$];
+
+  int          samples;
+  int          sample_replay [SAMPLE_DEPTH];
+  int          sample_index  [SAMPLE_DEPTH];
+  logic [9:0]  sample_i      [SAMPLE_DEPTH];
+  logic [9:0]  sample_q      [SAMPLE_DEPTH];
+
+  bit  handover_open  [SLOTS];
+  int  handover_index [SLOTS];
+  int  handover_cycle [SLOTS];
+  int  handover_id    [SLOTS];
+
+  int  current_case;
+  int  current_phase;
+  int  ignored_requests;
+
+  function automatic bit slot_busy(input int slot);
+    foreach (queue_ids[k])
+      if (replay_slot[queue_ids[k]] == slot)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void take_request(input int slot);
+    int id;
+    if (slot >= SLOTS || slot_busy(slot)) begin
+      ignored_requests++;
+      return;
+    end
+    id                    = replays;
+    replays++;
+    replay_slot[id]       = slot;
+    replay_start[id]      = live_count[slot] - PREAMBLE;
+    replay_expected[id]   = live_count[slot] - PREAMBLE;
+    replay_case[id]       = current_case;
+    replay_phase[id]      = current_phase;
+    replay_request[id]    = cycle;
+    replay_last_live[id]  = last_live_cycle[slot];
+    replay_timed[id]      = (queue_ids.size() == 0);
+    replay_length[id]     = 0;
+    replay_latency[id]    = -1;
+    replay_gap[id]        = -1;
+    replay_done[id]       = 1'b0;
+    queue_ids.push_back(id);
+  endfunction
+
+  function automatic logic [9:0] scaled(input logic signed [15:0] value);
+    logic signed [15:0] shifted;
+    shifted = value >>> 6;
+    return shifted[9:0];
+  endfunction
+
+  function automatic bit same_sample(input int slot, input int index, input logic [9:0] i, input logic [9:0] q);
+    if (index < 0 || index >= live_count[slot] || index >= LIVE_DEPTH)
+      return 1'b0;
+    return i == scaled(live_i[slot][index]) && q == scaled(live_q[slot][index]);
+  endfunction
+
+  function automatic string request_name(input int id);
+    string name;
+    name = (replay_case[id] == CASE_A) ? "case A" : (replay_case[id] == CASE_B) ? "case B" : "case C";
+    if (replay_phase[id] >= 1)
+      name = $sformatf("%s, phase %0d", name, replay_phase[id]);
+    else
+      name = $sformatf("%s, %0d cycles after slot's last live output", name, replay_request[id] - replay_last_live[id]);
+    return name;
+  endfunction
+
+  function automatic void take_replayed();
+    int id;
+    int slot;
+    int index;
+    check(!slot_valid, $sformatf("pre_valid and slot_valid together at clk_div2 cycle %0d", cycle));
+    if (queue_ids.size() == 0) begin
+      check(1'b0, $sformatf("pre_valid at cycle %0d with no replay requested", cycle));
+      return;
+    end
+    id    = queue_ids[0];
+    slot  = replay_slot[id];
+    index = replay_start[id] + replay_length[id];
+    if (replay_length[id] == 0) begin
+      // Where the first sample lies in the live record, so that the samples
+      // after it are checked from there even when the start is wrong
+      if (!same_sample(slot, index, pre_i, pre_q))
+        for (int offset = -3; offset <= 3; offset++)
+          if (replay_start[id] == replay_expected[id] && same_sample(slot, replay_expected[id] + offset, pre_i, pre_q))
+            replay_start[id] = replay_expected[id] + offset;
+      index = replay_start[id];
+      check(replay_start[id] == replay_expected[id],
+            $sformatf("slot %0d: replay requested at cycle %0d (%s) starts at index %0d, not at %0d (%0d live samples before the request, less 16)",
+                      slot, replay_request[id], request_name(id), replay_start[id], replay_expected[id],
+                      replay_expected[id] + PREAMBLE));
+      replay_latency[id] = cycle - replay_request[id];
+      replay_age[id]     = live_count[slot] - replay_start[id];
+      if (replay_timed[id])
+        check(replay_latency[id] * DIV2_NS <= LATENCY_NS,
+              $sformatf("slot %0d: first replayed sample %0d cycles after the request at cycle %0d",
+                        slot, replay_latency[id], replay_request[id]));
+    end
+    check(replay_length[id] < BUFFER_DEPTH,
+          $sformatf("slot %0d: replay requested at cycle %0d runs past %0d samples",
+                    slot, replay_request[id], BUFFER_DEPTH));
+    if (samples < SAMPLE_DEPTH) begin
+      sample_replay[samples] = id;
+      sample_index[samples]  = index;
+      sample_i[samples]      = pre_i;
+      sample_q[samples]      = pre_q;
+      samples++;
+    end
+    replay_length[id]++;
+
+    // Handover: every sample up to the last replayed one has left live, and
+    // none after it
+    if (pre_last) begin
+      check(live_count[slot] == index + 1,
+            $sformatf("slot %0d: pre_last on index %0d at cycle %0d, but %0d live samples have left (request at cycle %0d)",
+                      slot, index, cycle, live_count[slot], replay_request[id]));
+      replay_done[id]       = 1'b1;
+      handover_open[slot]   = 1'b1;
+      handover_index[slot]  = index + 1;
+      handover_cycle[slot]  = cycle;
+      handover_id[slot]     = id;
+      void'(queue_ids.pop_front());
+    end
+  endfunction
+
+  function automatic void take_live();
+    int slot;
+    int index;
+    slot = int'(slot_id);
+    if (slot >= SLOTS) begin
+      check(1'b0, $sformatf("slot_id %0d at cycle %0d", slot, cycle));
+      return;
+    end
+    index = live_count[slot];
+    if (index < LIVE_DEPTH) begin
+      live_i[slot][index] = slot_i;
+      live_q[slot][index] = slot_q;
+    end
+    if (handover_open[slot]) begin
+      check(index == handover_index[slot] && cycle > handover_cycle[slot],
+            $sformatf("slot %0d: live index %0d at cycle %0d after pre_last on index %0d at cycle %0d",
+                      slot, index, cycle, handover_index[slot] - 1, handover_cycle[slot]));
+      replay_gap[handover_id[slot]] = cycle - handover_cycle[slot];
+      handover_open[slot]           = 1'b0;
+    end
+    last_live_cycle[slot] = cycle;
+    live_count[slot]++;
+  endfunction
+
+  initial begin
+    monitoring       = 1'b0;
+    cycle            = 0;
+    replays          = 0;
+    samples          = 0;
+    ignored_requests = 0;
+    current_case     = 0;
+    current_phase    = -1;
+    for (int s = 0; s < SLOTS; s++) begin
+      live_count[s]      = 0;
+      last_live_cycle[s] = -1;
+      handover_open[s]   = 1'b0;
+    end
+  end
+
+  always @(posedge clk_div2) begin
+    seen_ready     = cfg_ready;
+    seen_rvalid    = cfg_rvalid;
+    seen_rdata     = cfg_rdata;
+    seen_live_slot = (slot_valid === 1'b1) ? int'(slot_id) : -1;
+    if (monitoring) begin
+      cycle++;
+      if ($isunknown({slot_valid, pre_valid, pre_last, cfg_ready, cfg_rvalid}))
+        check(1'b0, $sformatf("unknown control output at cycle %0d", cycle));
+      if (pre_req === 1'b1)
+        take_request(int'(pre_slot));
+      if (pre_valid === 1'b1)
+        take_replayed();
+      else if (pre_last === 1'b1)
+        check(1'b0, $sformatf("pre_last without pre_valid at cycle %0d", cycle));
+      if (slot_valid === 1'b1)
+        take_live();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request drivers
+  // ---------------------------------------------------------------------------
+
+  // The partition samples the request at the next edge
+  task automatic request(input int slot);
+    pre_req  = 1'b1;
+    pre_slot = 4'(slot);
+    tick();
+    pre_req  = 1'b0;
+  endtask
+
+  task automatic wait_div2(input int edges);
+    repeat (edges)
+      tick();
+  endtask
+
+  // Until an edge that samples a live output of the slot
+  task automatic wait_live(input int slot);
+    do
+      tick();
+    while (seen_live_slot != slot);
+  endtask
+
+  // Until every replay has ended and each slot has handed over to live
+  task automatic wait_idle();
+    int waited;
+    bit open;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      open = 1'b0;
+      for (int s = 0; s < SLOTS; s++)
+        open |= handover_open[s];
+    end while ((queue_ids.size() != 0 || open) && waited < 4000);
+    check(waited < 4000, $sformatf("replays still pending at cycle %0d", cycle));
+  endtask
+
+  // All slots in the given order on consecutive cycles, the first one
+  // sampled a given number of cycles after a live output of slot 0
+  task automatic burst(input int order[], input int offset);
+    wait_live(0);
+    wait_div2(offset - 1);
+    foreach (order[k])
+      request(order[k]);
+    wait_idle();
+  endtask
+
+  // One request sampled a given number of cycles after a live output of the
+  // slot, with nothing else queued
+  task automatic single(input int slot, input int phase);
+    current_phase = phase;
+    wait_live(slot);
+    wait_div2(phase - 1);
+    request(slot);
+    wait_idle();
+    current_phase = -1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+
+  function automatic bit saturated(input logic signed [15:0] value);
+    return value == 16'sh7fff || value == -16'sh8000;
+  endfunction
+
+  int compared      [4];
+  int compared_sat  [4];
+  int weak_compares [4];
+  int case_replays  [4];
+  int case_min_gap  [4];
+  int case_max_age  [4];
+  int case_max_lat  [4];
+  int phase_min_gap [PERIOD_DIV2 + 1];
+  int phase_replays [PERIOD_DIV2 + 1];
+  int delay_replays [PERIOD_DIV2 + 1];
+  int delay_shifted [PERIOD_DIV2 + 1];
+
+  // Replayed samples against the live outputs of the same slot and index
+  function automatic void compare_samples();
+    for (int k = 0; k < samples; k++) begin
+      int  id;
+      int  slot;
+      int  index;
+      int  kind;
+      bit  match;
+      id    = sample_replay[k];
+      slot  = replay_slot[id];
+      index = sample_index[k];
+      kind  = replay_case[id];
+      if (index < 0 || index >= live_count[slot] || index >= LIVE_DEPTH) begin
+        check(1'b0, $sformatf("slot %0d: replayed index %0d has no live output (%0d left live)",
+                              slot, index, live_count[slot]));
+        continue;
+      end
+      match = (sample_i[k] == scaled(live_i[slot][index])) && (sample_q[k] == scaled(live_q[slot][index]));
+      if (!match) begin
+        int found;
+        found = -1;
+        for (int j = index - 2 * BUFFER_DEPTH; j <= index + BUFFER_DEPTH; j++)
+          if (j >= 0 && j < live_count[slot] && j < LIVE_DEPTH && found < 0 &&
+              sample_i[k] == scaled(live_i[slot][j]) && sample_q[k] == scaled(live_q[slot][j]))
+            found = j;
+        check(1'b0, $sformatf("slot %0d replay %0d (request at cycle %0d): sample %0d is index %0d, (%0d, %0d) against live (%0d, %0d); it matches live index %0d",
+                              slot, id, replay_request[id], index - replay_start[id], index,
+                              $signed(sample_i[k]), $signed(sample_q[k]),
+                              $signed(scaled(live_i[slot][index])), $signed(scaled(live_q[slot][index])), found));
+      end else begin
+        check(1'b1, "");
+      end
+      compared[kind]++;
+      if (saturated(live_i[slot][index]) || saturated(live_q[slot][index]))
+        compared_sat[kind]++;
+
+      // An overwrite by index + 64 is seen only where the two samples differ
+      if (index + BUFFER_DEPTH < live_count[slot] && index + BUFFER_DEPTH < LIVE_DEPTH &&
+          scaled(live_i[slot][index]) == scaled(live_i[slot][index + BUFFER_DEPTH]) &&
+          scaled(live_q[slot][index]) == scaled(live_q[slot][index + BUFFER_DEPTH]))
+        weak_compares[kind]++;
+    end
+  endfunction
+
+  // Each replay ran to its handover
+  function automatic void summarize_replays();
+    for (int c = 0; c < 4; c++) begin
+      case_replays[c] = 0;
+      case_min_gap[c] = 1 << 30;
+      case_max_age[c] = 0;
+      case_max_lat[c] = 0;
+    end
+    for (int p = 0; p <= PERIOD_DIV2; p++) begin
+      phase_min_gap[p] = 1 << 30;
+      phase_replays[p] = 0;
+      delay_replays[p] = 0;
+      delay_shifted[p] = 0;
+    end
+    for (int id = 0; id < replays; id++) begin
+      int c;
+      int delay;
+      c = replay_case[id];
+      check(replay_done[id] && replay_gap[id] >= 1,
+            $sformatf("slot %0d: replay requested at cycle %0d has no pre_last or no live sample after it",
+                      replay_slot[id], replay_request[id]));
+      case_replays[c]++;
+      if (replay_gap[id] >= 1 && replay_gap[id] < case_min_gap[c])
+        case_min_gap[c] = replay_gap[id];
+      if (replay_age[id] > case_max_age[c])
+        case_max_age[c] = replay_age[id];
+      if (replay_timed[id] && replay_latency[id] > case_max_lat[c])
+        case_max_lat[c] = replay_latency[id];
+      delay = replay_request[id] - replay_last_live[id];
+      if (delay >= 1 && delay <= PERIOD_DIV2) begin
+        delay_replays[delay]++;
+        if (replay_start[id] != replay_expected[id])
+          delay_shifted[delay]++;
+      end
+      if (replay_phase[id] >= 1) begin
+        phase_replays[replay_phase[id]]++;
+        if (replay_gap[id] >= 1 && replay_gap[id] < phase_min_gap[replay_phase[id]])
+          phase_min_gap[replay_phase[id]] = replay_gap[id];
+      end
+    end
+  endfunction
+
+  // Consecutive live outputs of a slot that are equal after scaling
+  function automatic int repeated_outputs();
+    int repeats;
+    repeats = 0;
+    for (int s = 0; s < SLOTS; s++)
+      for (int j = 1; j < live_count[s] && j < LIVE_DEPTH; j++)
+        if (scaled(live_i[s][j]) == scaled(live_i[s][j - 1]) && scaled(live_q[s][j]) == scaled(live_q[s][j - 1]))
+          repeats++;
+    return repeats;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  // Gains of case A and C, then of case B
+  int gains_first  [8] = '{1023, 512, 300, 800, 128, 1000, 700, 450};
+  int gains_second [8] = '{1023, 1023, 900, 512, 1023, 256, 1023, 768};
+
+  // Burst orders and their offsets from a live output of slot 0
+  int order_up       [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int order_down     [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
+  int order_mixed    [8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+  int order_random_1 [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
+  int order_random_2 [8] = '{3, 7, 1, 6, 0, 4, 2, 5};
+  int order_extra    [10] = '{2, 6, 0, 5, 1, 7, 3, 4, 2, 15};
+  int single_slots   [3] = '{0, 3, 7};
+
+  initial begin
+    logic [63:0] info;
+    string       line;
+
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = 2'b00;
+    pre_req    = 1'b0;
+    pre_slot   = 4'd0;
+    cfg_valid  = 1'b0;
+    cfg_write  = 1'b0;
+    cfg_addr   = '0;
+    cfg_wdata  = '0;
+    checks     = 0;
+    failures   = 0;
+    if (SLOTS != 8)
+      $display("NOTE SLOTS is %0d; the replay bound of case A is stated for 8", SLOTS);
+
+    // Reset released together, half a clk_core cycle before an edge that
+    // all three clocks share
+    repeat (32)
+      @(posedge clk_core);
+    wait (count == 2'd0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_div2_n = 1'b1;
+    rst_div4_n = 1'b1;
+    tick();
+    monitoring = 1'b1;
+    streaming  = 1'b1;
+
+    // Configuration: carriers and tracker gains
+    cfg_access(1'b0, A_INFO, '0, info);
+    check(info[3:0] == 4'(SLOTS), $sformatf("INFO gives %0d slots, the package %0d", info[3:0], SLOTS));
+    for (int s = 0; s < SLOTS; s++)
+      cfg_write_word(A_FREQ + 12'(s), {40'd0, 24'($rtoi((TONE - SLOT_OFFSET * (s + 1)) * 16777216.0))});
+    for (int s = 0; s < SLOTS; s++)
+      load_gain(s, 3 + s, gains_first[s % 8], 400 * s);
+    for (int s = 0; s < SLOTS; s++) begin
+      cfg_access(1'b0, A_FREQ + 12'(s), '0, info);
+      check(info[23:0] == 24'($rtoi((TONE - SLOT_OFFSET * (s + 1)) * 16777216.0)),
+            $sformatf("FREQ of slot %0d reads 0x%0h", s, info));
+    end
+
+    // Every slot well past its first 16 samples
+    wait_div2(PERIOD_DIV2 * 24);
+
+    // Case C: every alignment of a lone request within the slot's period
+    current_case = CASE_C;
+    foreach (single_slots[k])
+      if (single_slots[k] < SLOTS)
+        for (int phase = 1; phase <= PERIOD_DIV2; phase++)
+          single(single_slots[k], phase);
+
+    // Case A: all slots on consecutive cycles, in several orders
+    current_case = CASE_A;
+    burst(order_up, 1);
+    burst(order_down, 5);
+    burst(order_mixed, 9);
+    burst(order_random_1, 13);
+    burst(order_random_2, 16);
+    burst(order_extra, 3);
+
+    // Case B: I/Q gain at its top so that the scaled outputs saturate, and
+    // new tracker gains from other calibration entries
+    current_case = CASE_B;
+    amplitude_floor = 380;
+    cfg_write_word(A_IQ, 64'd4095);
+    cfg_access(1'b0, A_IQ, '0, info);
+    check(info == 64'd4095, $sformatf("IQ reads 0x%0h after a write of 0xfff", info));
+    for (int s = 0; s < SLOTS; s++)
+      load_gain(s, 30 + s, gains_second[s % 8], 100 * s);
+    wait_div2(PERIOD_DIV2 * 4);
+    burst(order_up, 7);
+    burst(order_random_1, 11);
+    for (int phase = 1; phase <= PERIOD_DIV2; phase += 3)
+      single(1, phase);
+    wait_div2(PERIOD_DIV2 * 70);
+
+    // Results
+    monitoring = 1'b0;
+    compare_samples();
+    summarize_replays();
+    check(replays > 0, "no replay was taken");
+    check(ignored_requests == 2, $sformatf("%0d requests ignored by the model, 2 sent for a busy or missing slot", ignored_requests));
+
+    $display("replay results");
+    $display("  case  replays  samples  saturated  weak  min gap  max age  max latency");
+    $display("  A     %7d  %7d  %9d  %4d  %7d  %7d  %7.1f ns", case_replays[CASE_A], compared[CASE_A],
+             compared_sat[CASE_A], weak_compares[CASE_A], case_min_gap[CASE_A], case_max_age[CASE_A],
+             case_max_lat[CASE_A] * DIV2_NS);
+    $display("  B     %7d  %7d  %9d  %4d  %7d  %7d  %7.1f ns", case_replays[CASE_B], compared[CASE_B],
+             compared_sat[CASE_B], weak_compares[CASE_B], case_min_gap[CASE_B], case_max_age[CASE_B],
+             case_max_lat[CASE_B] * DIV2_NS);
+    $display("  C     %7d  %7d  %9d  %4d  %7d  %7d  %7.1f ns", case_replays[CASE_C], compared[CASE_C],
+             compared_sat[CASE_C], weak_compares[CASE_C], case_min_gap[CASE_C], case_max_age[CASE_C],
+             case_max_lat[CASE_C] * DIV2_NS);
+    line = "  gap by request phase (C):";
+    for (int p = 1; p <= PERIOD_DIV2; p++)
+      line = {line, $sformatf(" %0d:%0d", p, (phase_replays[p] > 0) ? phase_min_gap[p] : -1)};
+    $display("%s", line);
+    line = "  starts off the rule / replays, by cycles since the slot's last live output:";
+    for (int p = 1; p <= PERIOD_DIV2; p++)
+      line = {line, $sformatf(" %0d:%0d/%0d", p, delay_shifted[p], delay_replays[p])};
+    $display("%s", line);
+    line = "  peak |slot_i|, |slot_q| of each slot, first and second half:";
+    for (int s = 0; s < SLOTS; s++) begin
+      int peak_first;
+      int peak_second;
+      peak_first  = 0;
+      peak_second = 0;
+      for (int j = 0; j < live_count[s] && j < LIVE_DEPTH; j++) begin
+        int magnitude;
+        magnitude = (live_i[s][j] < 0) ? -live_i[s][j] : live_i[s][j];
+        if (live_q[s][j] < 0 && -live_q[s][j] > magnitude)
+          magnitude = -live_q[s][j];
+        else if (live_q[s][j] > magnitude)
+          magnitude = live_q[s][j];
+        if (j < live_count[s] / 2 && magnitude > peak_first)
+          peak_first = magnitude;
+        if (j >= live_count[s] / 2 && magnitude > peak_second)
+          peak_second = magnitude;
+      end
+      line = {line, $sformatf(" %0d/%0d", peak_first, peak_second)};
+    end
+    $display("%s", line);
+    $display("  live outputs %0d, equal to the one before after scaling %0d", live_count.sum(), repeated_outputs());
+    $display("replay: %0d passed, %0d failed", checks - failures, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d of %0d replay checks failed", failures, checks);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(TIMEOUT_NS);
+    $display("ERROR %0t ns: bench timed out", $realtime);
+    $display("BENCH FAIL");
+    $error("bench timed out");
+    $finish;
+  end
+
+endmodule
