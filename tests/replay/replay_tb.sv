@@ -556,6 +556,9 @@ module replay_tb;
   int case_min_gap  [4];
   int case_max_age  [4];
   int case_max_lat  [4];
+  int mark_first    [SLOTS];
+  int mark_end      [SLOTS];
+  int mark_second   [SLOTS];
   int phase_min_gap [PERIOD_DIV2 + 1];
   int phase_replays [PERIOD_DIV2 + 1];
   int delay_replays [PERIOD_DIV2 + 1];
@@ -673,7 +676,7 @@ module replay_tb;
   int order_random_1 [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
   int order_random_2 [8] = '{3, 7, 1, 6, 0, 4, 2, 5};
   int order_extra    [10] = '{2, 6, 0, 5, 1, 7, 3, 4, 2, 15};
-  int single_slots   [3] = '{0, 3, 7};
+  int single_slots   [8] = '{0, 3, 7, 1, 4, 2, 6, 5};
 
   initial begin
     logic [63:0] info;
@@ -724,6 +727,8 @@ module replay_tb;
 
     // Every slot well past its first 16 samples
     wait_div2(PERIOD_DIV2 * 24);
+    for (int s = 0; s < SLOTS; s++)
+      mark_first[s] = live_count[s];
 
     // Case C: every alignment of a lone request within the slot's period
     current_case = CASE_C;
@@ -744,6 +749,8 @@ module replay_tb;
     // Case B: I/Q gain at its top so that the scaled outputs saturate, and
     // new tracker gains from other calibration entries
     current_case = CASE_B;
+    for (int s = 0; s < SLOTS; s++)
+      mark_end[s] = live_count[s];
     amplitude_floor = 380;
     cfg_write_word(A_IQ, 64'd4095);
     cfg_access(1'b0, A_IQ, '0, info);
@@ -751,6 +758,8 @@ module replay_tb;
     for (int s = 0; s < SLOTS; s++)
       load_gain(s, 30 + s, gains_second[s % 8], 100 * s);
     wait_div2(PERIOD_DIV2 * 4);
+    for (int s = 0; s < SLOTS; s++)
+      mark_second[s] = live_count[s];
     burst(order_up, 7);
     burst(order_random_1, 11);
     for (int phase = 1; phase <= PERIOD_DIV2; phase += 3)
@@ -783,7 +792,7 @@ module replay_tb;
     for (int p = 1; p <= PERIOD_DIV2; p++)
       line = {line, $sformatf(" %0d:%0d/%0d", p, delay_shifted[p], delay_replays[p])};
     $display("%s", line);
-    line = "  peak |slot_i|, |slot_q| of each slot, first and second half:";
+    line = "  peak |slot_i|, |slot_q| of each slot, in cases C and A, then in B:";
     for (int s = 0; s < SLOTS; s++) begin
       int peak_first;
       int peak_second;
@@ -796,9 +805,9 @@ module replay_tb;
           magnitude = -live_q[s][j];
         else if (live_q[s][j] > magnitude)
           magnitude = live_q[s][j];
-        if (j < live_count[s] / 2 && magnitude > peak_first)
+        if (j >= mark_first[s] && j < mark_end[s] && magnitude > peak_first)
           peak_first = magnitude;
-        if (j >= live_count[s] / 2 && magnitude > peak_second)
+        if (j >= mark_second[s] && magnitude > peak_second)
           peak_second = magnitude;
       end
       line = {line, $sformatf(" %0d/%0d", peak_first, peak_second)};
