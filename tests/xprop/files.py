@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# files.py : file list of the four-state bench
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="File list of the four-state bench")
+    parser.add_argument("--design", required=True, help="design description (JSON) with the RTL files")
+    parser.add_argument("--lib", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--replace", action="append", default=[], help="ORIGINAL=COPY, a changed RTL file")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+
+    with open(args.design) as handle:
+        rtl = json.load(handle)["files"]
+
+    replacements = dict(item.split("=", 1) for item in args.replace)
+    for original in replacements:
+        if original not in rtl:
+            sys.exit(f"files.py: {original} is not in {args.design}")
+    rtl = [replacements.get(path, path) for path in rtl]
+
+    missing = [path for path in args.lib + rtl + [args.bench] if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"files.py: missing {' '.join(missing)}")
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("+define+FUNCTIONAL\n")
+        for path in args.lib + rtl + [args.bench]:
+            handle.write(os.path.abspath(path) + "\n")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,306 @@
+// ---------------------------------------------------------------------------
+// xprop_tb.sv : four-state reset and mode change bench of the chip
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module xprop_tb;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  localparam real REF_HALF_FUNC  = 3.90625;
+  localparam real REF_HALF_SHIFT = 20.0;
+  localparam real ADC_HALF       = 12.5;
+  localparam real HOST_HALF      = 20.0;
+
+  // Minimum reset lengths of the specification
+  localparam real CORE_RESET_NS  = 187.5;
+  localparam real ADC_RESET_NS   = 200.0;
+  localparam real HOST_RESET_NS  = 320.0;
+
+  // Checks start this long after the last release, once the domain resets
+  // (16 clk_core cycles after the synchronizer) are out too
+  localparam real SETTLE_NS      = 40 * 2 * REF_HALF_FUNC;
+  localparam real WINDOW_NS      = 12000.0;
+
+  real  ref_half = REF_HALF_FUNC;
+  logic ref_clk  = 1'b0;
+  logic adc_clk  = 1'b0;
+  logic host_clk = 1'b0;
+
+  always #(ref_half) ref_clk = !ref_clk;
+
+  // The outside clocks start at odd phases, as they are asynchronous
+  initial begin
+    #1.37;
+    forever #(ADC_HALF) adc_clk = !adc_clk;
+  end
+
+  initial begin
+    #6.11;
+    forever #(HOST_HALF) host_clk = !host_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chip
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  adc_frame     = '0;
+  logic [31:0] adc_data      = '0;
+  logic        host_rx_valid = 1'b0;
+  logic [3:0]  host_rx_data  = '0;
+  logic        core_rst_n    = 1'b0;
+  logic        adc_rst_n     = 1'b0;
+  logic        host_rst_n    = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [9:0]  scan_in       = '0;
+  wire         tx_clk;
+  wire         host_tx_valid;
+  wire  [3:0]  host_tx_data;
+  wire  [9:0]  scan_out;
+
+  bsr_top u_dut (
+    .adc_clk       (adc_clk),
+    .adc_frame     (adc_frame),
+    .adc_data      (adc_data),
+    .host_clk      (host_clk),
+    .host_rx_valid (host_rx_valid),
+    .host_rx_data  (host_rx_data),
+    .tx_clk        (tx_clk),
+    .host_tx_valid (host_tx_valid),
+    .host_tx_data  (host_tx_data),
+    .scan_out      (scan_out),
+    .ref_clk       (ref_clk),
+    .core_rst_n    (core_rst_n),
+    .adc_rst_n     (adc_rst_n),
+    .host_rst_n    (host_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Unknown checks
+  // ---------------------------------------------------------------------------
+
+  // 0: no check, 1: functional mode set, 2: shift mode set
+  int    checking = 0;
+  string phase    = "power-up";
+  int    failures = 0;
+  int    samples  = 0;
+  bit    reported [string];
+
+  task automatic check(input string name, input logic [63:0] value);
+    if ($isunknown(value) && !reported.exists({phase, ":", name})) begin
+      reported[{phase, ":", name}] = 1'b1;
+      failures++;
+      $display("FAIL: %s unknown at %0t ps (%s)", name, $time, phase);
+    end
+  endtask
+
+  // Clocks and reset nets are checked in both modes
+  task automatic check_clocks_and_resets();
+    check("clk_core",        u_dut.clk_core);
+    check("clk_div2",        u_dut.clk_div2);
+    check("clk_div4",        u_dut.clk_div4);
+    check("tx_clk (core)",   u_dut.tx_clk_out);
+    check("adc_clock",       u_dut.adc_clock);
+    check("host_clock",      u_dut.host_clock);
+    check("core_phase",      u_dut.core_phase);
+    check("rst_core_sync_n", u_dut.rst_core_sync_n);
+    check("rst_core_n",      u_dut.rst_core_n);
+    check("rst_div2_n",      u_dut.rst_div2_n);
+    check("rst_div4_n",      u_dut.rst_div4_n);
+    check("rst_adc_n",       u_dut.rst_adc_n);
+    check("rst_host_n",      u_dut.rst_host_n);
+    check("u_combiner.local_rst_n", u_dut.u_combiner.local_rst_n);
+    check("scan_out",        scan_out);
+  endtask
+
+  task automatic check_functional();
+    check("tx_clk",          tx_clk);
+    check("host_tx_valid",   host_tx_valid);
+    check("host_tx_data",    host_tx_data);
+    check("u_channel_0.slot_valid", u_dut.u_channel_0.slot_valid);
+    check("u_channel_0.pre_valid",  u_dut.u_channel_0.pre_valid);
+    check("u_channel_0.pre_last",   u_dut.u_channel_0.pre_last);
+    check("u_channel_0.cfg_ready",  u_dut.u_channel_0.cfg_ready);
+    check("u_channel_0.cfg_rvalid", u_dut.u_channel_0.cfg_rvalid);
+    check("u_channel_1.slot_valid", u_dut.u_channel_1.slot_valid);
+    check("u_channel_1.pre_valid",  u_dut.u_channel_1.pre_valid);
+    check("u_channel_1.pre_last",   u_dut.u_channel_1.pre_last);
+    check("u_channel_1.cfg_ready",  u_dut.u_channel_1.cfg_ready);
+    check("u_channel_1.cfg_rvalid", u_dut.u_channel_1.cfg_rvalid);
+    check("u_channel_2.slot_valid", u_dut.u_channel_2.slot_valid);
+    check("u_channel_2.pre_valid",  u_dut.u_channel_2.pre_valid);
+    check("u_channel_2.pre_last",   u_dut.u_channel_2.pre_last);
+    check("u_channel_2.cfg_ready",  u_dut.u_channel_2.cfg_ready);
+    check("u_channel_2.cfg_rvalid", u_dut.u_channel_2.cfg_rvalid);
+    check("u_channel_3.slot_valid", u_dut.u_channel_3.slot_valid);
+    check("u_channel_3.pre_valid",  u_dut.u_channel_3.pre_valid);
+    check("u_channel_3.pre_last",   u_dut.u_channel_3.pre_last);
+    check("u_channel_3.cfg_ready",  u_dut.u_channel_3.cfg_ready);
+    check("u_channel_3.cfg_rvalid", u_dut.u_channel_3.cfg_rvalid);
+  endtask
+
+  // Sampled 1 ns after each ref_clk edge, when a zero-delay design has settled
+  always @(ref_clk) begin
+    #1;
+    if (checking != 0) begin
+      samples++;
+      check_clocks_and_resets();
+      if (checking == 1)
+        check_functional();
+    end
+  end
+
+  // Activity, so that a stopped design cannot pass
+  int responses = 0;
+  int slots     = 0;
+
+  always @(posedge host_tx_valid)
+    if (checking == 1)
+      responses++;
+
+  always @(posedge u_dut.clk_div2)
+    if (checking == 1 && u_dut.u_channel_0.slot_valid === 1'b1)
+      slots++;
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+
+  // ADC lanes: a frame pulse in the first cycle of five, random data on both
+  // edges, driven 3 ns after each edge
+  int adc_cycle = 0;
+
+  always @(adc_clk) begin
+    #3.0;
+    if (adc_clk) begin
+      adc_frame = (adc_cycle % 5 == 0) ? 4'hF : 4'h0;
+      adc_cycle++;
+    end
+    adc_data = $urandom;
+  end
+
+  // Host packets, one nibble a host_clk cycle, driven at the falling edge
+  task automatic send_read(input logic [15:0] address);
+    logic [19:0] packet;
+    packet = {4'h2, address};
+    for (int nibble = 4; nibble >= 0; nibble--) begin
+      @(negedge host_clk);
+      host_rx_valid = 1'b1;
+      host_rx_data  = packet[4 * nibble +: 4];
+    end
+    @(negedge host_clk);
+    host_rx_valid = 1'b0;
+    host_rx_data  = '0;
+  endtask
+
+  // Registers with reset values only, so that every response is known
+  task automatic host_traffic();
+    send_read(16'h8015);
+    #2000;
+    send_read(16'h0003);
+    #2000;
+    send_read(16'h1000);
+    #2000;
+    send_read(16'h8000);
+    #2000;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  // Each reset pad is released at its own minimum length after start
+  task automatic release_resets();
+    fork
+      #(CORE_RESET_NS) core_rst_n = 1'b1;
+      #(ADC_RESET_NS)  adc_rst_n  = 1'b1;
+      #(HOST_RESET_NS) host_rst_n = 1'b1;
+    join
+  endtask
+
+  task automatic assert_resets();
+    @(negedge ref_clk);
+    core_rst_n = 1'b0;
+    adc_rst_n  = 1'b0;
+    host_rst_n = 1'b0;
+  endtask
+
+  task automatic functional_window(input string name);
+    phase     = name;
+    responses = 0;
+    slots     = 0;
+    #(SETTLE_NS);
+    checking = 1;
+    fork
+      host_traffic();
+      #(WINDOW_NS);
+    join
+    checking = 0;
+    $display("%s: %0d host responses, %0d slot outputs of channel 0", name, responses, slots);
+    if (responses != 4 || slots == 0) begin
+      failures++;
+      $display("FAIL: %s: 4 host responses and slot outputs expected", name);
+    end
+  endtask
+
+  // A simulator that starts registers at 0 would pass every check, so the
+  // start state is checked before the first clock edge.
+  initial begin
+    #1;
+    if (!$isunknown(u_dut.u_clock_gen.count) ||
+        !$isunknown(u_dut.u_channel_0.u_cal_memory.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[0])) begin
+      failures++;
+      $display("FAIL: registers or memories start known, not unknown");
+    end
+  end
+
+  initial begin
+    // Power-up: every register and memory unknown, resets asserted at zero
+    release_resets();
+    functional_window("after power-up reset");
+
+    // Into shift mode under reset, shift, and out again under reset
+    assert_resets();
+    phase = "test_mode rise under reset";
+    repeat (4) @(negedge ref_clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    ref_half  = REF_HALF_SHIFT;
+    release_resets();
+    phase = "shift";
+    repeat (2) @(negedge ref_clk);
+    checking = 2;
+    repeat (200) begin
+      @(negedge ref_clk);
+      scan_in = $urandom;
+    end
+    checking = 0;
+
+    assert_resets();
+    phase = "test_mode fall under reset";
+    repeat (4) @(negedge ref_clk);
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    ref_half  = REF_HALF_FUNC;
+    release_resets();
+    functional_window("after return to func");
+
+    $display("Four-state: %0d samples, %0d unknown signals", samples, failures);
+    if (failures == 0)
+      $display("Four-state: PASS");
+    else begin
+      $display("Four-state: FAIL");
+      $error("%0d unknown signals", failures);
+    end
+    $finish;
+  end
+
+endmodule
