@@ -703,8 +703,9 @@ module replay_tb;
     // all three clocks share
     repeat (32)
       @(posedge clk_core);
-    wait (count == 2'd0);
-    @(negedge clk_core);
+    do
+      @(negedge clk_core);
+    while (count != 2'd0);
     rst_core_n = 1'b1;
     rst_div2_n = 1'b1;
     rst_div4_n = 1'b1;
