@@ -13,3 +13,6 @@ SIM_NETLIST = $(POPPY) sim --threads $(SIM_THREADS) -nospecify -f {files} --top 
 # -initreg say otherwise, and exits 1 on $error.
 # $(call run_sim,FILE_LIST,TOP,LOG)
 run_sim = $(POPPY) sim --threads $(SIM_THREADS) -f $(1) --top $(2) > $(3) 2>&1
+
+# $(call run_sim_netlist,FILE_LIST,TOP,LOG)
+run_sim_netlist = $(POPPY) sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) > $(3) 2>&1
