@@ -83,6 +83,16 @@ xprop-bsr_top: $(CELL_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv
 	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 
+# The partition netlist alone, with clocks and resets as the generator gives
+# them
+xprop-antenna_channel: $(CELL_MODELS) $(SCAN_CHANNEL_NETLIST) tests/xprop/channel_xprop_tb.sv
+	python3 tests/xprop/files.py --netlist $(SCAN_CHANNEL_NETLIST) $(addprefix --lib ,$(SIM_LIBS)) \
+	  --bench tests/xprop/channel_xprop_tb.sv --out $(CHECK_BUILD)/xprop/antenna_channel/files.f
+	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/antenna_channel/files.f,channel_xprop_tb,$(CHECK_BUILD)/xprop/antenna_channel/sim.log) \
+	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log; tail -5 $(CHECK_BUILD)/xprop/antenna_channel/sim.log; exit 1)
+	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
+	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
+
 # With the reset synchronizer's flops unreset, the divided clocks stay
 # unknown after the power-up reset, and the bench must name them.
 test-xprop-fails: $(CELL_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv

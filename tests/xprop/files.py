@@ -11,20 +11,23 @@ import sys
 
 def main(argv):
     parser = argparse.ArgumentParser(description="File list of the four-state bench")
-    parser.add_argument("--design", required=True, help="design description (JSON) with the RTL files")
+    parser.add_argument("--design", help="design description (JSON) with the RTL files")
+    parser.add_argument("--netlist", action="append", default=[], help="netlists in place of the RTL")
     parser.add_argument("--lib", action="append", default=[], help="cell and macro models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--replace", action="append", default=[], help="ORIGINAL=COPY, a changed RTL file")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
-    with open(args.design) as handle:
-        rtl = json.load(handle)["files"]
+    rtl = list(args.netlist)
+    if args.design:
+        with open(args.design) as handle:
+            rtl += json.load(handle)["files"]
 
     replacements = dict(item.split("=", 1) for item in args.replace)
     for original in replacements:
         if original not in rtl:
-            sys.exit(f"files.py: {original} is not in {args.design}")
+            sys.exit(f"files.py: {original} is not among the design files")
     rtl = [replacements.get(path, path) for path in rtl]
 
     missing = [path for path in args.lib + rtl + [args.bench] if not os.path.isfile(path)]
