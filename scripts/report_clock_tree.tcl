@@ -100,9 +100,13 @@ foreach clock $family {
 # ---------------------------------------------------------------------------
 
 # Every register output is traced through the enabled combinational arcs to
-# the data pins that it reaches. Scan and asynchronous pins are left out:
-# their paths are the shift mode's and the reset's, not the domain's.
-set skipped_ports {SCD SCE RESET_B SET_B}
+# the pins that it reaches. Scan pins are left out, since their paths are
+# the shift mode's. Reset pins are counted apart: their pairs run from the
+# synchronizers beside the generator, early on each tree, to every register
+# of the domain, and their recovery and removal slack is judged by the flat
+# timing.
+set scan_ports  {SCD SCE}
+set reset_ports {RESET_B SET_B}
 foreach pin [all_registers -edge_triggered -output_pins] {
   set launch_instance [get_property $pin instance]
   if {![info exists sink($launch_instance)]} {
@@ -117,21 +121,27 @@ foreach pin [all_registers -edge_triggered -output_pins] {
     if {![info exists sink($capture_instance)]} {
       continue
     }
-    if {[lsearch -exact $skipped_ports [get_name [get_property $end liberty_port]]] >= 0} {
+    set port [get_name [get_property $end liberty_port]]
+    if {$port in $scan_ports} {
       continue
     }
     lassign $sink($capture_instance) capture_clock capture_latency capture_pin
-    if {$launch_clock eq $capture_clock} {
+    if {$port in $reset_ports} {
+      if {$launch_clock ne $capture_clock} {
+        continue
+      }
+      set key "$launch_clock resets"
+    } elseif {$launch_clock eq $capture_clock} {
       set key $launch_clock
     } elseif {$launch_clock in $family && $capture_clock in $family} {
       set key "$launch_clock>$capture_clock"
     } else {
       continue
     }
-    if {[info exists seen($launch_instance,$capture_instance)]} {
+    if {[info exists seen($launch_instance,$capture_instance,$key)]} {
       continue
     }
-    set seen($launch_instance,$capture_instance) 1
+    set seen($launch_instance,$capture_instance,$key) 1
     incr pairs($key)
     set skew [expr {$capture_latency - $launch_latency}]
     if {![info exists worst($key)] || abs($skew) > abs([lindex $worst($key) 0])} {
@@ -214,23 +224,35 @@ rule
 emit ""
 
 # Skew
-proc skew_row {key} {
+proc skew_row {key {judged 1}} {
   if {![info exists ::pairs($key)]} {
     emit [format "%-19s %8d %8s %6.1f  %-9s" $key 0 - $::skew_limit "no pairs"]
     return
   }
   lassign $::worst($key) skew launch capture
-  emit [format "%-19s %8d %8.3f %6.1f  %-9s %s -> %s" $key $::pairs($key) $skew $::skew_limit \
-          [verdict $skew $::skew_limit] $launch $capture]
+  if {$judged} {
+    set limit  [format %.1f $::skew_limit]
+    set result [verdict $skew $::skew_limit]
+  } else {
+    set limit  -
+    set result info
+  }
+  emit [format "%-19s %8d %8.3f %6s  %-9s %s -> %s" $key $::pairs($key) $skew $limit $result $launch $capture]
 }
 
-emit "2. Skew within each domain (capture less launch latency, worst pair of registers joined by a path)"
+emit "2. Skew within each domain (capture less launch latency, worst pair joined by a data path, reset pairs for information)"
 rule
 emit [format "%-19s %8s %8s %6s  %-9s %s" domain pairs skew limit verdict "launch -> capture"]
 rule
 foreach clock [lsort [array names edge]] {
   if {[info exists pairs($clock)] || $clock in $family} {
     skew_row $clock
+  }
+}
+foreach clock [lsort [array names edge]] {
+  set key "$clock resets"
+  if {[info exists pairs($key)]} {
+    skew_row $key 0
   }
 }
 rule
