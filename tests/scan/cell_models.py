@@ -8,10 +8,10 @@ import os
 import re
 import sys
 
-# A netlist simulated without delays clocks a flop behind a deeper clock
-# buffer a few events after one on a shallower branch, and it then takes the
-# new value of its neighbour. Every register and latch output of the copy
-# gets 0.1 ns, which is far below any period and above any zero-delay race.
+# Without delays, a flop behind a deeper clock buffer is clocked a few events
+# after one on a shallower branch, and can take its neighbour's new value.
+# Every register and latch output of the copy gets 0.1 ns, which is far
+# below any period and longer than any zero-delay race.
 OUTPUT_DELAY = "0.1"
 REGISTER_OUTPUT = re.compile(r"^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);", re.M)
 
