@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import re
@@ -34,6 +35,19 @@ PASS_CELLS = [
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 
+# Cells that a clock passes on its way from the clock mux to a register
+CLOCK_CELLS = [
+    (re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$"), "A",   "X",    False),
+    (re.compile(r"sg13g2_inv_\d+$"),             "A",   "Y",    True),
+    (re.compile(r"sg13g2_s?lgcp_\d+$"),          "CLK", "GCLK", False),
+]
+
+# Tester timing in shift, in clock periods after the rising edge: each
+# input bit is applied at a quarter period and each output strobed at three
+# quarters, inside the windows that the shift constraints give the tester.
+APPLY_AT  = 0.25
+STROBE_AT = 0.75
+
 
 def pass_role(cell):
     for pattern, input_pin, output_pin, inverts, lockup in PASS_CELLS:
@@ -63,12 +77,28 @@ class Design:
         self.out_nets = {}
         for name in scan_out_ports:
             self.out_nets.setdefault(flat.ports[name][1], []).append(name)
+        self.clock_driver = {}
+        for path, cell, pins in flat.cells:
+            for pattern, input_pin, output_pin, inverts in CLOCK_CELLS:
+                if pattern.match(cell) and input_pin in pins and output_pin in pins:
+                    self.clock_driver[pins[output_pin]] = (pins[input_pin], inverts)
+
+    def falling(self, index, pin):
+        """True where the clock at a cell pin is inverted from its source."""
+        net = self.flat.cells[index][2].get(pin)
+        inverted = False
+        for _ in range(64):
+            if net not in self.clock_driver:
+                return inverted
+            net, inverts = self.clock_driver[net]
+            inverted ^= inverts
+        raise ChainError(f"clock of {self.flat.cells[index][0]} loops")
 
     def next_stop(self, nets):
         """Follow pass cells from (net, inversion) pairs to the scan flops and
         scan outputs that they reach."""
         stops    = []
-        lockups  = 0
+        lockups  = []
         seen     = set()
         frontier = list(nets)
         while frontier:
@@ -86,18 +116,19 @@ class Design:
                 role = pass_role(cell)
                 if role and pin == role[0] and role[1] in pins:
                     frontier.append((pins[role[1]], inverted ^ role[2]))
-                    lockups += role[3]
+                    if role[3]:
+                        lockups.append(index)
         return stops, lockups
 
     def trace(self, scan_in_name):
         net = self.flat.ports[scan_in_name][1]
-        current = [(net, False)]
-        members = []
-        lockups = 0
-        visited = set()
+        current  = [(net, False)]
+        members  = []
+        elements = []
+        visited  = set()
         while True:
             stops, latches = self.next_stop(current)
-            lockups += latches
+            elements += [("latch", index, self.falling(index, "GATE_N")) for index in latches]
             where = self.flat.cells[members[-1]][0] if members else scan_in_name
             if not stops:
                 raise ChainError(f"ends after {len(members)} flops at {where}, reaching no flop or scan output")
@@ -106,11 +137,12 @@ class Design:
                 raise ChainError(f"forks after {len(members)} flops at {where} into {', '.join(names)}")
             kind, target, inverted = stops[0]
             if kind == "port":
-                return members, target, inverted, lockups
+                return members, target, inverted, elements
             if target in visited:
                 raise ChainError(f"loops back to {self.flat.cells[target][0]} after {len(members)} flops")
             visited.add(target)
             members.append(target)
+            elements.append(("flop", target, self.falling(target, "CLK")))
             pins = self.flat.cells[target][2]
             current = []
             if "Q" in pins:
@@ -121,6 +153,26 @@ class Design:
     def stop_name(self, stop):
         kind, target, _ = stop
         return target if kind == "port" else self.flat.cells[target][0]
+
+
+def shift_delay(elements):
+    """Strobes between a bit's application and its arrival at the output.
+
+    Time counts half periods from the rising edge of the cycle in which the
+    bit is applied. A flop takes the bit at its first active edge after the
+    bit arrives, and a lockup latch passes it while its gate is low."""
+    time = 2 * APPLY_AT
+    for kind, _, falling in elements:
+        if kind == "flop":
+            edge = math.floor(time) + 1
+            if (edge % 2 == 1) != falling:
+                edge += 1
+            time = edge
+        else:
+            opening = math.floor(time)
+            if (opening % 2 == 0) != falling:
+                time = opening + 1
+    return math.ceil((time - 2 * STROBE_AT) / 2)
 
 
 # ---------------------------------------------------------------------------
@@ -196,11 +248,10 @@ def write_bench(path, args, flat, cycles, pattern_file, capture_file):
         "    reset_n = 1'b1;",
         "    repeat (2) @(negedge scan_clock);",
         "",
-        "    // Output sampled ahead of each new input bit",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
-        "      @(negedge scan_clock);",
-        "      $fdisplay(capture, \"%b\", captured);",
-        "      scan_data = pattern[cycle];",
+        "      @(posedge scan_clock);",
+        f"      #{APPLY_AT * SCAN_PERIOD_NS:g} scan_data = pattern[cycle];",
+        f"      #{(STROBE_AT - APPLY_AT) * SCAN_PERIOD_NS:g} $fdisplay(capture, \"%b\", captured);",
         "    end",
         "    $fclose(capture);",
         "    $finish;",
@@ -255,7 +306,7 @@ def main(argv):
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
-    parser.add_argument("--lengths", default="", help="expected lengths, comma separated, in scan_out order")
+    parser.add_argument("--lengths", default="", help="expected flops of each chain, comma separated, in scan_out order")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {log}")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
@@ -287,16 +338,23 @@ def main(argv):
     on_chain = set()
     for name in scan_in_bits:
         try:
-            members, out_name, inverted, lockups = design.trace(name)
+            members, out_name, inverted, elements = design.trace(name)
         except ChainError as error:
             chains[name] = None
             failures.append(f"{name}: {error}")
             continue
-        chains[name] = (out_name, len(members), inverted, lockups)
+        chains[name] = {
+            "out":      out_name,
+            "flops":    len(members),
+            "falling":  sum(1 for kind, _, falling in elements if kind == "flop" and falling),
+            "lockups":  sum(1 for kind, _, _ in elements if kind == "latch"),
+            "delay":    shift_delay(elements),
+            "inverted": inverted,
+        }
         on_chain.update(members)
 
     traced = [chain for chain in chains.values() if chain]
-    outputs = [chain[0] for chain in traced]
+    outputs = [chain["out"] for chain in traced]
     for name in set(outputs):
         if outputs.count(name) > 1:
             failures.append(f"{name} ends {outputs.count(name)} chains")
@@ -311,7 +369,7 @@ def main(argv):
             expected_lengths[name] = int(length)
 
     # Patterns: two chain lengths and a margin, independent on every input
-    longest = max([chain[1] for chain in traced] + [1])
+    longest = max([chain["flops"] for chain in traced] + [1])
     cycles = 2 * longest + 64
     generator = random.Random(args.seed)
     sent = {name: "".join(generator.choice("01") for _ in range(cycles)) for name in scan_in_bits}
@@ -356,23 +414,27 @@ def main(argv):
 
     # Verdict of each chain: scan_in[i] must reach scan_out[i]
     print()
-    print(f"{'scan input':<14}{'scan output':<14}{'flops':>7}{'lockups':>9}{'measured':>10}  verdict")
+    print(f"{'scan input':<14}{'scan output':<14}{'flops':>7}{'falling':>9}{'lockups':>9}"
+          f"{'delay':>7}{'measured':>10}  verdict")
     for name in scan_in_bits:
         out_name = name.replace(args.scan_in, args.scan_out, 1)
         chain    = chains[name]
         problems = []
-        length   = None
+        columns  = ["-", "-", "-", "-"]
+        delay    = None
         inverted = False
-        lockups  = None
         if chain is None:
             problems.append("trace broken")
         else:
-            traced_out, length, inverted, lockups = chain
-            if traced_out != out_name:
-                problems.append(f"trace ends at {traced_out}")
-                out_name = traced_out
-        if out_name in expected_lengths and length is not None and expected_lengths[out_name] != length:
-            problems.append(f"length {length}, expected {expected_lengths[out_name]}")
+            columns  = [chain["flops"], chain["falling"], chain["lockups"], chain["delay"]]
+            delay    = chain["delay"]
+            inverted = chain["inverted"]
+            if chain["out"] != out_name:
+                problems.append(f"trace ends at {chain['out']}")
+                out_name = chain["out"]
+            expected = expected_lengths.get(out_name)
+            if expected is not None and expected != chain["flops"]:
+                problems.append(f"{chain['flops']} flops, {expected} expected")
 
         lag = None
         if out_name not in seen:
@@ -385,13 +447,13 @@ def main(argv):
                 if lag:
                     inverted = polarity
                     break
-            if length is not None:
-                mismatch = compare(sent[name], stream, length, inverted)
+            if delay is not None:
+                mismatch = compare(sent[name], stream, delay, inverted)
                 if mismatch:
                     problems.append(mismatch)
             if lag is None:
                 problems.append("output never repeats the input")
-            elif length is not None and lag != length:
+            elif delay is not None and lag != delay:
                 problems.append(f"output repeats the input after {lag} cycles")
 
         for problem in problems:
@@ -399,8 +461,8 @@ def main(argv):
         text = "pass" if not problems else "FAIL: " + "; ".join(problems)
         if inverted:
             text += " (inverting)"
-        print(f"{name:<14}{out_name:<14}{length if length is not None else '-':>7}"
-              f"{lockups if lockups is not None else '-':>9}{lag if lag else '-':>10}  {text}")
+        print(f"{name:<14}{out_name:<14}{columns[0]:>7}{columns[1]:>9}{columns[2]:>9}{columns[3]:>7}"
+              f"{lag if lag else '-':>10}  {text}")
 
     print()
     for failure in failures:
