@@ -272,14 +272,26 @@ foreach launch $family {
 rule
 emit ""
 
-# Partition clock pins and trees
+# Partition clock pins and trees. The timer keeps no arrival at a
+# hierarchical pin, so the pin is read at the cells that its net reaches
+# inside the partition, which counts the wire up to the partition edge.
 emit "4. Latency at the partitions' clock pins, and of each partition's own tree"
 rule
 emit [format "%-12s %-9s %8s %10s %10s" partition clock pin "tree min" "tree max"]
 rule
 foreach partition $partitions {
   foreach clock $family {
-    set pin_latency [expr {[get_property [get_pins $partition/$clock] arrival_max_rise] - $edge($clock)}]
+    set pin_latency ""
+    foreach load [get_pins -quiet -of_objects [get_nets $partition/$clock] -filter "direction == input"] {
+      set arrival [list [get_property $load arrival_max_rise] [get_property $load arrival_max_fall]]
+      set latency [expr {[tcl::mathfunc::min {*}$arrival] - $edge($clock)}]
+      if {$pin_latency eq "" || $latency > $pin_latency} {
+        set pin_latency $latency
+      }
+    }
+    if {$pin_latency eq ""} {
+      input_error "$partition/$clock reaches no cell"
+    }
     lappend clock_pins($clock) $pin_latency
     lappend all_pins $pin_latency
     set low  ""
