@@ -3,7 +3,6 @@
 # ---------------------------------------------------------------------------
 
 CHECK_BUILD := $(BUILD)/checks
-comma       := ,
 KIT_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(CHECK_BUILD)/cells/sg13g2_stdcell.v
 
@@ -18,7 +17,7 @@ SIM_LIBS := $(CELL_MODELS) \
 $(CELL_MODELS): tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
 
-.PHONY: scan-antenna_channel scan-bsr_top test-scan-fails
+.PHONY: scan-antenna_channel scan-bsr_top scan-bsr_top-placed test-scan-fails
 .PHONY: xprop-bsr_top xprop-antenna_channel test-xprop-fails
 
 # ---------------------------------------------------------------------------
@@ -41,12 +40,28 @@ scan-antenna_channel: $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
 	  | tee $(CHECK_BUILD)/scan/antenna_channel.log; exit $${PIPESTATUS[0]}
 
 # Eight chains through the partitions, whose netlist is read beside the
-# chip's, and the top's own two
+# chip's, and the top's own two. The bond pads have no model.
+SCAN_TOP_ARGS := --top bsr_top --clock ref_clk --reset core_rst_n,adc_rst_n,host_rst_n \
+                 --chains 10 --stub bondpad_70x70
+
+# $(call scan_top,NETLIST,NAME)
+define scan_top
+mkdir -p $(CHECK_BUILD)/scan
+$(call scan_shift,$(1) $(SCAN_CHANNEL_NETLIST),$(SCAN_TOP_ARGS),$(CHECK_BUILD)/scan/$(2)) \
+  | tee $(CHECK_BUILD)/scan/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
 scan-bsr_top: $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
-	mkdir -p $(CHECK_BUILD)/scan
-	$(call scan_shift,$(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST),--top bsr_top --clock ref_clk \
-	  --reset core_rst_n$(comma)adc_rst_n$(comma)host_rst_n --chains 10,$(CHECK_BUILD)/scan/bsr_top) \
-	  | tee $(CHECK_BUILD)/scan/bsr_top.log; exit $${PIPESTATUS[0]}
+	$(call scan_top,$(SCAN_TOP_NETLIST),bsr_top)
+
+# Until the chip is routed, its netlist is written from the placed
+# database, in which the chains are already stitched.
+$(CHECK_BUILD)/bsr_top/3_place.v: $(TOP_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(call layout_script,tests/scan/write_netlist.tcl,$(@D)/write_netlist.log)
+
+scan-bsr_top-placed: $(CHECK_BUILD)/bsr_top/3_place.v $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
+	$(call scan_top,$<,bsr_top_placed)
 
 # A copy of the partition netlist with one scan connection broken must fail:
 # a cut scan input, two chains crossed, and one flop whose scan enable is

@@ -307,6 +307,7 @@ def main(argv):
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
     parser.add_argument("--lengths", default="", help="expected flops of each chain, comma separated, in scan_out order")
+    parser.add_argument("--stub", action="append", default=[], help="physical cell without a model")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {log}")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
@@ -381,10 +382,23 @@ def main(argv):
 
     bench = os.path.join(args.out, "scan_shift_tb.sv")
     write_bench(bench, args, flat, cycles, os.path.abspath(pattern_file), os.path.abspath(capture_file))
+    # Physical cells, such as bond pads, get an empty module with their pins
+    stubs = []
+    if args.stub:
+        stubs = [os.path.join(args.out, "stubs.v")]
+        with open(stubs[0], "w") as handle:
+            for name in args.stub:
+                pins = sorted({pin.split("#")[0] for _, cell, connections in flat.cells if cell == name
+                               for pin in connections})
+                handle.write(f"module {name} ({', '.join(pins)});\n")
+                for pin in pins:
+                    handle.write(f"  inout {pin};\n")
+                handle.write("endmodule\n")
+
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
-        for path in args.lib + args.netlist + [bench]:
+        for path in args.lib + stubs + args.netlist + [bench]:
             handle.write(os.path.abspath(path) + "\n")
 
     # Simulation
