@@ -18,7 +18,7 @@ $(CELL_MODELS): tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
 
 .PHONY: scan-antenna_channel scan-bsr_top scan-bsr_top-placed test-scan-fails
-.PHONY: xprop-bsr_top xprop-antenna_channel test-xprop-fails
+.PHONY: xprop-bsr_top xprop-bsr_top-netlist xprop-antenna_channel test-xprop-fails
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -107,6 +107,17 @@ xprop-antenna_channel: $(CELL_MODELS) $(SCAN_CHANNEL_NETLIST) tests/xprop/channe
 	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log; tail -5 $(CHECK_BUILD)/xprop/antenna_channel/sim.log; exit 1)
 	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
+
+# The chip netlist with the partitions' own, on the same bench. Before the
+# chip is routed, give SCAN_TOP_NETLIST=$(CHECK_BUILD)/bsr_top/3_place.v.
+xprop-bsr_top-netlist: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST) tests/xprop/xprop_tb.sv
+	python3 tests/xprop/files.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_CHANNEL_NETLIST) \
+	  $(addprefix --lib ,$(SIM_LIBS)) --stub bondpad_70x70:pad --define GATE_LEVEL \
+	  --bench tests/xprop/xprop_tb.sv --out $(CHECK_BUILD)/xprop/bsr_top_netlist/files.f
+	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/bsr_top_netlist/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log) \
+	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; exit 1)
+	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
+	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 
 # With the reset synchronizer's flops unreset, the divided clocks stay
 # unknown after the power-up reset, and the bench must name them.

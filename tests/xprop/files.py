@@ -16,6 +16,8 @@ def main(argv):
     parser.add_argument("--lib", action="append", default=[], help="cell and macro models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--replace", action="append", default=[], help="ORIGINAL=COPY, a changed RTL file")
+    parser.add_argument("--define", action="append", default=[], help="macro for the bench")
+    parser.add_argument("--stub", action="append", default=[], help="NAME:PIN,... a physical cell without a model")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
@@ -35,9 +37,21 @@ def main(argv):
         sys.exit(f"files.py: missing {' '.join(missing)}")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    stubs = []
+    if args.stub:
+        stubs = [os.path.join(os.path.dirname(os.path.abspath(args.out)), "stubs.v")]
+        with open(stubs[0], "w") as handle:
+            for item in args.stub:
+                name, pins = item.split(":")
+                handle.write(f"module {name} ({pins.replace(',', ', ')});\n")
+                for pin in pins.split(","):
+                    handle.write(f"  inout {pin};\n")
+                handle.write("endmodule\n")
+
     with open(args.out, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
-        for path in args.lib + rtl + [args.bench]:
+        for name in ["FUNCTIONAL"] + args.define:
+            handle.write(f"+define+{name}\n")
+        for path in args.lib + stubs + rtl + [args.bench]:
             handle.write(os.path.abspath(path) + "\n")
 
 

@@ -83,6 +83,49 @@ module xprop_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Observed nets
+  // ---------------------------------------------------------------------------
+
+  // In the netlist the clocks and reset nets are the outputs of the kit
+  // multiplexers that drive them, whose instance names the netlist keeps.
+  // The start state is seen on a divider decode flop, which has no reset.
+`ifdef GATE_LEVEL
+  wire       clk_core        = u_dut.\u_clock_gen.u_core_mux.u_cell .X;
+  wire       clk_div2        = u_dut.\u_clock_gen.u_div2_mux.u_cell .X;
+  wire       clk_div4        = u_dut.\u_clock_gen.u_div4_mux.u_cell .X;
+  wire       tx_clk_core     = u_dut.\u_clock_gen.u_tx_mux.u_cell .X;
+  wire       adc_clock       = u_dut.\u_adc_mux.u_cell .X;
+  wire       host_clock      = u_dut.\u_host_mux.u_cell .X;
+  wire       rst_core_sync_n = u_dut.\u_reset_core.u_bypass.u_cell .X;
+  wire       rst_core_n      = u_dut.\u_clock_gen.u_core_bypass.u_cell .X;
+  wire       rst_div2_n      = u_dut.\u_clock_gen.u_div2_bypass.u_cell .X;
+  wire       rst_div4_n      = u_dut.\u_clock_gen.u_div4_bypass.u_cell .X;
+  wire       rst_adc_n       = u_dut.\u_reset_adc.u_bypass.u_cell .X;
+  wire       rst_host_n      = u_dut.\u_reset_host.u_bypass.u_cell .X;
+  wire       combiner_rst_n  = u_dut.\u_combiner.u_reset_bypass.u_cell .X;
+  wire [1:0] core_phase      = u_dut.u_channel_0.core_phase;
+  wire       start_register  = u_dut.\u_clock_gen.u_div2_mux.u_cell .A0;
+  wire       start_memory    = u_dut.u_channel_0.\u_cal_memory.u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[0][0];
+`else
+  wire       clk_core        = u_dut.clk_core;
+  wire       clk_div2        = u_dut.clk_div2;
+  wire       clk_div4        = u_dut.clk_div4;
+  wire       tx_clk_core     = u_dut.tx_clk_out;
+  wire       adc_clock       = u_dut.adc_clock;
+  wire       host_clock      = u_dut.host_clock;
+  wire       rst_core_sync_n = u_dut.rst_core_sync_n;
+  wire       rst_core_n      = u_dut.rst_core_n;
+  wire       rst_div2_n      = u_dut.rst_div2_n;
+  wire       rst_div4_n      = u_dut.rst_div4_n;
+  wire       rst_adc_n       = u_dut.rst_adc_n;
+  wire       rst_host_n      = u_dut.rst_host_n;
+  wire       combiner_rst_n  = u_dut.u_combiner.local_rst_n;
+  wire [1:0] core_phase      = u_dut.core_phase;
+  wire       start_register  = u_dut.u_clock_gen.div2_q;
+  wire       start_memory    = u_dut.u_channel_0.u_cal_memory.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[0][0];
+`endif
+
+  // ---------------------------------------------------------------------------
   // Unknown checks
   // ---------------------------------------------------------------------------
 
@@ -103,20 +146,20 @@ module xprop_tb;
 
   // Clocks and reset nets are checked in both modes
   task automatic check_clocks_and_resets();
-    check("clk_core",        u_dut.clk_core);
-    check("clk_div2",        u_dut.clk_div2);
-    check("clk_div4",        u_dut.clk_div4);
-    check("tx_clk (core)",   u_dut.tx_clk_out);
-    check("adc_clock",       u_dut.adc_clock);
-    check("host_clock",      u_dut.host_clock);
-    check("core_phase",      u_dut.core_phase);
-    check("rst_core_sync_n", u_dut.rst_core_sync_n);
-    check("rst_core_n",      u_dut.rst_core_n);
-    check("rst_div2_n",      u_dut.rst_div2_n);
-    check("rst_div4_n",      u_dut.rst_div4_n);
-    check("rst_adc_n",       u_dut.rst_adc_n);
-    check("rst_host_n",      u_dut.rst_host_n);
-    check("u_combiner.local_rst_n", u_dut.u_combiner.local_rst_n);
+    check("clk_core",        clk_core);
+    check("clk_div2",        clk_div2);
+    check("clk_div4",        clk_div4);
+    check("tx_clk (core)",   tx_clk_core);
+    check("adc_clock",       adc_clock);
+    check("host_clock",      host_clock);
+    check("core_phase",      core_phase);
+    check("rst_core_sync_n", rst_core_sync_n);
+    check("rst_core_n",      rst_core_n);
+    check("rst_div2_n",      rst_div2_n);
+    check("rst_div4_n",      rst_div4_n);
+    check("rst_adc_n",       rst_adc_n);
+    check("rst_host_n",      rst_host_n);
+    check("u_combiner reset", combiner_rst_n);
     check("scan_out",        scan_out);
   endtask
 
@@ -165,7 +208,7 @@ module xprop_tb;
     if (checking == 1)
       responses++;
 
-  always @(posedge u_dut.clk_div2)
+  always @(posedge clk_div2)
     if (checking == 1 && u_dut.u_channel_0.slot_valid === 1'b1)
       slots++;
 
@@ -254,8 +297,7 @@ module xprop_tb;
   // start state is checked before the first clock edge.
   initial begin
     #1;
-    if (!$isunknown(u_dut.u_clock_gen.count) ||
-        !$isunknown(u_dut.u_channel_0.u_cal_memory.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[0])) begin
+    if (!$isunknown(start_register) || !$isunknown(start_memory)) begin
       failures++;
       $display("FAIL: registers or memories start known, not unknown");
     end
@@ -293,12 +335,12 @@ module xprop_tb;
     release_resets();
     functional_window("after return to func");
 
-    $display("Four-state: %0d samples, %0d unknown signals", samples, failures);
+    $display("Four-state: %0d samples, %0d failures", samples, failures);
     if (failures == 0)
       $display("Four-state: PASS");
     else begin
       $display("Four-state: FAIL");
-      $error("%0d unknown signals", failures);
+      $error("%0d failures", failures);
     end
     $finish;
   end
