@@ -302,12 +302,12 @@ module channel_xprop_tb;
     functional_reset();
     functional_window("after return to func");
 
-    $display("Four-state: %0d samples, %0d unknown signals", samples, failures);
+    $display("Four-state: %0d samples, %0d failures", samples, failures);
     if (failures == 0)
       $display("Four-state: PASS");
     else begin
       $display("Four-state: FAIL");
-      $error("%0d unknown signals", failures);
+      $error("%0d failures", failures);
     end
     $finish;
   end
