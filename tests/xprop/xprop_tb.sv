@@ -260,9 +260,33 @@ module xprop_tb;
   // ---------------------------------------------------------------------------
 
   // Each reset pad is released at its own minimum length after start
+  // At the end of the core reset every port that it holds must show its
+  // reset value: no host packet and no partition ready or valid.
+  task automatic check_reset_values();
+    logic [20:0] held;
+    held = {host_tx_valid,
+            u_dut.u_channel_0.slot_valid, u_dut.u_channel_0.pre_valid, u_dut.u_channel_0.pre_last,
+            u_dut.u_channel_0.cfg_ready,  u_dut.u_channel_0.cfg_rvalid,
+            u_dut.u_channel_1.slot_valid, u_dut.u_channel_1.pre_valid, u_dut.u_channel_1.pre_last,
+            u_dut.u_channel_1.cfg_ready,  u_dut.u_channel_1.cfg_rvalid,
+            u_dut.u_channel_2.slot_valid, u_dut.u_channel_2.pre_valid, u_dut.u_channel_2.pre_last,
+            u_dut.u_channel_2.cfg_ready,  u_dut.u_channel_2.cfg_rvalid,
+            u_dut.u_channel_3.slot_valid, u_dut.u_channel_3.pre_valid, u_dut.u_channel_3.pre_last,
+            u_dut.u_channel_3.cfg_ready,  u_dut.u_channel_3.cfg_rvalid};
+    if (held !== '0) begin
+      failures++;
+      $display("FAIL: host_tx_valid and partition control outputs %b at the end of the core reset (%s)", held, phase);
+    end
+  endtask
+
   task automatic release_resets();
     fork
-      #(CORE_RESET_NS) core_rst_n = 1'b1;
+      begin
+        #(CORE_RESET_NS - 1.0);
+        check_reset_values();
+        #1.0;
+        core_rst_n = 1'b1;
+      end
       #(ADC_RESET_NS)  adc_rst_n  = 1'b1;
       #(HOST_RESET_NS) host_rst_n = 1'b1;
     join
