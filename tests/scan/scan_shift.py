@@ -325,7 +325,9 @@ def main(argv):
         print(f"FAIL: netlist not read: {error}")
         return 1
     top = flat.top
-    for port in (args.scan_in, args.scan_out):
+    named = [args.scan_in, args.scan_out, args.test_mode, args.scan_enable] + args.clock.split(",")
+    named += args.reset.split(",") if args.reset else []
+    for port in named:
         if port not in top.ports:
             print(f"FAIL: {args.top} has no port {port}")
             return 1
