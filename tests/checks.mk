@@ -54,14 +54,16 @@ endef
 scan-bsr_top: $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
 	$(call scan_top,$(SCAN_TOP_NETLIST),bsr_top)
 
-# Until the chip is routed, its netlist is written from the placed
-# database, in which the chains are already stitched.
-$(CHECK_BUILD)/bsr_top/3_place.v: $(TOP_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
-	mkdir -p $(@D)
-	ODB=$< NETLIST=$@ $(call layout_script,tests/scan/write_netlist.tcl,$(@D)/write_netlist.log)
+# Until the chip is routed, its netlist is written from the database of an
+# earlier stage (3_place or 4_cts), in which the chains are already stitched.
+SCAN_TOP_STAGE ?= 3_place
 
-scan-bsr_top-placed: $(CHECK_BUILD)/bsr_top/3_place.v $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
-	$(call scan_top,$<,bsr_top_placed)
+$(CHECK_BUILD)/bsr_top/%.v: $(TOP_RESULTS)/%.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(call layout_script,tests/scan/write_netlist.tcl,$(@D)/write_$*.log)
+
+scan-bsr_top-placed: $(CHECK_BUILD)/bsr_top/$(SCAN_TOP_STAGE).v $(SCAN_CHANNEL_NETLIST) $(CELL_MODELS)
+	$(call scan_top,$<,bsr_top_$(SCAN_TOP_STAGE))
 
 # A copy of the partition netlist with one scan connection broken must fail:
 # a cut scan input, two chains crossed, and one flop whose scan enable is
@@ -109,7 +111,7 @@ xprop-antenna_channel: $(CELL_MODELS) $(SCAN_CHANNEL_NETLIST) tests/xprop/channe
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 
 # The chip netlist with the partitions' own, on the same bench. Before the
-# chip is routed, give SCAN_TOP_NETLIST=$(CHECK_BUILD)/bsr_top/3_place.v.
+# chip is routed, give SCAN_TOP_NETLIST=$(CHECK_BUILD)/bsr_top/4_cts.v.
 xprop-bsr_top-netlist: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST) tests/xprop/xprop_tb.sv
 	python3 tests/xprop/files.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_CHANNEL_NETLIST) \
 	  $(addprefix --lib ,$(SIM_LIBS)) --stub bondpad_70x70:pad --define GATE_LEVEL \
