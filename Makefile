@@ -59,6 +59,29 @@ test-check-placed: $(CHANNEL_RESULTS)/3_place.def
 	  $(call layout_script,scripts/check_placed.tcl,$(BUILD)/bad_overlap_check.log) )
 
 # ---------------------------------------------------------------------------
+# Reset assertion
+# ---------------------------------------------------------------------------
+
+.PHONY: check-reset-assertion test-check-reset-assertion
+
+# The ADC and host reset pads clear no register of a running domain
+# between its edges
+check-reset-assertion: $(TOP_NETLIST)
+	NETLIST=$(TOP_NETLIST) TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
+	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(TOP_BUILD)/synth/reset_assertion.rpt \
+	  $(call layout_script,scripts/check_reset_assertion.tcl,$(TOP_BUILD)/synth/reset_assertion.log)
+
+# The check must fail on a netlist whose FIFO reader takes the ADC reset
+# directly
+test-check-reset-assertion: $(TOP_NETLIST)
+	mkdir -p $(BUILD)/fault_reset
+	python3 tests/faults/reset_to_reader.py $(TOP_NETLIST) $(BUILD)/fault_reset/netlist.v
+	! ( NETLIST=$(BUILD)/fault_reset/netlist.v TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
+	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(BUILD)/fault_reset/reset_assertion.rpt \
+	  $(call layout_script,scripts/check_reset_assertion.tcl,$(BUILD)/fault_reset/reset_assertion.log) )
+	grep -q 'FAIL adc_rst_n clears' $(BUILD)/fault_reset/reset_assertion.rpt
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -8,6 +8,7 @@ module adc_fifo
   input  logic        adc_clk,
   input  logic        clk_div4,
   input  logic        test_mode,
+  input  logic        adc_rst_pad_n,
   input  logic        rst_adc_n,
   input  logic        rst_div4_n,
 
@@ -35,27 +36,41 @@ module adc_fifo
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Either domain's reset clears both sides, so the pointers and all
-  // synchronizer stages start together, and the writer discards samples
-  // while the reader is held.
+  // The read side keeps its clock while the ADC is reset, so an ADC reset
+  // reaches it through a synchronizer and stops the reader at a clk_div4
+  // edge. An asynchronous clear there could leave the four sample registers
+  // that follow on different values. The write pointer is cleared only once
+  // the reader is held, so the reader never sees it jump, and it is released
+  // with the pad.
   logic either_rst_n;
-  logic write_rst_n;
+  logic read_run;
   logic read_rst_n;
+  logic write_clear_n;
+  logic write_rst_n;
 
   assign either_rst_n = rst_adc_n & rst_div4_n;
+
+  sync_2ff u_read_hold (
+    .clk   (clk_div4),
+    .rst_n (rst_div4_n),
+    .d     (rst_adc_n),
+    .q     (read_run)
+  );
+
+  reset_mux u_read_bypass (
+    .rst_func_n (read_run),
+    .rst_test_n (either_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (read_rst_n)
+  );
+
+  assign write_clear_n = rst_div4_n & (adc_rst_pad_n | read_rst_n);
 
   reset_sync u_reset_write (
     .clk       (adc_clk),
     .test_mode (test_mode),
-    .rst_in_n  (either_rst_n),
+    .rst_in_n  (write_clear_n),
     .rst_n     (write_rst_n)
-  );
-
-  reset_sync u_reset_read (
-    .clk       (clk_div4),
-    .test_mode (test_mode),
-    .rst_in_n  (either_rst_n),
-    .rst_n     (read_rst_n)
   );
 
   // ---------------------------------------------------------------------------

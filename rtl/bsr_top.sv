@@ -321,16 +321,17 @@ module bsr_top
   logic        fifo_start;
 
   adc_fifo u_adc_fifo (
-    .adc_clk     (adc_clock),
-    .clk_div4    (clk_div4),
-    .test_mode   (test_mode_in),
-    .rst_adc_n   (rst_adc_n),
-    .rst_div4_n  (rst_div4_n),
-    .lane_valid  (lane_valid),
-    .lane_sample (lane_sample),
-    .read_valid  (fifo_valid),
-    .read_data   (fifo_data),
-    .read_start  (fifo_start)
+    .adc_clk       (adc_clock),
+    .clk_div4      (clk_div4),
+    .test_mode     (test_mode_in),
+    .adc_rst_pad_n (adc_rst_n_in),
+    .rst_adc_n     (rst_adc_n),
+    .rst_div4_n    (rst_div4_n),
+    .lane_valid    (lane_valid),
+    .lane_sample   (lane_sample),
+    .read_valid    (fifo_valid),
+    .read_data     (fifo_data),
+    .read_start    (fifo_start)
   );
 
   // ---------------------------------------------------------------------------
@@ -516,6 +517,7 @@ module bsr_top
     .clk_div2        (clk_div2),
     .clk_div4        (clk_div4),
     .test_mode       (test_mode_in),
+    .host_rst_pad_n  (host_side_rst_n),
     .rst_host_n      (rst_host_n),
     .rst_div2_n      (rst_div2_n),
     .rst_div4_n      (rst_div4_n),

@@ -9,6 +9,7 @@ module host_link
   input  logic         clk_div2,
   input  logic         clk_div4,
   input  logic         test_mode,
+  input  logic         host_rst_pad_n,
   input  logic         rst_host_n,
   input  logic         rst_div2_n,
   input  logic         rst_div4_n,
@@ -54,21 +55,40 @@ module host_link
 
   // rst_host_n already follows both the host and the core reset pads and is
   // released on host_clk, so the receiver takes a packet that starts in the
-  // first cycle after either release. The read side and the packet being
-  // assembled are cleared by either reset too, so a packet cut short by
-  // either one is dropped.
+  // first cycle after either release. The read side keeps its clock during a
+  // host reset, so the reset reaches it through a synchronizer and the
+  // decoder drops its packet at a clk_div2 edge. The write pointer is
+  // cleared only once the read side is held, so the reader never sees it
+  // jump, and it is released with the pads.
   logic either_rst_n;
-  logic inbound_write_rst_n;
+  logic read_run;
   logic inbound_read_rst_n;
+  logic write_clear_n;
+  logic inbound_write_rst_n;
 
-  assign either_rst_n        = rst_host_n & rst_div2_n;
-  assign inbound_write_rst_n = rst_host_n;
+  assign either_rst_n = rst_host_n & rst_div2_n;
 
-  reset_sync u_reset_inbound_read (
-    .clk       (clk_div2),
+  sync_2ff u_read_hold (
+    .clk   (clk_div2),
+    .rst_n (rst_div2_n),
+    .d     (rst_host_n),
+    .q     (read_run)
+  );
+
+  reset_mux u_read_bypass (
+    .rst_func_n (read_run),
+    .rst_test_n (either_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (inbound_read_rst_n)
+  );
+
+  assign write_clear_n = host_rst_pad_n | inbound_read_rst_n;
+
+  reset_sync u_reset_inbound_write (
+    .clk       (host_clk),
     .test_mode (test_mode),
-    .rst_in_n  (either_rst_n),
-    .rst_n     (inbound_read_rst_n)
+    .rst_in_n  (write_clear_n),
+    .rst_n     (inbound_write_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -83,7 +103,7 @@ module host_link
 
   host_rx u_rx (
     .host_clk     (host_clk),
-    .rst_n        (inbound_write_rst_n),
+    .rst_n        (rst_host_n),
     .rx_valid_pin (host_rx_valid),
     .rx_data_pin  (host_rx_data),
     .push         (push),

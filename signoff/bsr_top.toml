@@ -133,10 +133,17 @@ from   = ["u_adc_fifo.*", "u_host_link.u_inbound.*"]
 reason = "FIFO words, read only at entries that a synchronized Gray pointer shows as written"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_adc.u_sync.u_stage1", "u_reset_host.u_sync.u_stage1"]
+to     = ["u_adc_fifo.u_read_hold.u_stage0", "u_host_link.u_read_hold.u_stage0"]
+reason = "ADC and host resets taken as data into the FIFO read sides, which keep their clocks and stop at an edge"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "adc_rst_n", "host_rst_n",
           "u_reset_adc.u_sync.u_stage1", "u_clock_gen.rst_div4_q",
-          "u_reset_host.u_sync.u_stage1", "u_clock_gen.rst_div2_q"]
+          "u_reset_host.u_sync.u_stage1", "u_clock_gen.rst_div2_q",
+          "u_adc_fifo.u_read_hold.u_stage1", "u_host_link.u_read_hold.u_stage1"]
 modes  = ["func"]
 reason = "reset pads, and the domain resets that clear both sides of each FIFO, reach only reset synchronizers"
 
