@@ -321,15 +321,21 @@ module replay_tb;
 
   function automatic void take_request(input int slot);
     int id;
+    int written;
     if (slot >= SLOTS || slot_busy(slot)) begin
       ignored_requests++;
       return;
     end
+    // The buffer counts a sample from its write, three cycles ahead of its
+    // slot_valid, so a request sampled in those cycles starts one later.
+    written = live_count[slot];
+    if (last_live_cycle[slot] >= 0 && cycle - last_live_cycle[slot] >= PERIOD_DIV2 - 2)
+      written++;
     id                    = replays;
     replays++;
     replay_slot[id]       = slot;
-    replay_start[id]      = live_count[slot] - PREAMBLE;
-    replay_expected[id]   = live_count[slot] - PREAMBLE;
+    replay_start[id]      = written - PREAMBLE;
+    replay_expected[id]   = written - PREAMBLE;
     replay_case[id]       = current_case;
     replay_phase[id]      = current_phase;
     replay_request[id]    = cycle;
