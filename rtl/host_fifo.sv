@@ -60,6 +60,10 @@ module host_fifo
       entry[write_bin[3:0]] <= push_entry;
   end
 
+  // The host's packet rules never fill the FIFO
+  assert property (@(posedge write_clk) disable iff (!write_rst_n) !(push && full))
+    else $error("inbound FIFO full, a host nibble is lost");
+
   // ---------------------------------------------------------------------------
   // Read side
   // ---------------------------------------------------------------------------
