@@ -9,11 +9,12 @@ BSR receiver: design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through the requirements and the plan. Each finding is
-listed with the case that fails, its severity, the fix, and the test or run
-that covers it. Findings DR-12 onwards were found during the implementation.
-A check that does not exist yet is marked as open.
+The plan was reviewed before design work by working concrete cases through
+the requirements and the plan. Each finding is listed with the case that
+fails, its severity, the fix, and the test or run that covers it. Findings
+DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
+second reading of the plan and by the replay testbench. A check that does not
+exist yet is marked as open.
 
 .. table:: Review findings
 
@@ -65,4 +66,21 @@ A check that does not exist yet is marked as open.
                       register changing at a shared edge is seen a  release reworked.
                       cycle early (lane position 3 lost all
                       outputs in the first chip run).
+   DR-14   serious    adc_rst_n or host_rst_n alone, asserted near  Read sides take the ADC and host resets       make check-reset-assertion (static, on the
+                      a clk_div4 or clk_div2 edge, cleared the      through a two-stage synchronizer and stop at  synthesized chip; fails on the former
+                      FIFO read side between edges while that       an edge; write pointers clear only once the   netlist and on
+                      domain ran on, so the four sample registers   read side is held (plan section 3.2).         tests/faults/reset_to_reader.py); testbench
+                      after the ADC FIFO could take different                                                     runs adc_reset, host_reset and min_resets.
+                      valid bits and one partition's decimation
+                      phase slipped for good.
+   DR-15   minor      A replay request taken in the three clk_div2  Rule stated in the interface (section 2.2)    Replay testbench (make check-replay): all 16
+                      cycles before the slot's next slot_valid      and plan section 4.5; the combiner's request  request phases on every slot, 198 replays,
+                      started one sample after the first            comes five cycles after the sixteenth         starts, scale, saturation and handover
+                      correlated sample, because the buffer counts  sample, outside that window. No RTL change.   checked; planted faults in test-check-
+                      a sample from its write.                                                                    replay.
+   DR-16   minor      The plan set no bound on the inbound FIFO's   Host rule of one READ in flight (interface    Testbench run calibration (400 broadcast
+                      fill, and a host that streams READs           section 4.1) with the fill derived in plan    WRITE packets back to back, then ten HOP
+                      overflows it, since the link has no flow      section 10.4; an assertion that the inbound   loads back to back, one followed at once by
+                      control.                                      FIFO is never full when pushed.               a WRITE of its entry) with the FIFO
+                                                                                                                  assertion, seen to fire on a fault.
    ======  =========  ============================================  ============================================  ============================================

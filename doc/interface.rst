@@ -90,7 +90,9 @@ asynchronous-assert inputs, timed for release.
 ---------------------------
 
 A request is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are
-both high, and the requester holds its request until then. After it accepts
+both high at the pins, and the requester holds its request until then. The
+partition stores every request that it accepts, so a request accepted in the
+cycle in which a seed load starts is served after the load. After it accepts
 a request the partition holds ``cfg_ready`` low for at least one cycle, so a
 requester that sees ``cfg_ready`` through a register may keep ``cfg_valid``
 high for one cycle after the acceptance without a second request being taken. A read returns its
@@ -106,9 +108,13 @@ that does not exist returns 0, and a write to one is ignored.
 ``slot_valid`` is high for one cycle with each tracker output. ``pre_valid`` is
 high for one cycle with each replayed sample, and never in the same cycle as
 ``slot_valid``. A replay requested by ``pre_req`` (one cycle, with
-``pre_slot``) delivers the slot's samples oldest first, from the first sample
-of the 16 that the combiner has just correlated, until the sample marked by
-``pre_last``. The first replayed sample follows the request within 250 ns
+``pre_slot``) delivers the slot's samples oldest first, from the sample 16
+before the slot's next ``slot_valid``, until the sample marked by
+``pre_last``. A request taken in the three clk_div2 cycles before a
+``slot_valid`` of its slot starts one sample later, since that sample is
+already in the buffer. Replayed samples carry ``slot_i >>> 6`` and
+``slot_q >>> 6`` of the same samples, and the first live sample after
+``pre_last`` follows it by at least one cycle. The first replayed sample follows the request within 250 ns
 when no other replay is queued. Requests are served in arrival order. A
 request for a slot that is already queued or in replay, or for a slot at or
 above ``SLOTS``, is ignored.

@@ -212,12 +212,22 @@ own, which asserts at once and releases one clk_div2 cycle later, so the
 reset's fan-out starts inside the combiner's region. Its inputs hold their
 reset values in that cycle.
 
-A crossing FIFO is reset while either of its domain resets is asserted. Both
-resets are synchronized into both of its clocks, so both pointers and all
-synchronizer stages clear together. The read side presents nothing valid until
-both sides are out of reset. The ADC write side discards samples while the
-read side is in reset. The host decoder drops a packet that either reset cuts
-short.
+A crossing FIFO is reset while either of its domain resets is asserted. The
+read side's clock keeps running during an ADC or host reset, so that reset
+reaches the read side through a two-stage synchronizer on the read clock and
+stops the reader, or drops the decoder's packet, at a clock edge. An
+asynchronous clear there could leave the four sample registers that follow
+the ADC FIFO on different values and shift one partition's decimation phase
+for good. The write pointer is cleared only after the read side is held
+(its reset input is the pad OR the read side's reset), so the reader never
+sees the pointer jump, and it is released with the pad. A core reset clears
+both sides at once, since it resets the read domain too. The read side
+presents nothing valid until both sides are out of reset. The ADC write side
+discards samples while its pointer is held. The host decoder drops a packet
+that either reset cuts short. No ADC or host reset pad reaches an
+asynchronous pin of a clk_core, clk_div2 or clk_div4 register except through
+a register of that clock, which a static check of the synthesized netlist
+shows.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is served normally.
@@ -390,11 +400,19 @@ output after the load.
 
 Every preamble sample ``b`` of slot ``s`` is written at the slot's write count
 ``w[s]`` (7 bits, wrapping), at sample ``k = w[s] mod 64`` of the slot's
-region. The write always takes the macros in its cycle.
+region. The write always takes the macros in its cycle. The stored sample is
+``b = v >>> 6`` of the same 16-bit tracker output ``v`` that leaves on
+``slot_i`` and ``slot_q``, and the combiner takes ``b`` from a live sample in
+exactly this way, so replayed and live samples share one scale. The tracker's
+gain acts ahead of both, and no other scaling exists.
 
 A replay is requested by ``pre_req`` with ``pre_slot``. The request latches the
-start count ``r[s] = w[s] - 16``, so the replay begins at the first sample of
-the preamble that the combiner has just correlated, and queues the slot.
+start count ``r[s] = w[s] - 16`` and queues the slot. ``w[s]`` counts a sample
+from its write into the buffer, three clk_div2 cycles before its
+``slot_valid`` at the pins, so a request taken in those three cycles starts
+one sample later. The combiner's request is taken five cycles after the
+sixteenth correlated sample's ``slot_valid``, so its replay begins at the
+first sample of the preamble that it has just correlated.
 Requests are served in arrival order, one replay at a time. A request for a
 slot that is already queued or in replay is ignored.
 
@@ -698,3 +716,17 @@ reaches 67 samples.
 A tag record of 64 bits is 48 nibbles, 1.5 us on the outbound link. A reply of
 64 bits at ``R = 1`` and FM0 lasts 128 samples, 32 us, so eight slots give at
 most one record every 4 us.
+
+The inbound link has no flow control, so the host keeps two rules
+(interface, section 4.1). A READ is sent only after the response to the
+previous READ has ended, which keeps one response at most in flight, and the
+response has a register of its own ahead of the record queue. WRITE packets
+may follow each other at the packet rate of 22 host_clk cycles. The decoder
+takes one nibble per clk_div2 cycle and stops only while a request waits for
+``cfg_ready``, which is at most one seed load and one calibration access of
+two memory accesses each, under 20 clk_div2 cycles (320 ns). The host
+delivers at most 8 nibbles in that time, so the 16 entries of the inbound
+FIFO never fill. A host that streams READs breaks the first rule: responses
+of 21 nibbles at 32 MHz (656 ns each) then fall behind requests of 5 nibbles
+(200 ns), the decoder stalls on the waiting response, and nibbles that find
+the FIFO full are lost and show as bad packets (STATUS bit 2).
