@@ -422,8 +422,11 @@ def main(argv):
             rows = [line.strip() for line in handle if line.strip()]
     except OSError:
         rows = []
+    widths = {len(row) for row in rows}
     if len(rows) != cycles:
         failures.append(f"capture holds {len(rows)} of {cycles} cycles")
+    elif widths != {len(scan_out_bits)}:
+        failures.append(f"capture rows of {sorted(widths)} bits for {len(scan_out_bits)} scan outputs")
     else:
         for position, name in enumerate(scan_out_bits):
             seen[name] = "".join(row[position] for row in rows)
