@@ -1,0 +1,16 @@
+name,figure,value
+antenna_channel,bench_latency_max_cycles,9
+antenna_channel,bench_sample_rate_pct,100
+antenna_channel,bench_slot_rate_pct,100
+antenna_channel,cell_area_um2,414823
+antenna_channel,core_area_um2,1.01208e+06
+antenna_channel,die_area_um2,1.03532e+06
+antenna_channel,excepted_endpoints,0
+antenna_channel,exceptions,4
+antenna_channel,hold_slack_ns,0.075122
+antenna_channel,period_ns,7.8125
+antenna_channel,power_mw,23.4161
+antenna_channel,setup_slack_ns,1.02789
+antenna_channel,synth_cells,21395
+antenna_channel,timed_endpoints,20292
+antenna_channel,wire_length_um,1.05044e+06
