@@ -201,6 +201,7 @@ module bsr_top_tb;
   logic        streaming;
   logic        adc_hold;
   logic        adc_realign;
+  int          frame_lag;
   int          stream_index;
   int          frame_cycle;
   logic [79:0] frame_bits [4];
@@ -214,6 +215,7 @@ module bsr_top_tb;
     streaming    = 1'b0;
     adc_hold     = 1'b0;
     adc_realign  = 1'b0;
+    frame_lag    = 0;
     stream_index = 0;
     frame_cycle  = 4;
     adc_frame    = '0;
@@ -222,13 +224,14 @@ module bsr_top_tb;
   end
 
   // Bits 7:0 of a cycle are set up in the low phase before its rising edge,
-  // bits 15:8 after the rising edge, each with the ADC's output delay.
+  // bits 15:8 after the rising edge, each with the ADC's output delay. After
+  // a realignment the first frame pin comes frame_lag cycles late.
   always @(negedge adc_clk) begin
     logic [3:0]  frame_next;
     logic [31:0] data_next;
     frame_next = '0;
     if (adc_realign) begin
-      frame_cycle = 4;
+      frame_cycle = (9 - frame_lag) % 5;
       adc_realign = 1'b0;
     end
     frame_cycle = (frame_cycle + 1) % 5;
@@ -514,10 +517,11 @@ module bsr_top_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic hold_adc(input int cycles, input logic resume);
+  task automatic hold_adc(input int cycles, input logic resume, input int lag);
     repeat (cycles) @(posedge adc_clk);
     #2;
     adc_rst_n   = 1'b1;
+    frame_lag   = lag;
     adc_realign = 1'b1;
     adc_hold    = 1'b0;
     if (resume) streaming = 1'b1;
@@ -548,7 +552,7 @@ module bsr_top_tb;
     if (which[2]) host_rst_n = 1'b0;
     fork
       if (which[0]) hold_core(int'(lengths[47:32]));
-      if (which[1]) hold_adc(int'(lengths[31:16]), flags[29]);
+      if (which[1]) hold_adc(int'(lengths[31:16]), flags[29], int'(flags[15:8]));
       if (which[2]) hold_host(int'(lengths[15:0]));
     join
   endtask
@@ -773,7 +777,7 @@ module bsr_top_tb;
           if (pc == 0 && extra[30]) begin
             fork
               if (argument[0]) hold_core(int'(data[47:32]));
-              if (argument[1]) hold_adc(int'(data[31:16]), 1'b0);
+              if (argument[1]) hold_adc(int'(data[31:16]), 1'b0, int'(extra[15:8]));
               if (argument[2]) hold_host(int'(data[15:0]));
             join
           end else begin

@@ -92,8 +92,10 @@ class Case:
         self.command("read", address, expect & mask, 1)
 
     def reset(self, which, core=MIN_CORE, adc=MIN_ADC, host=MIN_HOST, adc_offset=None,
-              from_zero=False, resume=False):
+              from_zero=False, resume=False, frame_lag=0):
+        """frame_lag delays the first frame pin after the ADC release by whole cycles."""
         extra = 0 if adc_offset is None else (0x80000000 | adc_offset)
+        extra |= frame_lag << 8
         if from_zero:
             extra |= 0x40000000
         if resume:
@@ -1037,14 +1039,15 @@ def case_antennas():
             raise RuntimeError(f"antennas: burst of slot {slot} gives {attempts}")
 
     # The stream starts with the ADC reset's release. The lanes leave reset
-    # two adc_clk edges after the pin, so the frame whose pin comes at the
-    # first edge is dropped and the partitions count from the next one.
+    # at the second adc_clk edge after the pin, so a frame pin sampled at that
+    # edge is still dropped and the partitions count from the next frame. A
+    # lane released one edge early would take it.
     lost = 4
     case.streams = [(np.concatenate((np.full(lost, 300), xi)), np.concatenate((np.full(lost, -300), xq)))
                     for xi, xq in case.streams]
     case.length += lost
     configure(case, top, setups)
-    case.reset(RESET_ADC, adc=12, adc_offset=0, resume=True)
+    case.reset(RESET_ADC, adc=12, adc_offset=0, resume=True, frame_lag=1)
     start_time_after_start(case)
     case.command("wait_records", len(records), 0, 400)
     case.read(T_STATUS, 0, 0x7)
