@@ -37,6 +37,8 @@ module bsr_top_tb;
   localparam logic [7:0] OP_READ_RST  = 8'h0F;
   localparam logic [7:0] OP_HALT      = 8'h12;
   localparam logic [7:0] OP_RANGE     = 8'h13;
+  localparam logic [7:0] OP_TEST_MODE = 8'h14;
+  localparam logic [7:0] OP_TEST_TIME = 8'h15;
 
   // ---------------------------------------------------------------------------
   // Chip pins
@@ -267,9 +269,16 @@ module bsr_top_tb;
     host_rx_data  = '0;
   end
 
+  // The host_clk pin is bypassed in test mode, so the nibbles then follow
+  // ref_clk.
   task automatic drive_nibble(input logic valid, input logic [3:0] nibble);
-    @(posedge host_clk);
-    #(host_delay_ns);
+    if (test_mode) begin
+      @(posedge ref_clk);
+      #(period_ns / 4.0);
+    end else begin
+      @(posedge host_clk);
+      #(host_delay_ns);
+    end
     host_rx_valid = valid;
     host_rx_data  = nibble;
   endtask
@@ -328,7 +337,17 @@ module bsr_top_tb;
     for (int s = 0; s < 16; s++) latency_slot[s] = -1;
   end
 
+  // In test mode tx_clk and clk_div4 are both ref_clk, so the pins are
+  // sampled at the falling edge of tx_clk instead.
   always @(posedge tx_clk) begin
+    if (!test_mode) monitor_step();
+  end
+
+  always @(negedge tx_clk) begin
+    if (test_mode) monitor_step();
+  end
+
+  task automatic monitor_step();
     if (!monitor_on || !core_rst_n) begin
       if (packet_length != 0) packet_cut = 1'b1;
       packet_length = 0;
@@ -346,7 +365,7 @@ module bsr_top_tb;
     end else begin
       packet_cut = 1'b0;
     end
-  end
+  endtask
 
   function automatic logic [63:0] field(input int first, input int count);
     logic [63:0] value;
@@ -562,6 +581,57 @@ module bsr_top_tb;
     adc_rst_n  = 1'b1;
     host_rst_n = 1'b1;
   end
+
+  // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+  int ref_cycles = 0;
+
+  // Counted on the falling edge, so that it is steady at every rising edge
+  always @(negedge ref_clk) ref_cycles++;
+
+  // test_mode changes only while all three reset pads are asserted. Entering
+  // releases the pads together, and the reset nets then follow them. Leaving
+  // keeps them asserted for the reset command that follows.
+  task automatic set_test_mode(input logic enable);
+    @(negedge ref_clk);
+    core_rst_n          = 1'b0;
+    adc_rst_n           = 1'b0;
+    host_rst_n          = 1'b0;
+    adc_hold            = 1'b1;
+    start_time_valid    = 1'b0;
+    records_since_reset = 0;
+    repeat (8) @(negedge ref_clk);
+    test_mode = enable;
+    repeat (8) @(negedge ref_clk);
+    if (enable) begin
+      core_rst_n = 1'b1;
+      adc_rst_n  = 1'b1;
+      host_rst_n = 1'b1;
+      adc_hold   = 1'b0;
+    end
+  endtask
+
+  // Every clock runs from ref_clk in test mode, so TIME advances by exactly
+  // the ref_clk cycles between the starts of two READs.
+  task automatic check_test_time(input int gap);
+    int          start;
+    logic [63:0] first;
+    logic [63:0] second;
+    if (!test_mode) fail("TIME check in test mode run with test_mode low");
+    @(posedge ref_clk);
+    start = ref_cycles;
+    host_read(T_TIME, first);
+    if (ref_cycles >= start + gap)
+      fail($sformatf("READ of TIME took %0d ref_clk cycles, more than the gap of %0d",
+                     ref_cycles - start, gap));
+    while (ref_cycles < start + gap) @(posedge ref_clk);
+    host_read(T_TIME, second);
+    checks++;
+    if (24'(second - first) != 24'(gap))
+      fail($sformatf("TIME in test mode: %0d then %0d, %0d ref_clk cycles apart", first[23:0],
+                     second[23:0], gap));
+  endtask
 
   // ---------------------------------------------------------------------------
   // Rate figures
@@ -828,6 +898,8 @@ module bsr_top_tb;
           if (value < data || value > 64'(extra))
             fail($sformatf("READ %04h: expected %0d to %0d, got %0d", argument[15:0], data, extra, value));
         end
+        OP_TEST_MODE: set_test_mode(argument[0]);
+        OP_TEST_TIME: check_test_time(int'(argument));
         OP_END: finish_run();
         default: begin
           fail($sformatf("unknown command %02h at line %0d", op, pc));

@@ -55,7 +55,7 @@ OPS = {"write": 0x01, "read": 0x02, "mask": 0x03, "stream": 0x04, "wait_index": 
        "wait_ns": 0x06, "reset": 0x07, "wait_records": 0x08, "rate": 0x09,
        "start_time": 0x0A, "bad_packet": 0x0B, "end": 0x0C, "cut_write": 0x0D,
        "records_count": 0x0E, "read_reset": 0x0F, "monitor": 0x10, "epoch": 0x11,
-       "halt": 0x12, "read_range": 0x13}
+       "halt": 0x12, "read_range": 0x13, "test_mode": 0x14, "test_time": 0x15}
 
 RESET_CORE, RESET_ADC, RESET_HOST = 1, 2, 4
 MIN_CORE, MIN_ADC, MIN_HOST = 24, 8, 8
@@ -639,8 +639,30 @@ def case_calibration():
     return case
 
 
+TEST_PREAMBLE = 0x5A3C
+TEST_TIME_GAP = 200
+
+
+def test_mode_phase(case):
+    """Host link in test mode, with every clock on ref_clk and reset nets on their pads.
+
+    The first READ starts one ref_clk cycle after the pads' release, long
+    before the synchronized resets would end.
+    """
+    case.command("test_mode", 1)
+    case.read(T_CTRL, TOP_RESET[T_CTRL])
+    case.write(T_PREAMBLE, TEST_PREAMBLE)
+    case.read(T_PREAMBLE, TEST_PREAMBLE)
+    case.read(partition_base(2) + P_CTRL, PARTITION_RESET[P_CTRL])
+    case.command("test_time", TEST_TIME_GAP)
+    case.command("test_mode", 0)
+    case.reset(RESET_CORE | RESET_ADC | RESET_HOST, 64, 16, 16)
+    case.read(T_PREAMBLE, TOP_RESET[T_PREAMBLE])
+
+
 def case_modes():
     case = Case("modes", 15)
+    test_mode_phase(case)
     iq = [(1024 + 37 * a, (-23 + 17 * a) & 0xFFF) for a in range(4)]
     iq = [(g, p - 4096 if p >= 2048 else p) for g, p in iq]
     setups = base_setups(iq)
