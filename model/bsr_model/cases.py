@@ -502,6 +502,11 @@ def case_workload():
     entries = hop_seeds(case, tone_phase, setups, leak, channels)
     _, records = finish_exact(case, replies, setups, top)
     configure(case, top, setups, entries, channels)
+
+    # A second hop of each slot before its first sample replaces the load
+    # still pending at the lane, with the same entry
+    for slot, channel in sorted(channels.items()):
+        case.write(BROADCAST + P_HOP, slot | (channel << 8))
     case.command("stream")
     start_time_after_start(case)
     case.command("wait_index", 8 * 20)
