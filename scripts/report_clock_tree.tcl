@@ -100,11 +100,12 @@ foreach clock $family {
 # ---------------------------------------------------------------------------
 
 # Every register output is traced through the enabled combinational arcs to
-# the pins that it reaches. Scan pins are left out, since their paths are
-# the shift mode's. Reset pins are counted apart: their pairs run from the
-# synchronizers beside the generator, early on each tree, to every register
-# of the domain, and their recovery and removal slack is judged by the flat
-# timing.
+# the pins that it reaches. A divider output reaches register clock pins
+# through its tree, which ends no data path. Scan pins are left out, since
+# their paths are the shift mode's. Reset pins are counted apart: their pairs
+# run from the synchronizers beside the generator, early on each tree, to
+# every register of the domain, and their recovery and removal slack is
+# judged by the flat timing.
 set scan_ports  {SCD SCE}
 set reset_ports {RESET_B SET_B}
 foreach pin [all_registers -edge_triggered -output_pins] {
@@ -114,7 +115,7 @@ foreach pin [all_registers -edge_triggered -output_pins] {
   }
   lassign $sink($launch_instance) launch_clock launch_latency launch_pin
   foreach end [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled] {
-    if {[get_property $end is_port]} {
+    if {[get_property $end is_port] || [get_property $end is_register_clock]} {
       continue
     }
     set capture_instance [get_property $end instance]
