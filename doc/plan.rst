@@ -462,8 +462,10 @@ pin is high in the first adc_clk cycle of each five-cycle frame and is sampled
 on the rising edge. A frame carries 80 bits, ``F[16 j + 15 : 16 j]`` in its
 cycle ``j``, which hold four samples: sample ``m`` is ``F[20 m + 19 : 20 m]``
 with I in bits 9:0 and Q in bits 19:10. The four antennas' frames are aligned.
-A lane starts on the first frame pin after its reset and restarts its cycle
-count on every frame pin.
+A lane's reset ends at the second rising edge of adc_clk after ``adc_rst_n``
+is released, so a frame pin sampled at the first or second edge is ignored
+and the lane starts on the next frame pin. It restarts its cycle count on
+every frame pin.
 
 The ``adc_fifo`` has one write pointer for all four antennas and four banks of
 eight 20-bit entries, so an entry is 80 bits. Each complete sample set is
@@ -576,9 +578,13 @@ with ``test_mode`` high, the dividers and both outside clocks bypassed by the
 clock muxes). ``test_mode`` changes only while all three resets are asserted.
 With ``test_mode`` high every reset net is driven from its pad instead of its
 synchronizer, so shifted data never resets a register, and every SRAM has
-``A_MEN`` low. Each partition has two scan chains on ``scan_in[1:0]`` and
-``scan_out[1:0]``, declared in its RTL with the outputs tied low until the
-chains are stitched in the layout. The top has two chains of its own, and the
+``A_MEN`` low. With ``test_mode`` high and ``scan_en`` low the registers take
+their functional inputs and every clock runs from ref_clk. The host link then
+takes packets on ``host_rx_*`` at the rising edges of ref_clk from the first
+cycle after the reset pads are released, answers each READ on ``host_tx_*``
+one nibble per ref_clk cycle, and TIME counts ref_clk cycles. Each partition
+has two scan chains on ``scan_in[1:0]`` and ``scan_out[1:0]``, declared in its
+RTL with the outputs tied low until the chains are stitched in the layout. The top has two chains of its own, and the
 chip has ``scan_in[9:0]`` and ``scan_out[9:0]``. Chains do not cross clock
 domains without a lockup latch, and no chain ends on a synchronizer's first
 stage.
