@@ -135,9 +135,24 @@ foreach {launch capture} {
 # ---------------------------------------------------------------------------
 
 # scan_in reaches only the scan muxes, which scan_en holds on their
-# functional inputs here, so its budget at 40% of clk_core is nominal
-set_input_delay -clock clk_core -max 3.125 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -min 0.0   [get_ports {scan_in[*]}]
+# functional inputs here, so its budget at 40% of clk_core is nominal.
+# scan_in[8] starts the top chain at the falling-edge ADC capture flops, so
+# its nominal budget counts from adc_clk, with which they are timed.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                                  scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
+set_input_delay -clock clk_core -max 3.125 $core_scan_inputs
+set_input_delay -clock clk_core -min 0.0   $core_scan_inputs
+set_input_delay -clock adc_clk  -max 3.125 [get_ports {scan_in[8]}]
+set_input_delay -clock adc_clk  -min 0.0   [get_ports {scan_in[8]}]
 
-# scan_out is driven low until the chains are stitched in the layout, so it
-# has no timing path and takes no constraint in this mode.
+# scan_out carries the last flop of each chain, which the tester strobes
+# only while the chains shift. Here each pin is bounded to one period of the
+# clock that ends its chain: clk_div2 for the partitions' first chains and
+# the top's first, clk_div4 for the partitions' second chains and host_clk
+# for the top's second.
+set_output_delay -clock clk_div2 -max 0.0 [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set_output_delay -clock clk_div2 -min 0.0 [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set_output_delay -clock clk_div4 -max 0.0 [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7]}]
+set_output_delay -clock clk_div4 -min 0.0 [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7]}]
+set_output_delay -clock host_clk -max 0.0 [get_ports {scan_out[9]}]
+set_output_delay -clock host_clk -min 0.0 [get_ports {scan_out[9]}]

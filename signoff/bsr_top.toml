@@ -106,6 +106,14 @@ name     = ["scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 3.125]
 
+# In functional mode scan_out carries the last flop of each chain, which no
+# receiver strobes: each pin is bounded to one period of the clock that ends
+# its chain
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
 # The output pads' Liberty capacitance limits lie below the board's 10 pF,
 # while their delay tables reach it
 [[timing.macro_pin]]
@@ -166,4 +174,9 @@ reason = "test pins, which change only while all three resets are asserted"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the top's flops after the floorplan, and after placement the top's two chains on scan_in[9:8] and the partitions' chain ends on scan_out[7:0] are stitched"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to another, added when the chains are stitched"

@@ -39,7 +39,7 @@ export CORNERS = slow fast
 # The outline follows from the partition abstract, the top's cell area and
 # the pads, so it is computed before initialization.
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
-export TOP_UTILIZATION    = 0.55
+export TOP_UTILIZATION    = 0.40
 export PARTITION_CHANNEL  = 50.0
 export CORE_EDGE_MARGIN   = 40.0
 export WEST_STRIP_MIN     = 60.0
@@ -51,10 +51,11 @@ export IO_SEALRING_OFFSET = 70
 export IO_LENGTH          = 180
 export IO_CORE_GAP        = 30
 
-# Partitions and pad ring in the floorplan step, strip regions once the
-# partitions stand
+# Partitions and pad ring in the floorplan step. The units get no placement
+# regions: the placer kept every other cell out of a region's box, so the
+# partitions' interface registers, the repair buffers and the tree's buffers
+# were pushed into the channels.
 export FOOTPRINT_TCL        = $(FLOW_DIR)/footprint.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strips.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export MACRO_HALO           = 5.0
@@ -65,6 +66,12 @@ export MACRO_PLACE_HALO     = 0 0
 
 # Pads sit on the ports, so the ports get no buffer of their own
 export DONT_BUFFER_PORTS = 1
+
+# Scan flops go in before the power grid is built
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Tracks on the cells' own grid, which the platform's tracks miss
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # ---------------------------------------------------------------------------
 # Routing layers
@@ -83,3 +90,46 @@ export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
 export SETUP_SLACK_MARGIN  = 0.05
 export SKIP_REPORT_METRICS = 1
+
+# Chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The library's fanout limit of 8 holds on clock nets too. Trunks run up to
+# 2.3 mm from the ref_clk pad to the generator and on to the far registers,
+# and a buffer every 600 um gave 1.3 ns less insertion than one every 150 um
+# at the same skew. The partitions' own insertion comes from their timing
+# views, so the tree taps their pins early.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE     = 600
+export CTS_SKEW_LIMIT       = 0.3
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_roots.tcl
+export CTS_ARGS_TCL         = $(PROJECT)/tools/cts_args.tcl
+
+# The SDC is read again once the tree stands, before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export TOP_SDC_FILE           = $(PROJECT)/sdc/bsr_top_func.sdc
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Layer capacity first, then diodes at the partitions' edges
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+
+# Decap cells break the Metal1 spacing rule of the kit's deck
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ---------------------------------------------------------------------------
+# Final stage
+# ---------------------------------------------------------------------------
+
+# The routed partition's GDS goes in with the cells, and the seal ring,
+# made from the kit's own cell for the die, joins the top cell
+export ADDITIONAL_GDS = $(PROJECT)/build/antenna_channel/results/ihp-sg13g2/antenna_channel/base/6_final.gds
+export SEAL_GDS       = $(PROJECT)/build/bsr_top/final/sealring.gds

@@ -6,7 +6,8 @@ TOP_BUILD   := $(BUILD)/bsr_top
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/bsr_top/base
 TOP_CONFIG  := flow/bsr_top/config.mk
 TOP_SDC     := sdc/bsr_top_func.sdc
-TOP_HOOKS   := $(TOP_CONFIG) $(sort $(wildcard flow/bsr_top/*.tcl))
+TOP_HOOKS   := $(TOP_CONFIG) $(addprefix flow/bsr_top/,outline.tcl pad_plan.tcl footprint.tcl partitions.tcl \
+                 pad_ring.tcl rows.tcl pdn.tcl scan_replace.tcl tracks.tcl)
 TOP_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bsr_top.json"))["files"]))')
 TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
 
@@ -25,41 +26,44 @@ TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 CLEAN_DIRS += $(TOP_BUILD) $(PARTITION_VIEWS)
 
 .PHONY: synth-bsr_top floorplan-bsr_top place-bsr_top picture-bsr_top early-bsr_top
+.PHONY: cts-bsr_top grt-bsr_top route-bsr_top final-bsr_top
 .PHONY: abstract-antenna_channel
 
 # ---------------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own: with several
+# The views come from the routed partition and its extracted parasitics.
+# Each corner's Liberty is written in a session of its own: with several
 # corners loaded, every view would take the slow corner's clock-to-output.
-# The placed partition's SDC is read without its driving cells, which the
-# view would otherwise count into every arc.
-abstract-antenna_channel: $(PARTITION_LIBS) $(PARTITION_LEF)
+# The SDC is read without its driving cells, which the view would otherwise
+# count into every arc. The netlist and SPEF serve flat timing of the chip.
+abstract-antenna_channel: $(PARTITION_LIBS) $(PARTITION_LEF) \
+                          $(PARTITION_VIEWS)/antenna_channel.v $(PARTITION_VIEWS)/antenna_channel.spef
 
-SRAM_VIEW_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-PARTITION_CORNER_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                              $(foreach name,$(SRAM_VIEW_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
-PARTITION_CORNER_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                              $(foreach name,$(SRAM_VIEW_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
-PARTITION_CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                              $(foreach name,$(SRAM_VIEW_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+PARTITION_CORNER_LIBS_slow := $(CHANNEL_SLOW_LIBS)
+PARTITION_CORNER_LIBS_typ  := $(CHANNEL_TYP_LIBS)
+PARTITION_CORNER_LIBS_fast := $(CHANNEL_FAST_LIBS)
 
-$(PARTITION_LIBS) $(PARTITION_LEF) &: $(CHANNEL_RESULTS)/3_place.def flow/bsr_top/partition_views.tcl
-	mkdir -p $(PARTITION_VIEWS)
-	grep -v '^set_driving_cell' $(CHANNEL_RESULTS)/3_place.sdc > $(PARTITION_VIEWS)/antenna_channel.sdc
-	ODB=$(CHANNEL_RESULTS)/3_place.odb SDC=$(PARTITION_VIEWS)/antenna_channel.sdc \
-	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CORNER=slow LIBS="$(PARTITION_CORNER_LIBS_slow)" \
-	  LIB=$(PARTITION_VIEWS)/antenna_channel_slow.lib LEF=$(PARTITION_LEF) \
-	  $(call layout_script,flow/bsr_top/partition_views.tcl,$(PARTITION_VIEWS)/slow.log)
-	ODB=$(CHANNEL_RESULTS)/3_place.odb SDC=$(PARTITION_VIEWS)/antenna_channel.sdc \
-	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CORNER=typ LIBS="$(PARTITION_CORNER_LIBS_typ)" \
-	  LIB=$(PARTITION_VIEWS)/antenna_channel_typ.lib \
-	  $(call layout_script,flow/bsr_top/partition_views.tcl,$(PARTITION_VIEWS)/typ.log)
-	ODB=$(CHANNEL_RESULTS)/3_place.odb SDC=$(PARTITION_VIEWS)/antenna_channel.sdc \
-	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CORNER=fast LIBS="$(PARTITION_CORNER_LIBS_fast)" \
-	  LIB=$(PARTITION_VIEWS)/antenna_channel_fast.lib \
-	  $(call layout_script,flow/bsr_top/partition_views.tcl,$(PARTITION_VIEWS)/fast.log)
+$(PARTITION_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.v $@
+
+$(PARTITION_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.spef $@
+
+$(PARTITION_VIEWS)/antenna_channel.sdc: $(CHANNEL_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(PARTITION_LEF): $(PARTITION_VIEWS)/antenna_channel_slow.lib
+
+$(PARTITION_VIEWS)/antenna_channel_%.lib: $(PARTITION_VIEWS)/antenna_channel.spef \
+                                          $(PARTITION_VIEWS)/antenna_channel.sdc scripts/write_views.tcl
+	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(PARTITION_VIEWS)/antenna_channel.sdc SPEF=$< \
+	  CORNER=$* OUT=$(PARTITION_VIEWS) LIBS="$(PARTITION_CORNER_LIBS_$*)" $(if $(filter slow,$*),GEOMETRY=1) \
+	  $(call layout_script,scripts/write_views.tcl,$(PARTITION_VIEWS)/$*.log)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -88,7 +92,7 @@ $(TOP_BUILD)/floorplan/inputs.sum: $(TOP_NETLIST) FORCE
 	$(call update_sum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(PARTITION_LEF) $(PARTITION_LIBS) tools/tools.mk)
 
 $(TOP_RESULTS)/2_floorplan.def: $(TOP_BUILD)/floorplan/inputs.sum
-	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_BUILD)/place/inputs.sum
 	$(call layout_inputs,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),floorplan) \
 	  > $(TOP_BUILD)/floorplan/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan/flow.log; exit 1)
@@ -102,10 +106,10 @@ $(TOP_RESULTS)/2_floorplan.def: $(TOP_BUILD)/floorplan/inputs.sum
 place-bsr_top: $(TOP_BUILD)/place/timing_slow.rpt
 
 $(TOP_BUILD)/place/inputs.sum: $(TOP_RESULTS)/2_floorplan.def FORCE
-	$(call update_sum,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG))
+	$(call update_sum,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) flow/bsr_top/scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place/inputs.sum
-	rm -f $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/3_* $(TOP_BUILD)/cts/inputs.sum
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),place) \
 	  > $(TOP_BUILD)/place/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/place/flow.log; exit 1)
 	ODB=$(TOP_RESULTS)/3_place.odb DEF=$@ \
@@ -128,3 +132,101 @@ $(TOP_BUILD)/place/layout.png: $(TOP_RESULTS)/3_place.def scripts/layout_picture
 
 early-bsr_top: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/bsr_top.toml --early $< --out $(BUILD)/signoff_top_early
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(PARTITION_VIEWS)/antenna_channel_fast.lib
+TOP_TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                 $(PARTITION_VIEWS)/antenna_channel_typ.lib
+
+cts-bsr_top: $(TOP_BUILD)/cts/clocks_slow.rpt $(TOP_BUILD)/cts/clocks_fast.rpt
+
+$(TOP_BUILD)/cts/inputs.sum: $(TOP_RESULTS)/3_place.def FORCE
+	$(call update_sum,$(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(TOP_SDC) flow/bsr_top/cts_roots.tcl \
+	  flow/bsr_top/cts_repair.tcl flow/bsr_top/channel_rows.tcl tools/cts_args.tcl)
+
+$(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/cts/inputs.sum
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_BUILD)/route/inputs.sum
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),cts) \
+	  > $(TOP_BUILD)/cts/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/cts/flow.log; exit 1)
+	ODB=$(TOP_RESULTS)/4_cts.odb DEF=$@ \
+	  $(call layout_script,scripts/write_def.tcl,$(TOP_BUILD)/cts/def.log)
+
+# Insertion from the pads and skew of each clock, one corner a session
+$(TOP_BUILD)/cts/clocks_%.rpt: $(TOP_RESULTS)/4_cts.def flow/bsr_top/report_clocks.tcl
+	ODB=$(TOP_RESULTS)/4_cts.odb SDC=$(TOP_SDC) REPORT=$@ CORNER=$* RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  LIBS="$(TOP_$(shell echo $* | tr a-z A-Z)_LIBS)" \
+	  $(call layout_script,flow/bsr_top/report_clocks.tcl,$(TOP_BUILD)/cts/clocks_$*.log)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global routing is judged on its own, before the detailed router starts
+grt-bsr_top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_BUILD)/route/inputs.sum: $(TOP_RESULTS)/4_cts.def FORCE
+	$(call update_sum,$(TOP_RESULTS)/4_cts.def $(TOP_CONFIG) flow/bsr_top/route_setup.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/route/inputs.sum
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_RESULTS)/5_1_grt.odb) \
+	  > $(TOP_BUILD)/route/grt.log 2>&1 || (tail -30 $(TOP_BUILD)/route/grt.log; exit 1)
+
+route-bsr_top: $(TOP_RESULTS)/5_route.def
+
+$(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.odb
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),route) \
+	  > $(TOP_BUILD)/route/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/route/flow.log; exit 1)
+	ODB=$(TOP_RESULTS)/5_route.odb DEF=$@ \
+	  $(call layout_script,scripts/write_def.tcl,$(TOP_BUILD)/route/def.log)
+
+# ---------------------------------------------------------------------------
+# Final stage
+# ---------------------------------------------------------------------------
+
+# The kit's scripts for the seal ring and the metal fill run in KLayout with
+# the kit's technology loaded
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+final-bsr_top: $(TOP_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(TOP_RESULTS)/6_final_$(corner).spef) \
+               $(TOP_BUILD)/final/clocks_slow.rpt $(TOP_BUILD)/final/clocks_fast.rpt $(TOP_BUILD)/final/layout.png
+
+# Seal ring over the whole die
+$(TOP_BUILD)/final/sealring.gds: $(TOP_RESULTS)/5_route.def
+	mkdir -p $(@D)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
+	  $$(awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$7 / 1000, $$8 / 1000}' $<) \
+	  -rd output=$@ > $(TOP_BUILD)/final/sealring.log 2>&1 || (tail -20 $(TOP_BUILD)/final/sealring.log; exit 1)
+
+# The flow merges cells, partition and seal ring. Metal fill then goes in
+# without Activ and poly fill, whose step had not ended on a die of this size.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds
+	rm -f $(TOP_RESULTS)/6_*
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),finish) \
+	  > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/final/flow.log; exit 1)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(TOP_RESULTS)/6_1_merged.gds \
+	  > $(TOP_BUILD)/final/filler.log 2>&1 || (tail -20 $(TOP_BUILD)/final/filler.log; exit 1)
+
+# Parasitics of each corner from the kit's minimum, nominal and maximum rules
+RCX_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.gds flow/bsr_top/corner_spef.tcl
+	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$@ \
+	  RULES=$(RCX_RULES_DIR)/ihp-sg13g2.$(if $(filter slow,$*),max,$(if $(filter fast,$*),min,nom)).magic.rules \
+	  $(call layout_script,flow/bsr_top/corner_spef.tcl,$(TOP_BUILD)/final/spef_$*.log)
+
+$(TOP_BUILD)/final/clocks_%.rpt: $(TOP_RESULTS)/6_final_%.spef flow/bsr_top/report_clocks.tcl
+	ODB=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_SDC) REPORT=$@ CORNER=$* SPEF=$< \
+	  LIBS="$(TOP_$(shell echo $* | tr a-z A-Z)_LIBS)" \
+	  $(call layout_script,flow/bsr_top/report_clocks.tcl,$(TOP_BUILD)/final/clocks_$*.log)
+
+$(TOP_BUILD)/final/layout.png: $(TOP_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	DEF=$(TOP_RESULTS)/6_final.def PNG=$@ RESOLUTION=8 LEFS="$(TOP_LEFS)" \
+	  $(call layout_picture,scripts/layout_picture.tcl,$(TOP_BUILD)/final/picture.log)

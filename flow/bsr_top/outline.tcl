@@ -61,9 +61,9 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 # receiver in the west strip and the rest in the east strip
 set west_strip [expr {max($::env(WEST_STRIP_MIN), $west_area / $utilization / $core_height)}]
 set west_strip [expr {ceil($west_strip / $site_width) * $site_width}]
-set free_area  [expr {$top_area / $utilization}]
-set core_width [expr {($free_area + 4 * $partition_width * $partition_height) / $core_height}]
-set core_width [expr {max($core_width, $west_strip + $partition_width + $::env(EAST_STRIP_MIN))}]
+set east_area  [expr {$top_area - $west_area}]
+set east_strip [expr {max($::env(EAST_STRIP_MIN), $east_area / $utilization / $core_height)}]
+set core_width [expr {$west_strip + $partition_width + $east_strip}]
 
 # The north and south pads must fit between the corner cells
 set ring_inset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) + $::env(IO_CORE_GAP)}]

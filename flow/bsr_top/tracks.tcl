@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# tracks.tcl : routing tracks on the standard cell grid
+# ---------------------------------------------------------------------------
+
+# The site width across and the 0.42 um pitch along, on every signal layer,
+# so cell pins and the partitions' pins, whose origins lie on a 3.36 um grid,
+# line up with the tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
