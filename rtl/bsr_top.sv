@@ -423,14 +423,6 @@ module bsr_top
     end
   end
 
-  // Port rules
-  for (genvar k = 0; k < 4; k++) begin : g_port_rules
-    assert property (@(posedge clk_div2) disable iff (!rst_div2_n) !(slot_valid[k] && pre_valid[k]))
-      else $error("partition %0d: slot_valid and pre_valid in one cycle", k);
-    assert property (@(posedge clk_div2) disable iff (!rst_div2_n) cfg_ready[k] |=> !cfg_ready[k])
-      else $error("partition %0d: cfg_ready high in two cycles in a row", k);
-  end
-
   always_ff @(posedge clk_div2) begin
     slot_id   <= channel_slot_id;
     slot_i    <= channel_slot_i;

@@ -452,7 +452,10 @@ module replay_tb;
     live_count[slot]++;
   endfunction
 
+  bit ready_before;
+
   initial begin
+    ready_before     = 1'b0;
     monitoring       = 1'b0;
     cycle            = 0;
     replays          = 0;
@@ -476,6 +479,10 @@ module replay_tb;
       cycle++;
       if ($isunknown({slot_valid, pre_valid, pre_last, cfg_ready, cfg_rvalid}))
         check(1'b0, $sformatf("unknown control output at cycle %0d", cycle));
+      // One acceptance per request needs cfg_ready low after every high cycle
+      if (cfg_ready === 1'b1 && ready_before)
+        check(1'b0, $sformatf("cfg_ready high in two cycles in a row at cycle %0d", cycle));
+      ready_before = (cfg_ready === 1'b1);
       if (pre_req === 1'b1)
         take_request(int'(pre_slot));
       if (pre_valid === 1'b1)
