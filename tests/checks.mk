@@ -97,7 +97,7 @@ xprop-bsr_top: $(CELL_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv
 	$(call xprop_files,,$(CHECK_BUILD)/xprop/bsr_top/files.f)
 	$(call run_sim,$(CHECK_BUILD)/xprop/bsr_top/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top/sim.log) \
 	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top/sim.log; exit 1)
-	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top/sim.log
+	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 
 # The partition netlist alone, with clocks and resets as the generator gives
@@ -107,7 +107,7 @@ xprop-antenna_channel: $(CELL_MODELS) $(SCAN_CHANNEL_NETLIST) tests/xprop/channe
 	  --bench tests/xprop/channel_xprop_tb.sv --out $(CHECK_BUILD)/xprop/antenna_channel/files.f
 	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/antenna_channel/files.f,channel_xprop_tb,$(CHECK_BUILD)/xprop/antenna_channel/sim.log) \
 	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log; tail -5 $(CHECK_BUILD)/xprop/antenna_channel/sim.log; exit 1)
-	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
+	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 
 # The chip netlist with the partitions' own, on the same bench. Before the
@@ -118,7 +118,7 @@ xprop-bsr_top-netlist: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST
 	  --bench tests/xprop/xprop_tb.sv --out $(CHECK_BUILD)/xprop/bsr_top_netlist/files.f
 	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/bsr_top_netlist/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log) \
 	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; exit 1)
-	grep -E '^(FAIL|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
+	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 
 # With the reset synchronizer's flops unreset, the divided clocks stay

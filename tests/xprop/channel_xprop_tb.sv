@@ -145,20 +145,39 @@ module channel_xprop_tb;
   int    slots    = 0;
   int    replays  = 0;
   int    reads    = 0;
-  bit    reported [string];
+  string unknown_name  [string];
+  string unknown_phase [string];
+  time   unknown_from  [string];
+  time   unknown_to    [string];
 
+  // The first sample of each unknown signal in a phase is reported at once,
+  // and the span in which it stayed unknown at the end of the run.
   task automatic check(input string name, input logic [63:0] value);
-    if ($isunknown(value) && !reported.exists({phase, ":", name})) begin
-      reported[{phase, ":", name}] = 1'b1;
-      failures++;
-      $display("FAIL: %s unknown at %0t ps (%s)", name, $time, phase);
+    string key;
+    key = {phase, ":", name};
+    if ($isunknown(value)) begin
+      if (!unknown_from.exists(key)) begin
+        failures++;
+        unknown_name[key]  = name;
+        unknown_phase[key] = phase;
+        unknown_from[key]  = $time;
+        $display("FAIL: %s unknown at %0t ps (%s)", name, $time, phase);
+      end
+      unknown_to[key] = $time;
     end
+  endtask
+
+  task automatic report_spans();
+    foreach (unknown_from[key])
+      $display("Unknown: %s from %0t ps to %0t ps (%s)", unknown_name[key], unknown_from[key],
+               unknown_to[key], unknown_phase[key]);
   endtask
 
   always @(negedge clk_core) begin
     if (checking != 0) begin
       samples++;
-      check("scan_out", scan_out);
+      check("scan_out[0]", scan_out[0]);
+      check("scan_out[1]", scan_out[1]);
       if (checking == 1) begin
         check("slot_valid", slot_valid);
         check("pre_valid",  pre_valid);
@@ -302,6 +321,7 @@ module channel_xprop_tb;
     functional_reset();
     functional_window("after return to func");
 
+    report_spans();
     $display("Four-state: %0d samples, %0d failures", samples, failures);
     if (failures == 0)
       $display("Four-state: PASS");

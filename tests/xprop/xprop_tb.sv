@@ -134,14 +134,32 @@ module xprop_tb;
   string phase    = "power-up";
   int    failures = 0;
   int    samples  = 0;
-  bit    reported [string];
+  string unknown_name  [string];
+  string unknown_phase [string];
+  time   unknown_from  [string];
+  time   unknown_to    [string];
 
+  // The first sample of each unknown signal in a phase is reported at once,
+  // and the span in which it stayed unknown at the end of the run.
   task automatic check(input string name, input logic [63:0] value);
-    if ($isunknown(value) && !reported.exists({phase, ":", name})) begin
-      reported[{phase, ":", name}] = 1'b1;
-      failures++;
-      $display("FAIL: %s unknown at %0t ps (%s)", name, $time, phase);
+    string key;
+    key = {phase, ":", name};
+    if ($isunknown(value)) begin
+      if (!unknown_from.exists(key)) begin
+        failures++;
+        unknown_name[key]  = name;
+        unknown_phase[key] = phase;
+        unknown_from[key]  = $time;
+        $display("FAIL: %s unknown at %0t ps (%s)", name, $time, phase);
+      end
+      unknown_to[key] = $time;
     end
+  endtask
+
+  task automatic report_spans();
+    foreach (unknown_from[key])
+      $display("Unknown: %s from %0t ps to %0t ps (%s)", unknown_name[key], unknown_from[key],
+               unknown_to[key], unknown_phase[key]);
   endtask
 
   // Clocks and reset nets are checked in both modes
@@ -160,13 +178,15 @@ module xprop_tb;
     check("rst_adc_n",       rst_adc_n);
     check("rst_host_n",      rst_host_n);
     check("u_combiner reset", combiner_rst_n);
-    check("scan_out",        scan_out);
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      check($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
   endtask
 
   task automatic check_functional();
     check("tx_clk",          tx_clk);
     check("host_tx_valid",   host_tx_valid);
-    check("host_tx_data",    host_tx_data);
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      check($sformatf("host_tx_data[%0d]", bit_index), host_tx_data[bit_index]);
     check("u_channel_0.slot_valid", u_dut.u_channel_0.slot_valid);
     check("u_channel_0.pre_valid",  u_dut.u_channel_0.pre_valid);
     check("u_channel_0.pre_last",   u_dut.u_channel_0.pre_last);
@@ -359,6 +379,7 @@ module xprop_tb;
     release_resets();
     functional_window("after return to func");
 
+    report_spans();
     $display("Four-state: %0d samples, %0d failures", samples, failures);
     if (failures == 0)
       $display("Four-state: PASS");
