@@ -96,7 +96,7 @@ xprop_files = python3 tests/xprop/files.py --design designs/bsr_top.json $(addpr
 xprop-bsr_top: $(CELL_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv
 	$(call xprop_files,,$(CHECK_BUILD)/xprop/bsr_top/files.f)
 	$(call run_sim,$(CHECK_BUILD)/xprop/bsr_top/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top/sim.log) \
-	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top/sim.log; exit 1)
+	  || (grep -E '^(FAIL|Unknown|Four-state)' $(CHECK_BUILD)/xprop/bsr_top/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top/sim.log; exit 1)
 	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top/sim.log
 
@@ -106,7 +106,7 @@ xprop-antenna_channel: $(CELL_MODELS) $(SCAN_CHANNEL_NETLIST) tests/xprop/channe
 	python3 tests/xprop/files.py --netlist $(SCAN_CHANNEL_NETLIST) $(addprefix --lib ,$(SIM_LIBS)) \
 	  --bench tests/xprop/channel_xprop_tb.sv --out $(CHECK_BUILD)/xprop/antenna_channel/files.f
 	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/antenna_channel/files.f,channel_xprop_tb,$(CHECK_BUILD)/xprop/antenna_channel/sim.log) \
-	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log; tail -5 $(CHECK_BUILD)/xprop/antenna_channel/sim.log; exit 1)
+	  || (grep -E '^(FAIL|Unknown|Four-state)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log; tail -5 $(CHECK_BUILD)/xprop/antenna_channel/sim.log; exit 1)
 	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/antenna_channel/sim.log
 
@@ -117,7 +117,7 @@ xprop-bsr_top-netlist: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST
 	  $(addprefix --lib ,$(SIM_LIBS)) --stub bondpad_70x70:pad --define GATE_LEVEL \
 	  --bench tests/xprop/xprop_tb.sv --out $(CHECK_BUILD)/xprop/bsr_top_netlist/files.f
 	$(call run_sim_netlist,$(CHECK_BUILD)/xprop/bsr_top_netlist/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log) \
-	  || (grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; exit 1)
+	  || (grep -E '^(FAIL|Unknown|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; exit 1)
 	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 
