@@ -9,75 +9,90 @@ Antenna channel: recorded sign-off
 1. Result
 =========
 
-The routed partition passed a full sign-off run with its figures recorded.
-The run was made on commit ``53291f8`` in a clean checkout, on the layout of
-``make final-antenna_channel``, which was up to date. The last lines of the
-report are given below::
+The routed partition passes sign-off. The last full run was made on commit
+``c04074b`` in a clean checkout, on the layout of
+``make final-antenna_channel``, and compared its figures with
+``runs/signoff.csv``. Its last lines are given below::
 
-    N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS antenna_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS antenna_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
-The run took 37 minutes on four cores. Its report is kept as
-``build/signoff/antenna_channel``, where the chip's ``levels`` check reads it.
+The figures in ``runs/signoff.csv`` were written by an earlier passing run
+with ``--record`` on commit ``53291f8``, on the same DEF. Each run took
+35 to 37 minutes on four cores. The report of the last run is kept as
+``build/signoff/antenna_channel``, where the chip's ``levels`` check reads
+it.
+
+The three full runs on this layout are listed below.
+
+========= ========================= ===========================================
+commit    verdict                   cause
+========= ========================= ===========================================
+53291f8   PASS, figures recorded    first run with every check passing
+d636174   FAIL, gatesim 20 of 22    chip port-rule assertion before any reset
+c04074b   PASS, figures compared    assertion moved out of the chip RTL
+========= ========================= ===========================================
 
 2. Checks
 =========
 
-Every check passed. The line of each check is given below, in the order of
-the report, with the notes that say what a check left out::
+Every check of the last run passed. The line of each check is given below,
+in the order of the report, with the notes that say what a check left
+out::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 9 s
-    PASS  structure    7 of 7 items passed, 23 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 18 s
             note: latches that are listed: 2
             note: unread inputs that are listed: 22
-    PASS  placement    3 of 3 items passed, 67 s
-    PASS  crossings    2 of 2 items passed, 68 s
-            note: mode shift only shifts scan chains, and was not searched
-    PASS  antenna      1 of 1 items passed, 99 s
-    PASS  equiv        6 of 6 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 54 s
             note: compared only with scan_en = 0
-    PASS  parasitics   3 of 3 items passed, 302 s
-    PASS  electrical   19 of 19 items passed, 304 s
-    PASS  corners      12 of 12 items passed, 304 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  crossings    2 of 2 items passed, 81 s
+            note: mode shift only shifts scan chains, and was not searched
+    PASS  placement    3 of 3 items passed, 97 s
+    PASS  antenna      1 of 1 items passed, 107 s
+    PASS  bench        16 of 16 items passed, 295 s
+    PASS  coverage     3 of 3 items passed, 299 s
+    PASS  parasitics   3 of 3 items passed, 341 s
+    PASS  electrical   19 of 19 items passed, 360 s
+    PASS  corners      12 of 12 items passed, 365 s
             note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-    PASS  slack        42 of 42 items passed, 306 s
-    PASS  coverage     3 of 3 items passed, 341 s
-    PASS  grid         7 of 7 items passed, 364 s
-    PASS  exceptions   3 of 3 items passed, 390 s
-    PASS  clocks       16 of 16 items passed, 390 s
-    PASS  constrained  19 of 19 items passed, 390 s
-    PASS  sdc          22 of 22 items passed, 390 s
-    PASS  routing      6 of 6 items passed, 465 s
-    PASS  bench        16 of 16 items passed, 584 s
-    PASS  lvs          11 of 11 items passed, 808 s
+    PASS  slack        42 of 42 items passed, 368 s
+    PASS  macros       11 of 11 items passed, 445 s
+    PASS  routing      6 of 6 items passed, 569 s
+    PASS  lvs          11 of 11 items passed, 625 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-    PASS  macros       11 of 11 items passed, 1349 s
-    PASS  drc          3 of 3 items passed, 1682 s
-            note: density was not checked
-    PASS  power        5 of 5 items passed, 1804 s
-            note: activity comes from a run without cell delays, so glitch power is left out
-    PASS  ir           2 of 2 items passed, 1874 s
-    PASS  rtl          7 of 7 items passed, 1893 s
+    PASS  rtl          7 of 7 items passed, 1087 s
             note: not a full proof: 310 of 10590 compare points rest on 20000 random cycles
-    PASS  gatesim      22 of 22 items passed, 1978 s
-    PASS  mutants      2 of 2 items passed, 2201 s
+    PASS  power        5 of 5 items passed, 1096 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  exceptions   3 of 3 items passed, 1141 s
+    PASS  constrained  19 of 19 items passed, 1141 s
+    PASS  clocks       16 of 16 items passed, 1141 s
+    PASS  sdc          22 of 22 items passed, 1142 s
+    PASS  drc          3 of 3 items passed, 1660 s
+            note: density was not checked
+    PASS  ir           2 of 2 items passed, 1684 s
+    PASS  gatesim      22 of 22 items passed, 1827 s
+    PASS  mutants      2 of 2 items passed, 2096 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
 
-The last full run before this one failed four checks. The table below
-compares the two runs on the same layout.
+The last full run before these failed four checks. The table below compares
+it with the last run, on the same DEF.
 
 ============ ============================================== =================================
-check        previous full run                              this run
+check        earlier failing run                            last run
 ============ ============================================== =================================
 structure    FAIL, lockup latches and unread inputs          PASS, both listed with reasons
 crossings    FAIL, 8,711 crossings among related clocks      PASS, three clocks declared related
 mutants      FAIL, 73% of all and 65% of control mutants     PASS, 90% (27 of 30), 85% (17 of 20)
 coverage     PASS, 97.7% of lines, 97.5% of branches         PASS, 100% of lines and branches
-record       ERROR, no recorded run                          N/A, 15 figures written
+record       ERROR, no recorded run                          PASS, 17 figures within 2%
 ============ ============================================== =================================
 
 3. Timing
@@ -131,12 +146,12 @@ The remaining figures of the run are given below.
 =========================== =================================================
 figure                      value
 =========================== =================================================
-IR drop, VDD                0.040% (0.48 mV), limit 1.0%
+IR drop, VDD                0.040% (0.47 mV), limit 1.0%
 IR drop, VSS                0.028% (0.34 mV), limit 1.0%
 DRC                         0 violations of 862 rules
 LVS                         0 opens, 0 shorts, 57,861 instances compared
 router violations           0
-power, typical corner       23.42 mW (clock 3.86 mW, SRAMs 0.47 mW)
+power, typical corner       23.04 mW (clock 3.86 mW, SRAMs 0.44 mW)
 leakage                     0.006 mW
 line and branch coverage    100% (746 lines, 446 branches)
 mutants, all                90%, 27 of 30 caught, limit 85%
@@ -147,7 +162,8 @@ wire                        1,050,443 um, 190,310 vias
 =========================== =================================================
 
 Power is that of ``u_channel_0`` in the chip testbench's workload run, at the
-signed-off periods. The IR drop is static, with ideal supplies at the 20 pin
+signed-off periods. It reads 1.6% below the recorded 23.42 mW, because the
+workload run now covers a second hop of every slot. The IR drop is static, with ideal supplies at the 20 pin
 shapes of each rail on TopMetal1, so the chip's grid down to those pins is
 not counted here.
 
@@ -163,35 +179,61 @@ are 49.62 um wide, the gaps to the core edge are 39.96 um (north) and
 it. The check fails as intended on a copy with ``u_channel_1`` moved 20 um
 south (a 69.62 um channel, and the partition over the channel's rows).
 
-7. Open and unchecked items
+7. Reruns
+=========
+
+The partition's layout was regenerated from the floorplan on between the
+recorded run and the second run. The new DEF is identical to the recorded
+one, but the GDS stream has a new file hash, so the recorded run no longer
+covered the GDS that the chip reads. The second run, on commit ``d636174``,
+failed two netlist runs from the all-ones start::
+
+    FAIL  gatesim      20 of 22 items passed, 1845 s
+            fail synth/test=min_resets,...: fails from ones: %Error: bsr_top.sv:429: Assertion failed in
+              bsr_top_tb.dut.g_port_rules[0]: partition 0: slot_valid and pre_valid in one cycle
+            fail final/test=min_resets,...: fails from ones: (the same assertion)
+    PASS  record       17 of 17 items passed, 0 s
+
+The minimum-reset run starts with every reset pad released, and the chip's
+port-rule assertion was armed as long as ``rst_div2_n`` was high. From all
+ones, partition 0 holds both valid outputs high before its first reset, and
+the assertion stopped the run at 12 ns. The partition's RTL and netlists
+were unchanged. The rule was then moved out of the chip RTL into the
+partition's replay testbench (commit ``c04074b``), and the last run passed
+all 22 netlist runs.
+
+8. Open and unchecked items
 ===========================
 
-Nothing failed. The following items were left out of the run or rest on
-less than a proof:
+Nothing failed in the last run, and the partition has no row in
+``signoff/pending``. The following items were left out or rest on less than
+a proof:
 
 - The final netlist matches the RTL by proof except for 310 of 10,590
   compare points at the preamble buffer's SRAM data inputs, which rest on
   random simulation.
-- Equivalence and the RTL comparison hold ``scan_en`` low. The scan chains
-  have not been simulated in shift mode.
+- Equivalence and the RTL comparison hold ``scan_en`` low. The chains are
+  not simulated in shift mode by sign-off.
 - The SRAMs are the kit's black boxes in DRC and LVS, and DRC skipped the
   density rules.
 - Six mutants survive (three of each draw), in the preamble buffer's bank
   enable and replay logic and in the configuration's ready logic.
 - The ``levels``, ``goals`` and ``faults`` checks had nothing to judge at this
-  level. The figures were written, not compared, so the next run is the
-  first to compare with ``runs/signoff.csv``.
+  level. The chip's own ``levels`` check could not be run, because the chip
+  has no final DEF yet.
 - The bench runs the whole chip, so the run's inputs include the top's RTL
-  and testbench as of commit ``53291f8``. A later change there requires a
-  new partition run before the chip's ``levels`` check can use it.
+  and testbench as of commit ``c04074b``, and the GDS as of this layout. A
+  later change to either requires a new partition run before the chip's
+  ``levels`` check can use it.
 
-8. Reproduction
+9. Reproduction
 ===============
 
-The run is rebuilt from the project's root by the commands below.
+The run is rebuilt from the project's root by the commands below. The first
+run added ``--record``.
 
 .. code-block:: sh
 
    make THREADS=4 final-antenna_channel
-   signoff run signoff/antenna_channel.toml -j 4 --record --out build/signoff_ch_record
-   cp -a build/signoff_ch_record build/signoff/antenna_channel
+   signoff run signoff/antenna_channel.toml -j 4 --out build/signoff_ch_final
+   cp -a build/signoff_ch_final build/signoff/antenna_channel

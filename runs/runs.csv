@@ -9,3 +9,4 @@ antenna_channel_first_route,2026-12-22,antenna_channel,detailed route,1.028,0.00
 chip_second_placement,2026-12-22,antenna_channel,placement,0.902,0.000,-0.386,,,,,slow corner with ideal clocks; scan chains stitched; utilization 64.2%
 chip_second_placement,2026-12-22,bsr_top,placement,0.094,0.000,0.228,,,,,slow corner with ideal clocks; clean build of commit 4c149c5; reset bypass multiplexer and pipelined record path
 antenna_channel_signoff,2026-12-23,antenna_channel,sign-off,1.028,0.000,0.075,0,0,24882,414823,SIGNOFF PASS on commit 53291f8 with figures recorded; setup at the slow corner in func and hold at the fast corner in shift
+antenna_channel_signoff,2026-12-23,antenna_channel,sign-off,1.028,0.000,0.075,0,0,24882,414823,SIGNOFF PASS on commit c04074b with figures compared with the record; same DEF as the recorded run
