@@ -10,3 +10,4 @@ chip_second_placement,2026-12-22,antenna_channel,placement,0.902,0.000,-0.386,,,
 chip_second_placement,2026-12-22,bsr_top,placement,0.094,0.000,0.228,,,,,slow corner with ideal clocks; clean build of commit 4c149c5; reset bypass multiplexer and pipelined record path
 antenna_channel_signoff,2026-12-23,antenna_channel,sign-off,1.028,0.000,0.075,0,0,24882,414823,SIGNOFF PASS on commit 53291f8 with figures recorded; setup at the slow corner in func and hold at the fast corner in shift
 antenna_channel_signoff,2026-12-23,antenna_channel,sign-off,1.028,0.000,0.075,0,0,24882,414823,SIGNOFF PASS on commit c04074b with figures compared with the record; same DEF as the recorded run
+chip_timing,2026-12-23,bsr_top,flat timing,0.469,,-0.032,,,,,functional mode worst over slow typ fast; both levels' final netlists and flow SPEF; hold misses are clk_div4 to clk_core inside the partitions; shift mode -3.836 setup on tx_clk and -1.824 hold

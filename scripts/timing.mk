@@ -11,11 +11,13 @@ TIMING_MODES   ?= func shift
 # Inputs
 # ---------------------------------------------------------------------------
 
-# Both levels' final netlists and parasitics by default. The flow extracts
-# one SPEF a level, which then serves every corner unless a corner's own file
-# is given (TIMING_TOP_SPEF_slow and so on). With TIMING_TOP_ODB set to a
-# placed or clock tree database, the top's netlist and placement estimate
-# are written from it instead.
+# Both levels' final netlists and the SPEF that each level's flow extracts,
+# which serves every corner. With TIMING_RC = kit, each corner gets the
+# kit's own rules instead (maximum at slow, minimum at fast): the top's files
+# from its final stage, the partition's extracted here from its final
+# database. A single TIMING_TOP_SPEF or TIMING_CHANNEL_SPEF serves every
+# corner in place of either. With TIMING_TOP_ODB set to a placed or clock
+# tree database, the top's netlist and placement estimate are written from it.
 TIMING_TOP_ODB ?=
 ifneq ($(TIMING_TOP_ODB),)
 TIMING_TOP_NETLIST := $(TIMING_OUT)/estimate/bsr_top.v
@@ -24,17 +26,33 @@ TIMING_ESTIMATE    := $(TIMING_TOP_NETLIST)
 endif
 
 TIMING_TOP_NETLIST     ?= $(TOP_RESULTS)/6_final.v
-TIMING_TOP_SPEF        ?= $(TOP_RESULTS)/6_final.spef
 TIMING_CHANNEL_NETLIST ?= $(CHANNEL_RESULTS)/6_final.v
-TIMING_CHANNEL_SPEF    ?= $(CHANNEL_RESULTS)/6_final.spef
-TIMING_CHANNEL_VIEWS   ?= $(CHANNEL_BUILD)/views
+TIMING_CHANNEL_ODB     ?= $(CHANNEL_RESULTS)/6_final.odb
+TIMING_CHANNEL_VIEWS   ?= $(PARTITION_VIEWS)
+TIMING_RC              ?= flow
 
-TIMING_TOP_SPEF_slow     ?= $(TIMING_TOP_SPEF)
-TIMING_TOP_SPEF_typ      ?= $(TIMING_TOP_SPEF)
-TIMING_TOP_SPEF_fast     ?= $(TIMING_TOP_SPEF)
-TIMING_CHANNEL_SPEF_slow ?= $(TIMING_CHANNEL_SPEF)
-TIMING_CHANNEL_SPEF_typ  ?= $(TIMING_CHANNEL_SPEF)
-TIMING_CHANNEL_SPEF_fast ?= $(TIMING_CHANNEL_SPEF)
+ifeq ($(TIMING_RC),kit)
+TIMING_TOP_SPEF     ?=
+TIMING_CHANNEL_SPEF ?=
+timing_top_spef      = $(or $(TIMING_TOP_SPEF),$(TOP_RESULTS)/6_final_$(1).spef)
+timing_channel_spef  = $(or $(TIMING_CHANNEL_SPEF),$(TIMING_OUT)/parasitics/antenna_channel_$(1).spef)
+else
+TIMING_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+TIMING_CHANNEL_SPEF ?= $(CHANNEL_RESULTS)/6_final.spef
+timing_top_spef      = $(TIMING_TOP_SPEF)
+timing_channel_spef  = $(TIMING_CHANNEL_SPEF)
+endif
+
+TIMING_TOP_SPEF_slow     ?= $(call timing_top_spef,slow)
+TIMING_TOP_SPEF_typ      ?= $(call timing_top_spef,typ)
+TIMING_TOP_SPEF_fast     ?= $(call timing_top_spef,fast)
+TIMING_CHANNEL_SPEF_slow ?= $(call timing_channel_spef,slow)
+TIMING_CHANNEL_SPEF_typ  ?= $(call timing_channel_spef,typ)
+TIMING_CHANNEL_SPEF_fast ?= $(call timing_channel_spef,fast)
+
+TIMING_EXTRACTED := $(filter $(TIMING_OUT)/parasitics/%, \
+                      $(foreach corner,$(TIMING_CORNERS),$(TIMING_CHANNEL_SPEF_$(corner))))
+TIMING_INPUTS    := $(TIMING_ESTIMATE) $(TIMING_EXTRACTED)
 
 # Standard cells, SRAMs and pads of each corner
 TIMING_LIBS_slow = $(CHANNEL_SLOW_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -56,6 +74,17 @@ timing_session = mkdir -p $(dir $(4)) && \
   CHANNEL_NETLIST=$(TIMING_CHANNEL_NETLIST) CHANNEL_SPEF=$(TIMING_CHANNEL_SPEF_$(2)) CHANNEL_LIB=$(5) \
   $(call layout_script,$(1),$(basename $(4)).log)
 
+# Partition parasitics of one corner, with the kit's rules as the top uses them
+timing_rules_slow := max
+timing_rules_typ  := nom
+timing_rules_fast := min
+
+$(TIMING_OUT)/parasitics/antenna_channel_%.spef: THREADS := $(TIMING_THREADS)
+$(TIMING_OUT)/parasitics/antenna_channel_%.spef: $(TIMING_CHANNEL_ODB) flow/bsr_top/corner_spef.tcl
+	mkdir -p $(@D)
+	ODB=$(TIMING_CHANNEL_ODB) SPEF=$@ RULES=$(RCX_RULES_DIR)/ihp-sg13g2.$(timing_rules_$*).magic.rules \
+	  $(call layout_script,flow/bsr_top/corner_spef.tcl,$(@D)/antenna_channel_$*.log)
+
 $(TIMING_OUT)/estimate/bsr_top.v: $(TIMING_TOP_ODB) scripts/chip_estimate.tcl
 	mkdir -p $(@D)
 	ODB=$(TIMING_TOP_ODB) NETLIST=$@ SPEF=$(TIMING_OUT)/estimate/bsr_top.spef \
@@ -68,7 +97,7 @@ $(TIMING_OUT)/estimate/bsr_top.v: $(TIMING_TOP_ODB) scripts/chip_estimate.tcl
 
 # Every corner runs, and the target fails afterwards if any missed
 clock-tree-bsr_top: THREADS := $(TIMING_THREADS)
-clock-tree-bsr_top: $(TIMING_ESTIMATE)
+clock-tree-bsr_top: $(TIMING_INPUTS)
 	@rm -f $(TIMING_OUT)/clock_tree.missed
 	$(foreach corner,$(TIMING_CORNERS),\
 	  $(call timing_session,scripts/report_clock_tree.tcl,$(corner),func,$(TIMING_OUT)/clock_tree_$(corner).rpt) \
@@ -78,7 +107,7 @@ clock-tree-bsr_top: $(TIMING_ESTIMATE)
 # The check must fail on a partition clock pin made 50 kohm slower, and the
 # fault must show at that pin against the same session on the clean SPEF.
 test-clock-tree-fails: THREADS := $(TIMING_THREADS)
-test-clock-tree-fails: $(TIMING_ESTIMATE)
+test-clock-tree-fails: $(TIMING_INPUTS)
 	mkdir -p $(TIMING_OUT)/fault
 	rm -f $(TIMING_OUT)/fault/clock_tree_*.rpt
 	python3 tests/faults/slow_clock_pin.py --spef $(TIMING_TOP_SPEF_slow) --pin u_channel_2:clk_div2 \
@@ -98,7 +127,7 @@ test-clock-tree-fails: $(TIMING_ESTIMATE)
 # Each mode and corner flat, then again with the partitions as their timing
 # views, as the top's own flow times them; the summary sets the two side by side.
 flat-timing-bsr_top: THREADS := $(TIMING_THREADS)
-flat-timing-bsr_top: $(TIMING_ESTIMATE)
+flat-timing-bsr_top: $(TIMING_INPUTS)
 	@rm -f $(TIMING_OUT)/flat.failed
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(call timing_session,scripts/flat_timing.tcl,$(corner),$(mode),$(TIMING_OUT)/flat/$(mode)_$(corner).rpt) \
