@@ -30,6 +30,13 @@ CLEAN_DIRS :=
 include $(sort $(wildcard flow/*/level.mk))
 include $(sort $(wildcard flow/*/equiv.mk))
 
+# Project checks that read the levels' results
+include tools/sim.mk
+include tests/checks.mk
+include tests/replay/replay.mk
+include scripts/timing.mk
+include flow/antenna_channel/checks.mk
+
 .PHONY: FORCE clean
 FORCE:
 

@@ -46,6 +46,23 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's pad cells, corners and pad fillers of the ring, from the flow
+# platform's copy of their views
+[[macro]]
+name = "sg13g2_IOPad*"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler*"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
 # The flow platform's bond pad, placed over every pad cell
 [[macro]]
 name = "bondpad_70x70"
@@ -148,18 +165,10 @@ reason = "ADC and host resets taken as data into the FIFO read sides, which keep
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "adc_rst_n", "host_rst_n",
-          "u_reset_adc.u_sync.u_stage1", "u_clock_gen.rst_div4_q",
-          "u_reset_host.u_sync.u_stage1", "u_clock_gen.rst_div2_q",
+from   = ["core_rst_n", "adc_rst_n", "host_rst_n", "u_clock_gen.rst_div4_q",
           "u_adc_fifo.u_read_hold.u_stage1", "u_host_link.u_read_hold.u_stage1"]
 modes  = ["func"]
 reason = "reset pads, and the domain resets that clear both sides of each FIFO, reach only reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "adc_rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "in test mode every reset net runs from its pad, which is held inactive while the chains shift"
 
 [[crossing]]
 scheme = "static"
