@@ -65,9 +65,11 @@ gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
 # The flow platform's bond pad, placed over every pad cell
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "flow/bsr_top/views/bondpad_70x70.lib"
+model = "flow/bsr_top/views/bondpad_70x70.v"
 
 # ---------------------------------------------------------------------------
 # Modes
