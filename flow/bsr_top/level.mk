@@ -198,11 +198,12 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 final-bsr_top: $(TOP_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(TOP_RESULTS)/6_final_$(corner).spef) \
                $(TOP_BUILD)/final/clocks_slow.rpt $(TOP_BUILD)/final/clocks_fast.rpt $(TOP_BUILD)/final/layout.png
 
-# Seal ring over the whole die
+# Seal ring over the whole die. The kit's script draws its width argument
+# along y and its height along x, so the die's sizes go in swapped.
 $(TOP_BUILD)/final/sealring.gds: $(TOP_RESULTS)/5_route.def
 	mkdir -p $(@D)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
-	  $$(awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$7 / 1000, $$8 / 1000}' $<) \
+	  $$(awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$8 / 1000, $$7 / 1000}' $<) \
 	  -rd output=$@ > $(TOP_BUILD)/final/sealring.log 2>&1 || (tail -20 $(TOP_BUILD)/final/sealring.log; exit 1)
 
 # The flow merges cells, partition and seal ring. Metal fill then goes in
