@@ -92,28 +92,88 @@ test-check-reset-assertion: $(TOP_NETLIST)
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: check check-model check-function check-flow check-equiv
+.PHONY: check check-model check-function check-flow check-project check-equiv
 
-# Function first, then both levels through placement, then the proofs
-check: check-model check-function check-flow check-equiv
+# Function first, then both levels to GDS, the project's own checks of the
+# layouts, then the proofs
+check: check-model check-function check-flow check-project check-equiv
 
 check-model:
 	python3 -m pytest -q model/tests
 
-check-function:
+check-function: check-replay test-check-replay xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
 	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
 
 check-flow: place-antenna_channel check-floorplan-antenna_channel test-check-floorplan \
             check-placed-antenna_channel test-check-placed early-antenna_channel \
             final-antenna_channel check-routed-antenna_channel \
-            place-bsr_top check-placed-bsr_top early-bsr_top picture-antenna_channel picture-bsr_top
+            place-bsr_top check-placed-bsr_top early-bsr_top final-bsr_top check-routed-bsr_top \
+            picture-antenna_channel picture-bsr_top
 
-# The routed partition: router rules, opens and shorts, antennas, slack in
-# every mode and corner, electrical limits and the clock trees
-.PHONY: check-routed-antenna_channel
+# The routed levels: router rules, opens and shorts, antennas, slack in
+# every mode and corner, electrical limits and the clock trees, and at the
+# chip its crossings and macro views
+.PHONY: check-routed-antenna_channel check-routed-bsr_top
 check-routed-antenna_channel: final-antenna_channel
 	signoff run signoff/antenna_channel.toml --only routing,antenna,slack,electrical,clocks \
 	  --out $(BUILD)/ci/antenna_channel_routed
+
+check-routed-bsr_top: final-bsr_top
+	signoff run signoff/bsr_top.toml --only routing,antenna,slack,electrical,clocks,crossings,macros \
+	  --out $(BUILD)/ci/bsr_top_routed
+
+# ---------------------------------------------------------------------------
+# Project checks of the layouts
+# ---------------------------------------------------------------------------
+
+# A check that still fails on the design passes here only while its miss
+# stands in signoff/pending under the given key, and a check that passes
+# must have no such row.
+# $(call listed_miss,TARGET,KEY)
+define listed_miss
+@if $(MAKE) --no-print-directory $(1); then \
+  if grep -q '^$(2) ' signoff/pending; then echo "$(1) passes: remove the pending row $(2)"; exit 1; fi; \
+else \
+  if grep -q '^$(2) ' signoff/pending; then echo "$(1) fails, listed in signoff/pending as $(2)"; \
+  else echo "$(1) fails and is not listed in signoff/pending"; exit 1; fi; \
+fi
+endef
+
+.PHONY: check-clock-tree-listed check-flat-timing-listed check-xprop-netlist-listed
+
+check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
+               scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
+               check-xprop-netlist-listed check-clock-tree-listed test-clock-tree-fails \
+               check-flat-timing-listed
+
+check-clock-tree-listed: final-bsr_top
+	$(call listed_miss,clock-tree-bsr_top,clock_tree_chip)
+
+check-flat-timing-listed: final-bsr_top
+	$(call listed_miss,flat-timing-bsr_top,flat_timing_chip)
+
+check-xprop-netlist-listed: final-bsr_top
+	$(call listed_miss,xprop-bsr_top-netlist,xprop_chip_netlist)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every level from its sources to GDS, the full sign-off run of each, the
+# partition first, and the project's own checks. Every step runs, and the
+# target fails if any of them did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-antenna_channel final-bsr_top || exit 1; \
+	signoff run signoff/antenna_channel.toml || status=1; \
+	signoff run signoff/bsr_top.toml || status=1; \
+	for target in check-channels check-reset-assertion scan-antenna_channel scan-bsr_top \
+	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist check-replay \
+	              clock-tree-bsr_top flat-timing-bsr_top; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 check-equiv: equiv-antenna_channel equiv-bsr_top test-equiv-fails
