@@ -47,21 +47,25 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # The kit's pad cells, corners and pad fillers of the ring, from the flow
-# platform's copy of their views
+# platform's copy of their views. The corners and fillers have no timing, and
+# the kit's placeholder view stands for them.
 [[macro]]
 name = "sg13g2_IOPad*"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_Corner"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib" }
 
 [[macro]]
 name = "sg13g2_Filler*"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib" }
 
 # The flow platform's bond pad, placed over every pad cell
 [[macro]]

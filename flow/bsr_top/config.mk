@@ -114,6 +114,7 @@ export CTS_ARGS_TCL         = $(PROJECT)/tools/cts_args.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE           = $(PROJECT)/sdc/bsr_top_func.sdc
+export TOP_SHIFT_SDC_FILE     = $(PROJECT)/sdc/bsr_top_shift.sdc
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -149,5 +149,24 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing_helper
 
+# ---------------------------------------------------------------------------
+# Shift-mode hold
+# ---------------------------------------------------------------------------
+
+# In shift mode every clock is scan_clk, so the host and ADC trees, about
+# 2.7 ns earlier than the divided clocks' trees, launch into registers that
+# the functional mode times with no hold check. Both modes are loaded, each
+# with both corners, and hold is repaired in shift mode as well.
+read_sdc -mode func $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(TOP_SHIFT_SDC_FILE)
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
+repair_timing_helper -hold
+set_mode func
+
 detailed_placement
 check_placement -verbose

@@ -147,7 +147,7 @@ TOP_TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 cts-bsr_top: $(TOP_BUILD)/cts/clocks_slow.rpt $(TOP_BUILD)/cts/clocks_fast.rpt
 
 $(TOP_BUILD)/cts/inputs.sum: $(TOP_RESULTS)/3_place.def FORCE
-	$(call update_sum,$(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(TOP_SDC) flow/bsr_top/cts_roots.tcl \
+	$(call update_sum,$(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(TOP_SDC) sdc/bsr_top_shift.sdc flow/bsr_top/cts_roots.tcl \
 	  flow/bsr_top/cts_repair.tcl flow/bsr_top/channel_rows.tcl tools/cts_args.tcl)
 
 $(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/cts/inputs.sum
