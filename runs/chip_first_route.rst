@@ -14,8 +14,9 @@ synthesis, scan insertion, placement, clock trees, global and detailed routing
 and the final stage to a GDS with the routed partitions, seal ring and metal
 fill merged. The partitions are read from views written from the routed
 partition. Functional timing passes at all three corners, and the router
-ends with no violation. Sign-off's routing, slack and clocks checks still
-fail, on items listed in section 6. The routed chip is shown below.
+ends with no violation. Hold is met in both modes. Sign-off's routing, slack
+and clocks checks still fail, on three items of the pad ring and the shift
+mode, listed in section 6. The routed chip is shown below.
 
 .. image:: bsr_top_route.png
    :width: 200
@@ -33,10 +34,10 @@ top registers, scan flops                  6,183, 6,127
 top scan chains                            3,064 and 3,063 flops
 lockup latches                             4
 antenna diodes at the partition edges      960
-global routing overflow                    110 tracks, no gcell edge short
-router violations                          0 (1,192 after the first pass)
-signal wire                                3,360,732 um on Metal2 to Metal5
-vias                                       360,846
+global routing overflow                    106 tracks, no gcell edge short
+router violations                          0 (1,077 after the first pass)
+signal wire                                3,374,788 um on Metal2 to Metal5
+vias                                       363,534
 ========================================== ==================================
 
 2. Scan
@@ -80,11 +81,11 @@ adc_clk and host_clk pads, with extracted parasitics, is given below.
 ========== ========= ========= =========
 clock      slow ns   typ ns    fast ns
 ========== ========= ========= =========
-clk_core   2.790     1.786     1.215
-clk_div2   3.745     2.393     1.624
-clk_div4   3.596     2.306     1.586
-adc_clk    2.064     1.330     0.911
-host_clk   1.027     0.658     0.444
+clk_core   2.775     1.771     1.201
+clk_div2   3.825     2.446     1.662
+clk_div4   3.685     2.379     1.648
+adc_clk    2.072     1.338     0.917
+host_clk   1.022     0.655     0.441
 ========== ========= ========= =========
 
 The flow's own figures after the tree (slow corner, placement parasitics,
@@ -105,7 +106,7 @@ partition registers (pins + 1.2)   3.9-4.0    5.9
 The top's insertion misses the 3.5 ns limit by about 0.3 ns. About 1.25 ns
 of it is spent from the ref_clk pad on the south edge to the generator at
 mid-height, 2.3 mm away. The partition registers meet their 5.9 ns limit with
-1.9 ns to spare. Sign-off's largest clock slew is 58 ps.
+1.9 ns to spare. Sign-off's largest clock slew is 57 ps.
 
 4. Routing
 ==========
@@ -114,10 +115,10 @@ Global routing ran on Metal2 to Metal5 with tracks on the cells' grid and
 capacity adjustments of 0.30 on Metal2, 0.20 on Metal3 and 0.10 above. The
 partition's 0.65 and 0.50 left the strips too few tracks. It ended with 110
 tracks of overflow and no gcell edge short of tracks (usage 22% Metal2, 11%
-Metal3, 25% Metal4, 8% Metal5), setup slack +1.39 ns and 410 hold buffers.
+Metal3, 25% Metal4, 8% Metal5), setup slack +1.05 ns and 456 hold buffers.
 Diodes (``sg13g2_antennanp``) stand beside all 960 partition pins that carry
 inputs or feed top gates, and ``check_antennas`` then found none. The router's
-violations fell from 1,192 to none in five passes. Fill cells without decap
+violations fell from 1,077 to none in five passes. Fill cells without decap
 cells, the seal ring and Metal1 to TopMetal2 fill (``filler.py`` without Activ
 and poly fill) are in the GDS. The stages took 22 s (tree), 21 s (global
 route), 13 s (detailed route), 93 s (final stage) and 14 minutes (metal fill).
@@ -147,11 +148,23 @@ figure                                     with regions   without
 ========================================== ============== ==============
 global routing overflow, first routes      160,543        11,865
 die above 100% of routing capacity         16.5%          0.6%
-global routing overflow, final             not converged  110
+global routing overflow, final             not converged  106
 clk_div2 register spread after the tree    1.69 ns        0.11 ns
 partition pin spread after the tree        0.91 ns        0.08 ns
 setup slack after the tree (slow)          +0.12 ns       +1.07 ns
 ========================================== ============== ==============
+
+**Shift-mode hold.** The first routed layout missed hold by 2.00 ns at the
+slow corner in the shift mode, at 81 endpoints such as the inbound FIFO's
+Gray write pointer into its first synchronizer stages. In shift mode every
+clock is scan_clk, and the host tree arrives about 2.7 ns before the
+clk_div2 tree, while the flow repaired hold in the functional mode alone,
+where these crossings carry no hold check. After the functional repair the
+tree hook now loads the shift SDC as a second mode with both corners and
+repairs hold there as well, which added 266 hold buffers::
+
+    before  fail hold/shift/slow_1p08V_125C: -2.0035 ns ... 81 of 12648 endpoints miss
+    after   hold_slack_shift_slow_1p08V_125C_ns 0.327, fast 0.108
 
 **East strip.** The outline spread the top's area over the strips and
 channels, which left the east strip 153.6 um wide and 90% full. It is now
@@ -164,38 +177,36 @@ sized from the east cells' own area at the planned utilization, now 0.40.
 gave::
 
     PASS  antenna      1 of 1 items passed
-    PASS  electrical   19 of 19 items passed
-    FAIL  slack        38 of 42 items passed
-            fail output_setup/shift/slow_1p08V_125C: -2.2228 ns, ref_clk to tx_clk
-            fail hold/shift/slow_1p08V_125C: -2.0035 ns, u_host_link.u_inbound.write_gray[4]$_DFFE_PN0P_/Q
-                 to u_host_link.u_inbound.g_write_sync[4].u_sync.u_stage0/D; 81 of 12648 endpoints miss
     FAIL  routing      5 of 6 items passed
             fail top_layer: 75 nets above Metal5: adc_clk on TopMetal2 at 105.000 2508.000 um, ...
+    FAIL  slack        41 of 42 items passed
+            fail output_setup/shift/slow_1p08V_125C: -2.2278 ns (at least 0), ref_clk to tx_clk
+    PASS  electrical   19 of 19 items passed
     FAIL  clocks       17 of 19 items passed
-            fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.9562 ns (at most 1.2)
-    figures: wire_length_um=3.3607e+06 period_ns=7.8125 setup_slack_ns=-2.2228 hold_slack_ns=-2.0035
+            fail port_skew/shift/slow_1p08V_125C/scan_clk: 2.0229 ns (at most 1.2), 6 of 81 port registers over
+            fail port_skew/shift/typ_1p20V_25C/scan_clk: 1.2902 ns (at most 1.2)
+    figures: wire_length_um=3.3748e+06 period_ns=7.8125 setup_slack_ns=-2.2278 hold_slack_ns=0.10784
 
 The slack of each mode and corner is listed below.
 
 ====== ================= ============ ===========
 mode   corner            setup ns     hold ns
 ====== ================= ============ ===========
-func   slow_1p08V_125C   +0.430       +0.327
-func   typ_1p20V_25C     +1.752       +0.190
-func   fast_1p32V_m40C   +2.563       +0.108
-shift  slow_1p08V_125C   -2.223       -2.003
-shift  typ_1p20V_25C     +0.248       -1.285
-shift  fast_1p32V_m40C   +1.437       -0.888
+func   slow_1p08V_125C   +0.530       +0.327
+func   typ_1p20V_25C     +1.955       +0.190
+func   fast_1p32V_m40C   +2.780       +0.108
+shift  slow_1p08V_125C   -2.228       +0.327
+shift  typ_1p20V_25C     +0.244       +0.190
+shift  fast_1p32V_m40C   +1.434       +0.108
 ====== ================= ============ ===========
 
-The shift-mode hold misses start at host_clk registers, such as the inbound
-FIFO's Gray write pointer into its first synchronizer stages. In shift mode every clock is scan_clk, and the host tree arrives about 2.7 ns
-before the clk_div2 tree, while the flow repairs hold in the functional mode
-alone, where these paths carry no hold check. They need a hold repair in the
-shift mode. The tx_clk miss and the port skew of the host receive registers
-are also shift-mode figures. The routing item counts the pad nets, which
+Three items stay open. In shift mode the forwarded tx_clk, timed from the
+ref_clk pad through the tx_clk mux and its pad into 10 pF, misses the 16 ns
+output budget by 2.23 ns at the slow corner. The host receive registers,
+whose tree arrives about 2 ns before the mean of the port registers in shift
+mode, miss the port skew limit. The routing item counts the pad nets, which
 reach the bond pads on TopMetal2, against the specification's top signal
-layer.
+layer of Metal5.
 
 7. Not checked
 ==============

@@ -13,6 +13,6 @@ antenna_channel_signoff,2026-12-23,antenna_channel,sign-off,1.028,0.000,0.075,0,
 chip_timing,2026-12-23,bsr_top,flat timing,0.469,,-0.032,,,,,functional mode worst over slow typ fast; both levels' final netlists and flow SPEF; hold misses are clk_div4 to clk_core inside the partitions; shift mode -3.836 setup on tx_clk and -1.824 hold
 chip_first_route,2026-12-23,bsr_top,synthesis,-4.360,-78.645,,,,32599,5838800,synthesis estimate of the new top RTL; partitions as cells
 chip_first_route,2026-12-23,bsr_top,placement,-0.072,-0.072,0.256,,,,,slow corner with ideal clocks; scan chains stitched; no unit regions; die 10.487 mm2
-chip_first_route,2026-12-23,bsr_top,clock tree,1.074,0.000,0.102,,,,,flow figures with placement parasitics; setup at the slow corner and hold at the fast; partition pins within 0.084 ns
-chip_first_route,2026-12-23,bsr_top,global route,1.388,0.000,0.105,110,,,,flow figures with global route parasitics; 410 hold buffers; no gcell edge short of tracks
-chip_first_route,2026-12-23,bsr_top,detailed route,0.430,0.000,0.108,110,0,,,sign-off in func mode; shift mode misses setup by 2.223 ns (tx_clk) and hold by 2.003 ns (host_clk crossings)
+chip_first_route,2026-12-23,bsr_top,clock tree,1.074,0.000,0.102,,,,,flow figures with placement parasitics; setup at the slow corner and hold at the fast; partition pins within 0.084 ns; 266 shift-mode hold buffers
+chip_first_route,2026-12-23,bsr_top,global route,1.051,0.000,0.109,106,,,,flow figures with global route parasitics; 456 hold buffers; no gcell edge short of tracks
+chip_first_route,2026-12-23,bsr_top,detailed route,0.530,0.000,0.108,106,0,,,sign-off in func mode at the slow corner and hold at the fast; hold met in shift mode too; shift setup misses by 2.228 ns at tx_clk
