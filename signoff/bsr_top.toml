@@ -75,6 +75,12 @@ gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib   = "flow/bsr_top/views/bondpad_70x70.lib"
 model = "flow/bsr_top/views/bondpad_70x70.v"
 
+# Synthesis names the slot control's two-dimensional register arrays by row
+# and bit, which the register comparison cannot pair with the RTL's
+[[retimed]]
+registers = ["u_combiner.u_slot_control.*"]
+reason    = "renamed array registers; the equivalence check proves the placed chip netlist equal to the RTL register by register"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
