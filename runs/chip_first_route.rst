@@ -208,11 +208,46 @@ mode, miss the port skew limit. The routing item counts the pad nets, which
 reach the bond pads on TopMetal2, against the specification's top signal
 layer of Metal5.
 
+Sign-off could not read the layout at first, since the configuration named
+no view of the pad cells. The run above listed their LEF and GDS under
+``[[macro]]`` by wildcard names, which the early check then failed on, since
+it made a stub library of those names. The entries now also name the pad
+cells' timing views, and the kit's placeholder view for the corner and
+filler cells. With them the same layout gave the result below: the slack
+check passes in both modes at every corner, and the electrical check now
+holds the output pads' core inputs to their 0.2 ns slew limit, which four
+drivers miss. The routing and clocks checks were not run again.
+
+::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst g_pad_host_tx_data[3].u_pad.u_cell/c2p 0.3204 ns (at most 0.2)
+    figures: period_ns=7.8125 setup_slack_ns=0.65532 hold_slack_ns=0.10784
+
+The slack of each mode and corner in that run is listed below.
+
+====== ================= ============ ===========
+mode   corner            setup ns     hold ns
+====== ================= ============ ===========
+func   slow_1p08V_125C   +1.058       +0.327
+func   typ_1p20V_25C     +2.271       +0.190
+func   fast_1p32V_m40C   +2.933       +0.108
+shift  slow_1p08V_125C   +0.655       +0.327
+shift  typ_1p20V_25C     +0.993       +0.190
+shift  fast_1p32V_m40C   +1.204       +0.108
+====== ================= ============ ===========
+
+Why the pad cells' views as macros move the slow setup slack by 0.5 ns and
+clear the tx_clk miss has not been found. The flow does not know the 0.2 ns
+limit on the pads' c2p pins and must be given it before the next route.
+
 7. Not checked
 ==============
 
 The drc and lvs checks, the full sign-off and flat timing across both levels
-were not run. The SPEF files of each corner come from the kit's minimum,
+were not run. The seal ring of the GDS above was drawn with the die's sides
+swapped; the final stage now swaps them back and its GDS was rebuilt. The SPEF files of each corner come from the kit's minimum,
 nominal and maximum extraction rules; the maximum rules give a worst slow
 setup slack of -18.1 ns where sign-off's own extraction gives +0.43 ns, so
 those files are not yet to be trusted. Activ and poly fill are missing, so
