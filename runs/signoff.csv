@@ -14,3 +14,11 @@ antenna_channel,setup_slack_ns,1.02789
 antenna_channel,synth_cells,21395
 antenna_channel,timed_endpoints,20292
 antenna_channel,wire_length_um,1.05044e+06
+bsr_top,cell_area_um2,697205
+bsr_top,core_area_um2,5.99634e+06
+bsr_top,die_area_um2,1.04873e+07
+bsr_top,hold_slack_ns,0.107839
+bsr_top,period_ns,7.8125
+bsr_top,setup_slack_ns,0.655319
+bsr_top,synth_cells,32575
+bsr_top,wire_length_um,3.37479e+06
