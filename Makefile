@@ -76,7 +76,7 @@ test-check-placed: $(CHANNEL_RESULTS)/3_place.def
 check-reset-assertion: $(TOP_NETLIST)
 	NETLIST=$(TOP_NETLIST) TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
 	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(TOP_BUILD)/synth/reset_assertion.rpt \
-	  $(call layout_script,scripts/check_reset_assertion.tcl,$(TOP_BUILD)/synth/reset_assertion.log)
+	  $(call sta_script,scripts/check_reset_assertion.tcl,$(TOP_BUILD)/synth/reset_assertion.log)
 
 # The check must fail on a netlist whose FIFO reader takes the ADC reset
 # directly
@@ -85,7 +85,7 @@ test-check-reset-assertion: $(TOP_NETLIST)
 	python3 tests/faults/reset_to_reader.py $(TOP_NETLIST) $(BUILD)/fault_reset/netlist.v
 	! ( NETLIST=$(BUILD)/fault_reset/netlist.v TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
 	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(BUILD)/fault_reset/reset_assertion.rpt \
-	  $(call layout_script,scripts/check_reset_assertion.tcl,$(BUILD)/fault_reset/reset_assertion.log) )
+	  $(call sta_script,scripts/check_reset_assertion.tcl,$(BUILD)/fault_reset/reset_assertion.log) )
 	grep -q 'FAIL adc_rst_n clears' $(BUILD)/fault_reset/reset_assertion.rpt
 
 # ---------------------------------------------------------------------------
