@@ -69,6 +69,11 @@ test-check-placed: $(CHANNEL_RESULTS)/3_place.def
 # Reset assertion
 # ---------------------------------------------------------------------------
 
+# The layout tool has no switch for OpenSTA's clear and preset arcs, so this
+# check runs on OpenROAD itself
+# $(call sta_script,SCRIPT,LOG)
+sta_script = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
 .PHONY: check-reset-assertion test-check-reset-assertion
 
 # The ADC and host reset pads clear no register of a running domain

@@ -73,8 +73,3 @@ layout_script = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $
 # Pictures come from OpenROAD's own viewer, which reads the DEF
 # $(call layout_picture,SCRIPT,LOG)
 layout_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
-
-# Scripts that need OpenSTA's clear and preset arcs, which the layout tool
-# does not expose, run on OpenROAD itself
-# $(call sta_script,SCRIPT,LOG)
-sta_script = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
