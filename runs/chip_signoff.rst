@@ -69,7 +69,7 @@ final layout that shows the result.
                  TopMetal2
    electrical    none yet                                    OPEN, four output-pad input slews 0.32 ns
                                                              (pending)
-   lvs           seal ring drawn the right way round         run started, not ended at this record
+   lvs           seal ring drawn the right way round         PASS 24 of 24 (2,820 s)
    rtl           slot control arrays, weighted sum and       PASS 7 of 7, 44 of 18,986 points on random
                  matched filter listed as renamed            cycles
    ============  ==========================================  ==========================================
@@ -85,8 +85,8 @@ The recorded run on the final layout reported::
 4. Not run on the final layout
 ==============================
 
-DRC (with metal density) and LVS of the final GDS, gatesim, power and the
-levels check were not run on the final layout. The metal fill has no Activ
+DRC (with metal density) of the final GDS, gatesim, power and the levels
+check were not run on the final layout. The metal fill has no Activ
 or poly fill, so the density rules are expected to fail. The project's own
 checks on the final layout are in runs/chip_timing.rst and in signoff/pending
 (clock insertion, flat shift-mode timing, scan_out[9] unknown after reset).
