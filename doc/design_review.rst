@@ -32,29 +32,37 @@ exist yet is marked as open.
    DR-3    serious    An asynchronous core_rst_n on the divider     Divider counter reset synchronously on        Testbench runs min_resets and adc_reset
                       flops cuts a clk_div2 pulse to 0.25 ns, and   clk_core; domain resets released 16 clk_core  (minimum lengths alone and together, from
                       the divided domains stay unreset while the    cycles after the dividers; minimum lengths    the start state at time zero). Four-state
-                      clocks are stopped.                           in plan section 3.2.                          simulation open.
+                      clocks are stopped.                           in plan section 3.2.                          runs make xprop-bsr_top (chip RTL, pass) and
+                                                                                                                  xprop-bsr_top-netlist (routed chip, one
+                                                                                                                  miss: scan_out[9], pending).
    DR-4    serious    A weight pass of 64 reads before the replay   Weights from the live correlation; one        Testbench run round (every slot detecting in
                       loses the oldest preamble samples, and the    replay per detection, oldest first, from the  one round, twice, exact records).
                       eighth slot finds none.                       preamble's first sample.
    DR-5    serious    With a common decimation phase, eight         Staggered decimation phase per slot (plan     Testbench runs round and workload (latency
-                      outputs meet in one clk_div4 cycle and the    section 4.3); decimator output held across    of every slot, 9 of 12). Fast-corner timing
-                      last slot waits 15.5 cycles against 12.       its capture edge.                             of the handoff open until the clock tree.
+                      outputs meet in one clk_div4 cycle and the    section 4.3); decimator output held across    of every slot, 9 of 12). make flat-timing-
+                      last slot waits 15.5 cycles against 12.       its capture edge.                             bsr_top: handoff hold at the fast corner
+                                                                                                                  +0.126 ns or more on the routed chip.
    DR-6    serious    At 9 to 12 slots the first memory formats     Three samples in two words and three entries  Testbench runs calibration (all 50 channels
                       hold 42 samples and 42 channels per slot.     in two words (plan section 2.2).              of every slot on every partition) and replay
                                                                                                                   (all 64 positions of every slot's region).
-   DR-7    serious    Host data launched on the tx_clk edge misses  tx_clk from its own flop one clk_core period  Sign-off output timing of host_tx_* at both
-                      3.0 ns of hold by about 3.2 ns.               ahead of clk_div4.                            corners (open until routing). Placed slow-
-                                                                                                                  corner setup slack of tx_clk is +4.4 ns.
-   DR-8    serious    Crossing skew among the three clocks left no  Pin arrival and partition trees matched       Project insertion and skew script (open
-                      room for OCV under 0.6 ns.                    within 0.1 ns, trees at most 1.0 ns.          until the clock trees are built).
-   DR-9    minor      ADC FIFO read side fed through the partition  Separate west branch through the middle       Insertion script, west strip (open).
-                      taps reaches 3.6 ns insertion.                channel.
+   DR-7    serious    Host data launched on the tx_clk edge misses  tx_clk from its own flop one clk_core period  make flat-timing-bsr_top on the routed chip:
+                      3.0 ns of hold by about 3.2 ns.               ahead of clk_div4.                            host_tx_* setup +5.78 ns at the slow corner,
+                                                                                                                  hold +5.28 ns at the fast corner; sign-off's
+                                                                                                                  output timing passes.
+   DR-8    serious    Crossing skew among the three clocks left no  Pin arrival and partition trees matched       make clock-tree-bsr_top: crossing skew 0.26
+                      room for OCV under 0.6 ns.                    within 0.1 ns, trees at most 1.0 ns.          ns passes; pin arrival spread 0.22 ns misses
+                                                                                                                  (pending). Partition sign-off: trees equal
+                                                                                                                  within 8 ps, but 1.2 ns long.
+   DR-9    minor      ADC FIFO read side fed through the partition  Separate west branch through the middle       make clock-tree-bsr_top: the FIFO read side
+                      taps reaches 3.6 ns insertion.                channel.                                      is among the clk_div4 top registers, at most
+                                                                                                                  4.45 ns; the tree builder's trunks, not a
+                                                                                                                  separate west branch, were used (open).
    DR-10   minor      A one-cycle cfg_rvalid is lost before the     Decode, readback and record queue on          Testbench run readback, and an assertion of
                       next clk_div4 edge; a request held one        clk_div2; only the transmitter on clk_div4.   one response per request in every run.
                       clk_div4 cycle is taken twice.
-   DR-11   minor      test_mode falling mid-cycle, shifted zeros    test_mode changes only under reset; resets    Scan shift simulation; four-state simulation
-                      through reset synchronizers, SRAM writes      from the pads in test mode; SRAMs disabled    (both open).
-                      during shift.                                 in test mode.
+   DR-11   minor      test_mode falling mid-cycle, shifted zeros    test_mode changes only under reset; resets    make scan-bsr_top and scan-antenna_channel
+                      through reset synchronizers, SRAM writes      from the pads in test mode; SRAMs disabled    (every chain shifts); four-state run of the
+                      during shift.                                 in test mode.                                 DR-11 sequence in make xprop-bsr_top (pass).
    DR-12   serious    At 9 to 12 slots replays run at 16 MS/s       None in this release. SLOTS is 8, where the   Plan section 10.3 (arithmetic); testbench
                       against 4 MS/s of writes per slot. With six   eighth replay starts at 41 samples of 64. A   run round at SLOTS = 8.
                       or more slots detecting together the sixth    larger SLOTS needs a faster replay or a
