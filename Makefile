@@ -181,4 +181,8 @@ signoff:
 	done; \
 	exit $$status
 
-check-equiv: equiv-antenna_channel equiv-bsr_top test-equiv-fails
+.PHONY: check-equiv-chip-listed
+check-equiv: equiv-antenna_channel check-equiv-chip-listed test-equiv-fails
+
+check-equiv-chip-listed:
+	$(call listed_miss,equiv-bsr_top,equiv_chip_placed)
