@@ -82,7 +82,7 @@ model = "flow/bsr_top/views/bondpad_70x70.v"
 # register states that 20,000 random cycles never reach
 [[retimed]]
 registers = ["u_combiner.u_slot_control.*", "u_combiner.u_weighted_sum.*", "u_combiner.u_matched_filter.*"]
-reason    = "renamed array registers; the equivalence check proves the placed chip netlist equal to the RTL register by register"
+reason    = "renamed array registers, which the comparison cannot pair; their points rest on random runs, and sign-off's equiv proves the final netlist equal to the synthesized one"
 
 # ---------------------------------------------------------------------------
 # Modes
