@@ -48,6 +48,67 @@ def remove_ports(text, top, ports):
     return text
 
 
+# Inputs of cells that only the layout drives, such as the scan output pads,
+# which the RTL ties low until the chains are stitched, are tied to the
+# RTL's constant in the copy. Each item is INSTANCE/PIN=VALUE, with * in the
+# instance name.
+def tie_pins(text, items):
+    for item in items:
+        target, _, value = item.partition("=")
+        instance, _, pin = target.rpartition("/")
+        if value not in ("0", "1") or not instance or not pin:
+            fail(f"tied pin {item} needs the form INSTANCE/PIN=0 or =1")
+        wanted = re.compile(re.escape(instance).replace(r"\*", ".*") + "$")
+        header = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+        pieces = []
+        position = 0
+        count = 0
+        for match in header.finditer(text):
+            name = match.group(1).lstrip("\\")
+            if not wanted.match(name):
+                continue
+            end = text.index(");", match.end())
+            body = text[match.end():end]
+            connection = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\((.*?)\)", re.S)
+            body, found = connection.subn(f".{pin}(1'b{value})", body, count=1)
+            if found != 1:
+                fail(f"instance {name} has no pin {pin}")
+            pieces.append(text[position:match.end()])
+            pieces.append(body)
+            position = end
+            count += 1
+        if not count:
+            fail(f"no instance matches {instance}")
+        pieces.append(text[position:])
+        text = "".join(pieces)
+        print(f"equiv_job.py: {count} instances {instance}, pin {pin} tied to {value}")
+    return text
+
+
+# eqcheck compares the kit's pad cells at their pins, so a held top input
+# stops at its pad. The pads of held inputs are replaced in both designs by
+# the wire that their Liberty function gives (p2c follows pad), so that the
+# held value reaches the logic behind them, such as the scan enables of the
+# top's stitched flops.
+def pass_input_pads(text, names, source):
+    for name in names:
+        header = re.compile(r"^\s*sg13g2_IOPadIn\s+\\?" + re.escape(name) + r"\s*\(", re.M)
+        match = header.search(text)
+        if not match:
+            fail(f"no input pad {name} in {source}")
+        end = text.index(");", match.end())
+        body = text[match.end():end]
+        pins = {}
+        for pin in ("p2c", "pad"):
+            connection = re.search(r"\.\s*" + pin + r"\s*\((.*?)\)\s*(,|$)", body, re.S)
+            if not connection:
+                fail(f"input pad {name} in {source} has no pin {pin}")
+            pins[pin] = connection.group(1).strip()
+        text = text[:match.start()] + f"\n  assign {pins['p2c']} = {pins['pad']};" + text[end + 2:]
+        print(f"equiv_job.py: input pad {name} passed through in {source}")
+    return text
+
+
 # ---------------------------------------------------------------------------
 # Job file
 # ---------------------------------------------------------------------------
@@ -57,8 +118,17 @@ def prepare(args):
     with open(args.netlist) as source:
         text = source.read()
     text = remove_ports(text, args.top, args.added_ports.split())
+    text = tie_pins(text, args.tied.split())
+    text = pass_input_pads(text, args.passed_pads.split(), "the netlist")
     with open(os.path.join(inputs, "net.v"), "w") as netlist:
         netlist.write(text)
+    if args.passed_pads.split():
+        reference = os.path.join(inputs, "ref.v")
+        with open(reference) as source:
+            golden = source.read()
+        golden = pass_input_pads(golden, args.passed_pads.split(), "the reference")
+        with open(reference, "w") as out:
+            out.write(golden)
 
     clocks = args.clocks.split()
     if not clocks:
@@ -154,6 +224,8 @@ def main():
     step.add_argument("--clocks", required=True)
     step.add_argument("--held", default="")
     step.add_argument("--added-ports", default="")
+    step.add_argument("--tied", default="")
+    step.add_argument("--passed-pads", default="")
     step.add_argument("--libs", required=True)
     step.add_argument("--threads", type=int, default=4)
     step.add_argument("--wall", type=int, default=3600)
