@@ -191,10 +191,43 @@ foreach inst $partitions {
 # Top chains
 # ---------------------------------------------------------------------------
 
+# A flop whose reset pin is tied high has no reset
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each chain ends on a flop with a reset, so that its scan_out pin is known
+# once the chip is reset. The last reset flop of the chain's last domain
+# moves to the end; the domains keep their order, so no lockup latch moves.
+proc end_on_reset {members} {
+  set last [lindex $members end]
+  if {[has_reset [lindex $last 0]]} {
+    return $members
+  }
+  for {set position [expr {[llength $members] - 2}]} {$position >= 0} {incr position -1} {
+    set member [lindex $members $position]
+    if {[lindex $member 2] ne [lindex $last 2]} break
+    if {[has_reset [lindex $member 0]]} {
+      return [concat [lreplace $members $position $position] [list $member]]
+    }
+  }
+  error "scan chain ends on [[lindex $last 0] getName], and its domain has no flop with a reset before it"
+}
+
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index   [lindex $top_chains $chain]
   set members [lrange $sequence [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set members [end_on_reset $members]
 
   # Scan input buffer beside the pad
   set pad    [$block findInst "g_pad_scan_in\[$index\].u_pad.u_cell"]
@@ -238,7 +271,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   scan_out_pad $block $buffer_master $core $index $feed
-  puts "Scan chain $index: [llength $members] flops, from [lindex $members 0 1] to [lindex $members end 1]"
+  puts "Scan chain $index: [llength $members] flops, from [lindex $members 0 1] to [lindex $members end 1], ending on [[lindex $members end 0] getName]"
 }
 
 puts "Scan stitching: $total top flops, $lockups lockup latches"
+
+# ---------------------------------------------------------------------------
+# Host output pads
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pad_buffers.tcl]
