@@ -206,14 +206,19 @@ $(TOP_BUILD)/final/sealring.gds: $(TOP_RESULTS)/5_route.def
 	  $$(awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$8 / 1000, $$7 / 1000}' $<) \
 	  -rd output=$@ > $(TOP_BUILD)/final/sealring.log 2>&1 || (tail -20 $(TOP_BUILD)/final/sealring.log; exit 1)
 
-# The flow merges cells, partition and seal ring. Metal fill then goes in
-# without Activ and poly fill, whose step had not ended on a die of this size.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds
+# The flow merges cells, partition and seal ring. The kit's metal fill then
+# goes in without its Activ and poly fill, whose step had not ended on a die
+# of this size, and the project's Activ and GatPoly fill outside the cells
+# follows.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds flow/bsr_top/activ_fill.py
 	rm -f $(TOP_RESULTS)/6_*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),finish) \
 	  > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/final/flow.log; exit 1)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(TOP_RESULTS)/6_1_merged.gds \
-	  > $(TOP_BUILD)/final/filler.log 2>&1 || (tail -20 $(TOP_BUILD)/final/filler.log; exit 1)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP_BUILD)/final/metal_fill.gds -rd no_activ \
+	  $(TOP_RESULTS)/6_1_merged.gds > $(TOP_BUILD)/final/filler.log 2>&1 || (tail -20 $(TOP_BUILD)/final/filler.log; exit 1)
+	$(KIT_KLAYOUT) -r flow/bsr_top/activ_fill.py -rd input=$(TOP_BUILD)/final/metal_fill.gds -rd output=$@ \
+	  > $(TOP_BUILD)/final/activ_fill.log 2>&1 || (tail -20 $(TOP_BUILD)/final/activ_fill.log; exit 1)
+	rm -f $(TOP_BUILD)/final/metal_fill.gds
 
 # Parasitics of each corner from the kit's minimum, nominal and maximum rules
 RCX_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
