@@ -67,18 +67,24 @@ set muxes  {clk_core u_clock_gen.u_core_mux.u_cell clk_div2 u_clock_gen.u_div2_m
 # Every path among the three clocks is timed, and inside a partition they
 # meet at every handoff, so the three reach the partition pins together.
 # The earlier clocks are delayed at their mux outputs until each lies
-# within 0.05 ns of the latest, measured over the four partitions.
+# within 0.07 ns of the latest, measured over the four partitions. The
+# target is taken once: with a new target each round, a cell of 0.13 ns
+# that overshot made the others late in turn, and 16 rounds of this added
+# 0.9 ns to every root.
+set target 0.0
+foreach clock $clocks {
+  set target [expr {max($target, [::partition_pins_mean $clock])}]
+}
 for {set round 0} {$round < 16} {incr round} {
   set means {}
   foreach clock $clocks {
     dict set means $clock [::partition_pins_mean $clock]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  puts "Partition pins, root round $round: [join [lmap {clock mean} $means {format "%s %.3f" $clock $mean}] {, }]"
+  puts "Partition pins, root round $round: [join [lmap {clock mean} $means {format "%s %.3f" $clock $mean}] {, }], target [format %.3f $target]"
   set added 0
   dict for {clock mean} $means {
     set deficit [expr {$target - $mean}]
-    if {$deficit <= 0.05} continue
+    if {$deficit <= 0.07} continue
     set mux [dict get $muxes $clock]
     set net [[[$::balance_block findInst $mux] findITerm X] getNet]
     ::insert_delay [::delay_cell $deficit] [$net getName] {} [::pin_location $mux X]
@@ -106,7 +112,10 @@ estimate_parasitics -placement
 
 # Pins that still arrive early against the latest of all twelve get delay
 # cells between their own buffer and the pin. The target is taken once, so
-# that a cell that overshoots raises no new target for the rest.
+# that a cell that overshoots raises no new target for the rest. A delay
+# cell of 0.13 ns goes in only where it leaves the pin nearer the target
+# than before; a run that added one at 0.05 ns early widened the spread
+# from 0.074 to 0.112 ns.
 set target 0.0
 foreach clock $clocks {
   foreach pin [get_pins u_channel_*/$clock] {
@@ -123,7 +132,7 @@ for {set round 0} {$round < 10} {incr round} {
   set added 0
   dict for {name time} $pins {
     set deficit [expr {$target - $time}]
-    if {$deficit <= 0.05} continue
+    if {$deficit <= 0.09} continue
     lassign [split $name /] inst pin
     ::insert_delay [::delay_cell $deficit] {} [list [get_pins $name]] [::pin_location $inst $pin]
     incr added
@@ -134,6 +143,52 @@ for {set round 0} {$round < 10} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The rest is trimmed by the strength of the cell that drives each pin: a
+# pin still more than 0.03 ns early gets the next weaker buffer, which is
+# taken back if the pin then arrives more than 0.03 ns late.
+proc ::pin_driver {name} {
+  lassign [split $name /] inst pin
+  set net [[[$::balance_block findInst $inst] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set weaker {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+set db [ord::get_db]
+for {set round 0} {$round < 4} {incr round} {
+  set swapped {}
+  foreach clock $clocks {
+    foreach pin [get_pins u_channel_*/$clock] {
+      set name [get_full_name $pin]
+      if {$target - [::mean_arrival $pin] <= 0.03} continue
+      set driver [::pin_driver $name]
+      if {$driver eq ""} continue
+      set master [[$driver getMaster] getName]
+      if {![dict exists $weaker $master]} continue
+      $driver swapMaster [$db findMaster [dict get $weaker $master]]
+      lappend swapped [list $name $driver $master]
+    }
+  }
+  if {![llength $swapped]} break
+  estimate_parasitics -placement
+  set kept 0
+  foreach item $swapped {
+    lassign $item name driver master
+    if {[::mean_arrival [get_pins $name]] - $target > 0.03} {
+      $driver swapMaster [$db findMaster $master]
+    } else {
+      incr kept
+    }
+  }
+  estimate_parasitics -placement
+  puts "Partition pins, trim round $round: $kept of [llength $swapped] weaker drivers kept"
+}
+detailed_placement
+estimate_parasitics -placement
 
 foreach clock $clocks {
   set arrivals [lmap pin [get_pins u_channel_*/$clock] {format %.3f [::mean_arrival $pin]}]
@@ -165,6 +220,69 @@ set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Host tree delay, shift mode
+# ---------------------------------------------------------------------------
+
+# In shift mode the registers on port paths are held to 1.2 ns of their
+# mean clock arrival. The host tree is the shortest, so the host registers
+# among them arrived 2.0 ns early at the slow corner on the routed chip.
+# Delay cells at the host clock mux's output delay the whole host tree in
+# both modes alike; the host ports' functional budgets count from the host
+# registers' own mean arrival, and host_clk meets the other clocks only
+# through synchronizers.
+
+# Clock pin latency: the falling-edge ADC registers see their edge half a
+# scan_clk period later
+proc ::shift_latency {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {$arrival > 15.0 ? $arrival - 20.0 : $arrival}
+}
+
+proc ::port_register_clocks {} {
+  set inputs  [get_ports {adc_frame[*] adc_data[*] host_rx_valid host_rx_data[*] scan_in[*]}]
+  set outputs [get_ports {host_tx_valid host_tx_data[*] scan_out[*]}]
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to $outputs -startpoints_only -flat]] {
+    set clock [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+    if {[llength $clock]} {
+      dict set cells [get_full_name $clock] $clock
+    }
+  }
+  dict values $cells
+}
+
+proc ::mean_of {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {::shift_latency $pin}]] / [llength $pins]}
+}
+
+set host_mux [$::balance_block findInst u_host_mux.u_cell]
+for {set round 0} {$round < 12} {incr round} {
+  set ports [::port_register_clocks]
+  set host_net [[$host_mux findITerm X] getNet]
+  set host_sinks {}
+  foreach pin [get_fanout -from [get_pins u_host_mux.u_cell/X] -endpoints_only -flat] {
+    dict set host_sinks [get_full_name $pin] 1
+  }
+  set host {}
+  foreach pin $ports {
+    if {[dict exists $host_sinks [get_full_name $pin]]} {
+      lappend host $pin
+    }
+  }
+  if {![llength $host]} {
+    error "no host register among the [llength $ports] port registers"
+  }
+  set deficit [expr {[::mean_of $ports] - [::mean_of $host]}]
+  puts "Shift port registers, round $round: [llength $ports], mean [format %.3f [::mean_of $ports]] ns, [llength $host] host registers [format %.3f $deficit] ns early"
+  if {$deficit <= 0.15} break
+  ::insert_delay [::delay_cell $deficit] [$host_net getName] {} [::pin_location u_host_mux.u_cell X]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing_helper -hold
 set_mode func
 
