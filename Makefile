@@ -145,11 +145,11 @@ else \
 fi
 endef
 
-.PHONY: check-clock-tree-listed check-flat-timing-listed check-xprop-netlist-listed
+.PHONY: check-clock-tree-listed check-flat-timing-listed
 
 check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
                scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
-               check-xprop-netlist-listed check-clock-tree-listed test-clock-tree-fails \
+               xprop-bsr_top-netlist check-clock-tree-listed test-clock-tree-fails \
                check-flat-timing-listed
 
 check-clock-tree-listed: final-bsr_top
@@ -157,9 +157,6 @@ check-clock-tree-listed: final-bsr_top
 
 check-flat-timing-listed: final-bsr_top
 	$(call listed_miss,flat-timing-bsr_top,flat_timing_chip)
-
-check-xprop-netlist-listed: final-bsr_top
-	$(call listed_miss,xprop-bsr_top-netlist,xprop_chip_netlist)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -176,13 +173,9 @@ signoff:
 	signoff run signoff/bsr_top.toml || status=1; \
 	for target in check-channels check-reset-assertion scan-antenna_channel scan-bsr_top \
 	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist check-replay \
-	              clock-tree-bsr_top flat-timing-bsr_top; do \
+	              clock-tree-bsr_top flat-timing-bsr_top equiv-antenna_channel equiv-bsr_top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: check-equiv-chip-listed
-check-equiv: equiv-antenna_channel check-equiv-chip-listed test-equiv-fails
-
-check-equiv-chip-listed:
-	$(call listed_miss,equiv-bsr_top,equiv_chip_placed)
+check-equiv: equiv-antenna_channel equiv-bsr_top test-equiv-fails
