@@ -5,6 +5,10 @@
 include = "signoff/bsr_top.limits.toml"
 design  = "designs/bsr_top.json"
 
+# The chip's decks take about an hour, its LVS about 50 minutes: every
+# tool's time-out is tripled
+patience = 3
+
 [vars]
 views = "build/antenna_channel/abstract"
 
