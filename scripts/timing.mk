@@ -54,13 +54,10 @@ TIMING_EXTRACTED := $(filter $(TIMING_OUT)/parasitics/%, \
                       $(foreach corner,$(TIMING_CORNERS),$(TIMING_CHANNEL_SPEF_$(corner))))
 TIMING_INPUTS    := $(TIMING_ESTIMATE) $(TIMING_EXTRACTED)
 
-# Standard cells, SRAMs and pads of each corner. The pads' views are the
-# kit's own, as sign-off reads them: the flow platform's copy times the
-# input pads about 0.9 ns faster at the slow corner.
-TIMING_IO_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
-TIMING_LIBS_slow = $(CHANNEL_SLOW_LIBS) $(TIMING_IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib
-TIMING_LIBS_typ  = $(CHANNEL_TYP_LIBS)  $(TIMING_IO_LIBS)/sg13g2_io_typ_1p2V_3p3V_25C.lib
-TIMING_LIBS_fast = $(CHANNEL_FAST_LIBS) $(TIMING_IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+# Standard cells, SRAMs and pads of each corner
+TIMING_LIBS_slow = $(CHANNEL_SLOW_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+TIMING_LIBS_typ  = $(CHANNEL_TYP_LIBS)  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+TIMING_LIBS_fast = $(CHANNEL_FAST_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 .PHONY: clock-tree-bsr_top flat-timing-bsr_top test-clock-tree-fails
 
