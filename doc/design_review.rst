@@ -22,9 +22,10 @@ exist yet is marked as open.
    id      severity   failing case                                  fix                                           covering test or run                        
    ======  =========  ============================================  ============================================  ============================================
    DR-1    serious    A 7 mm2 die with a 350 um pad ring leaves     Partition outline from the measured cell      runs/bsr_top_first_placement.rst (9.48 mm2);
-                      3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  signoff/pending key die_area.
-                      64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to
-                                                                    fit.
+                      3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  runs/chip_second_route.rst section 5 (10.49
+                      64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to    mm2 routed; a densely packed top and the
+                                                                    fit.                                          smallest pad ring tried); signoff/pending
+                                                                                                                  key die_area.
    DR-2    serious    adc_rst_n alone clears the write pointer      Each crossing FIFO reset by either domain     Testbench runs host_reset, core_reset and
                       while the reader keeps its own: the reader    reset, synchronized into both clocks;         adc_reset (each reset alone in traffic, an
                       sees 14 entries of 8 and replays stale        nothing valid until both sides are out of     access in the first cycle after release).
@@ -33,8 +34,8 @@ exist yet is marked as open.
                       flops cuts a clk_div2 pulse to 0.25 ns, and   clk_core; domain resets released 16 clk_core  (minimum lengths alone and together, from
                       the divided domains stay unreset while the    cycles after the dividers; minimum lengths    the start state at time zero). Four-state
                       clocks are stopped.                           in plan section 3.2.                          runs make xprop-bsr_top (chip RTL, pass) and
-                                                                                                                  xprop-bsr_top-netlist (routed chip, one
-                                                                                                                  miss: scan_out[9], pending).
+                                                                                                                  xprop-bsr_top-netlist (routed chip, pass
+                                                                                                                  since the chains end on reset flops).
    DR-4    serious    A weight pass of 64 reads before the replay   Weights from the live correlation; one        Testbench run round (every slot detecting in
                       loses the oldest preamble samples, and the    replay per detection, oldest first, from the  one round, twice, exact records).
                       eighth slot finds none.                       preamble's first sample.
@@ -49,13 +50,13 @@ exist yet is marked as open.
                       3.0 ns of hold by about 3.2 ns.               ahead of clk_div4.                            host_tx_* setup +5.78 ns at the slow corner,
                                                                                                                   hold +5.28 ns at the fast corner; sign-off's
                                                                                                                   output timing passes.
-   DR-8    serious    Crossing skew among the three clocks left no  Pin arrival and partition trees matched       make clock-tree-bsr_top: crossing skew 0.26
-                      room for OCV under 0.6 ns.                    within 0.1 ns, trees at most 1.0 ns.          ns passes; pin arrival spread 0.22 ns misses
-                                                                                                                  (pending). Partition sign-off: trees equal
-                                                                                                                  within 8 ps, but 1.2 ns long.
+   DR-8    serious    Crossing skew among the three clocks left no  Pin arrival and partition trees matched       make clock-tree-bsr_top: crossing skew 0.12
+                      room for OCV under 0.6 ns.                    within 0.1 ns, trees at most 1.0 ns.          ns passes; pin arrival spread 0.072 ns
+                                                                                                                  passes at every corner. Partition sign-off:
+                                                                                                                  trees equal within 8 ps, but 1.2 ns long.
    DR-9    minor      ADC FIFO read side fed through the partition  Separate west branch through the middle       make clock-tree-bsr_top: the FIFO read side
                       taps reaches 3.6 ns insertion.                channel.                                      is among the clk_div4 top registers, at most
-                                                                                                                  4.45 ns; the tree builder's trunks, not a
+                                                                                                                  4.17 ns; the tree builder's trunks, not a
                                                                                                                   separate west branch, were used (open).
    DR-10   minor      A one-cycle cfg_rvalid is lost before the     Decode, readback and record queue on          Testbench run readback, and an assertion of
                       next clk_div4 edge; a request held one        clk_div2; only the transmitter on clk_div4.   one response per request in every run.
