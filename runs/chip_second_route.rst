@@ -93,7 +93,15 @@ typical corner and passes at the fast one.
     shift  fast       0.714    -0.052         19.137         0.150           -          -  negative
 
 The shift-mode setup miss is ref_clk to the tx_clk pad; sign-off times the
-same path at +0.525 ns, and the difference is not yet diagnosed. The shift
+same path at +0.525 ns. The flat timer reads the kit's table for the output
+pad at 11.6 pF (the 10 pF board load and the bond pad's metal on the pad
+net): 4.26 ns, with 2.8 ns of slew, in line with the table's 4.0 ns at 10 pF.
+Sign-off, which holds that board-facing pin (listed under
+[[timing.macro_pin]]) to its tables' range, times the pad at 1.06 ns. The
+difference is not explained here; by the kit's table the forwarded clock
+misses the tester's 16 ns strobe budget in shift mode, which is a risk for
+the test program, not for the functional host interface, where data and
+tx_clk pass the same pad type. The shift
 hold misses are 65 paths inside the partitions, from the conditioning
 outputs to the held samples.
 
