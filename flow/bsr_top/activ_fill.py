@@ -97,6 +97,13 @@ keep_out = pya.Region()
 cells = 0
 for inst in top.each_inst():
     if inst.cell_index in skipped:
+        # The seal ring steps inward at the die's corners, with device
+        # layers inside its EdgeSeal outline: those shapes are kept out too
+        for pair in DEVICE_LAYERS:
+            index = layout.find_layer(pair[0], pair[1])
+            if index is not None:
+                shapes = pya.Region(inst.cell.begin_shapes_rec(index))
+                keep_out.insert(shapes.transformed(inst.cplx_trans))
         continue
     keep_out.insert(inst.bbox())
     cells += 1
