@@ -111,8 +111,70 @@ xprop-bsr_top-netlist``: PASS, 6,544 samples, no unknown control output.
 4. Full sign-off run
 ====================
 
-The run is ``signoff run signoff/bsr_top.toml`` on this layout, with the
-partition's full run of runs/antenna_channel_signoff.rst in build/signoff.
+The run is ``signoff run signoff/bsr_top.toml`` on this layout (commit
+``f0e580b`` of the configuration), with the partition's full run of
+runs/antenna_channel_signoff.rst in build/signoff. It took 73 minutes and
+ended::
+
+    SIGNOFF FAIL bsr_top (not signed off): 28 passed; failed: drc, record;
+    open: routing; not applicable: frozen, rebuilt, faults
+
+.. table:: Checks of the full run
+
+   ============  ========  ==================================================================
+   check         result    figures and notes
+   ============  ========  ==================================================================
+   lock, design  PASS      2 of 2, 14 of 14
+   size          PASS      32,575 synthesized cells against 54,000
+   bench         PASS      16 of 16; sample and slot rates 100%, latency 9 clk_div4 cycles
+   coverage      PASS      lines 100%, branches 99.9%
+   mutants       PASS      main draw 26 of 30, control draw 18 of 20
+   gatesim       PASS      22 of 22
+   equiv         PASS      6 of 6, with scan_en low
+   rtl           PASS      7 of 7 (1,665 s)
+   structure     PASS      7 of 7; the 4 lockup latches listed
+   crossings     PASS      8 of 8
+   placement     PASS      3 of 3
+   routing       OPEN      5 of 6; top_layer: the 75 pad nets end on bond pins on TopMetal2
+                           (pending)
+   antenna       PASS      1 of 1
+   grid, ir      PASS      IR drop 0.33% (3.9 mV) against 2%
+   power         PASS      119.8 mW, of which 92.1 mW in the four partitions
+   corners       PASS      12 of 12
+   parasitics    PASS      3 of 3
+   slack         PASS      42 of 42: func setup +0.688 ns (slow), hold +0.010 ns (fast);
+                           shift setup +0.525 ns (slow, at tx_clk), hold +0.108 ns (fast)
+   clocks        PASS      19 of 19; port skew 0.44 ns, clock slew 56 ps
+   electrical    PASS      19 of 19
+   sdc,          PASS      24, 19 and 3 items
+   constrained,
+   exceptions
+   macros        PASS      13 of 13
+   lvs           PASS      24 of 24 (3,133 s)
+   drc           FAIL      3 of 9 (4,391 s); see below
+   levels        PASS      1 of 1
+   goals         PASS      2 of 2
+   record        FAIL      8 figures not yet in runs/signoff.csv
+   ============  ========  ==================================================================
+
+The drc check's failures::
+
+    fail rule/GFil.d: 1 of 'Min. GatPoly:filler space to Activ, GatPoly, Cont,
+         pSD, nSD:block, SalBlock is 1.1 um' at (2044.84, 45.30) in bsr_top
+    fail rule/M2.j: 1 of 'Min. global Metal2 density [%]: 35.00.'
+    fail rule/M2Fil.h: 18 of 'Min. Metal2 and Metal2:filler coverage ratio for
+         any 800.0 x 800.0 um2 chip area [%]: 25.00'
+    fail rule/M3Fil.h: 17, M4Fil.h: 10, M5Fil.h: 18 windows alike
+
+    Activ      Density % = 36.21%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 15.48%  [Min = 15.00%]
+    Metal2     Density % = 32.09%  [Min = 35.00%,  Max = 60.00%]
+
+The Activ and GatPoly fill brought both layers over the kit's minimum. One
+GatPoly fill tile stood 1.0 um from the seal ring, whose corner steps lie
+inside its EdgeSeal outline; the fill now keeps the seal ring's own device
+shapes out as well (section 8). The Metal2 density and the metal windows
+over the partitions stay as listed misses.
 
 5. Die area
 ===========
