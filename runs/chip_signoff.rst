@@ -9,6 +9,9 @@ Chip: first full sign-off runs
 1. Result
 =========
 
+This record is followed by runs/chip_second_route.rst, whose full run on the
+second routed chip completed every check, the decks included.
+
 The chip is not signed off. A full sign-off run of ``signoff/bsr_top.toml``
 was made on the first routed chip (layout of commit ``f142d6a``, both modes,
 all three corners). It failed on crossings, slack and clocks in shift mode,
