@@ -14,11 +14,19 @@ antenna_channel,setup_slack_ns,1.02789
 antenna_channel,synth_cells,21395
 antenna_channel,timed_endpoints,20292
 antenna_channel,wire_length_um,1.05044e+06
+bsr_top,bench_latency_max_cycles,9
+bsr_top,bench_sample_rate_pct,100
+bsr_top,bench_slot_rate_pct,100
 bsr_top,cell_area_um2,697205
 bsr_top,core_area_um2,5.99634e+06
 bsr_top,die_area_um2,1.04873e+07
-bsr_top,hold_slack_ns,0.107839
+bsr_top,excepted_endpoints,310
+bsr_top,exceptions,9
+bsr_top,hold_slack_ns,0.009827
+bsr_top,max_delays_ns,7.8
 bsr_top,period_ns,7.8125
-bsr_top,setup_slack_ns,0.655319
+bsr_top,power_mw,119.793
+bsr_top,setup_slack_ns,0.52499
 bsr_top,synth_cells,32575
+bsr_top,timed_endpoints,28667
 bsr_top,wire_length_um,3.37479e+06
