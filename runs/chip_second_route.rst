@@ -103,7 +103,14 @@ misses the tester's 16 ns strobe budget in shift mode, which is a risk for
 the test program, not for the functional host interface, where data and
 tx_clk pass the same pad type. The shift
 hold misses are 65 paths inside the partitions, from the conditioning
-outputs to the held samples.
+outputs on clk_div4 to the held samples on clk_core, 4:1 handoffs with no
+logic between the flops. In test mode ref_clk reaches the core mux 2.19 ns
+after the pad against 1.78 ns at the clk_div4 mux (slow corner, late and
+early), a difference that the functional-mode balance does not see, and the
+partition pins of clk_div4 come 0.4 ns ahead of clk_core's. In shift mode
+the flops take their scan inputs, so these are the data paths of a
+test-mode capture cycle; the partition alone passes hold in its own shift
+mode, where one clock drives its three pins.
 
 ``make scan-bsr_top``: PASS, 10 chains, 19,291 flops. ``make
 xprop-bsr_top-netlist``: PASS, 6,544 samples, no unknown control output.
