@@ -255,3 +255,21 @@ root balance of this pass (0.4 ns less). Meeting 3.5 ns needs either
 partition trees of the plan's 1.0 ns with a faster generator input, or top
 registers that lead the partition registers by up to the 0.6 ns that the
 crossing skew allows; neither was tried. The miss stays in signoff/pending.
+
+8. Decks on the final GDS
+=========================
+
+With the fill keeping the seal ring's device shapes out (26,619 tiles, 0.272
+mm2 Activ and 0.217 mm2 GatPoly), the GDS was built again from the same
+routed database and ``signoff run signoff/bsr_top.toml --only drc,lvs`` was
+run on it::
+
+    PASS  lvs          24 of 24 items passed, 2682 s
+    OPEN  drc          3 of 8 items passed, 3888 s
+          fail rule/M2.j: 1 of 'Min. global Metal2 density [%]: 35.00.' [open]
+          fail rule/M2Fil.h: 18, M3Fil.h: 17, M4Fil.h: 10, M5Fil.h: 18 windows [open]
+
+GFil.d no longer fails; Activ and GatPoly density pass. What drc still finds
+is the Metal2 density and the metal windows over the partitions, both in
+signoff/pending. The other checks of section 4 read the DEF, the netlist and
+the database, which the fill does not change; they were not run again.
