@@ -66,6 +66,26 @@ test-check-placed: $(CHANNEL_RESULTS)/3_place.def
 	  $(call layout_script,scripts/check_placed.tcl,$(BUILD)/bad_overlap_check.log) )
 
 # ---------------------------------------------------------------------------
+# Signal layers of the chip
+# ---------------------------------------------------------------------------
+
+# The chip's signals route on Metal1 to Metal5, the pads' own metal aside
+SIGNAL_LAYERS := --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --allowed Metal1 Metal2 Metal3 Metal4 Metal5 \
+                 --cuts Cont Via1 Via2 Via3 Via4
+
+.PHONY: check-signal-layers-bsr_top test-check-signal-layers
+
+check-signal-layers-bsr_top: $(TOP_RESULTS)/5_route.def
+	python3 scripts/check_signal_layers.py --def $< $(SIGNAL_LAYERS)
+
+# The check must fail on a signal wire moved onto TopMetal1
+test-check-signal-layers: $(TOP_RESULTS)/5_route.def
+	python3 tests/faults/signal_on_top_metal.py $< $(BUILD)/bad_signal_layers.def
+	! python3 scripts/check_signal_layers.py --def $(BUILD)/bad_signal_layers.def $(SIGNAL_LAYERS) \
+	  > $(BUILD)/bad_signal_layers.log
+	grep -q 'FAIL 1 routed shapes of signal nets outside' $(BUILD)/bad_signal_layers.log
+
+# ---------------------------------------------------------------------------
 # Reset assertion
 # ---------------------------------------------------------------------------
 
@@ -150,7 +170,7 @@ endef
 check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
                scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
                xprop-bsr_top-netlist check-clock-tree-listed test-clock-tree-fails \
-               check-flat-timing-listed
+               check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers
 
 check-clock-tree-listed: final-bsr_top
 	$(call listed_miss,clock-tree-bsr_top,clock_tree_chip)
@@ -171,7 +191,7 @@ signoff:
 	$(MAKE) --no-print-directory final-antenna_channel final-bsr_top || exit 1; \
 	signoff run signoff/antenna_channel.toml || status=1; \
 	signoff run signoff/bsr_top.toml || status=1; \
-	for target in check-channels check-reset-assertion scan-antenna_channel scan-bsr_top \
+	for target in check-channels check-reset-assertion check-signal-layers-bsr_top scan-antenna_channel scan-bsr_top \
 	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist check-replay \
 	              clock-tree-bsr_top flat-timing-bsr_top equiv-antenna_channel equiv-bsr_top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \

@@ -49,3 +49,7 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 64% of the cell and SRAM area at RTL freeze: (414,823 + 249,079) / 0.64
+max = 1037347

@@ -17,8 +17,10 @@ role = "fast"
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% per rail
 
+# The chip's ports are its bond pads on TopMetal2, and the command counts
+# ports under top_layer, so the rule that top signals route on Metal1 to
+# Metal5 is held by the project's own check of the routed wires.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -108,3 +110,7 @@ min = 100
 [[goal]]
 figure = "bench_slot_rate_pct"     # combined outputs per exciter slot against 4 MS/s, in percent
 min = 100
+
+[[goal]]
+figure = "die_area_um2"            # die with pad ring, at most 7 mm2 (outline added at RTL freeze)
+max = 7000000
