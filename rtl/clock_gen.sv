@@ -59,7 +59,10 @@ module clock_gen
   // ---------------------------------------------------------------------------
 
   // The core branch passes a delay cell matched to the decode flops, so the
-  // four clocks leave the generator together.
+  // four clocks leave the generator together. The scan bypass of every mux
+  // is taken after that delay, so that they also leave together in test
+  // mode, where the balance made at the mux outputs for the functional
+  // clocks still applies.
   logic ref_delayed;
 
   clock_delay u_core_delay (
@@ -69,28 +72,28 @@ module clock_gen
 
   clock_mux u_core_mux (
     .clk0    (ref_delayed),
-    .clk1    (ref_clk),
+    .clk1    (ref_delayed),
     .sel     (test_mode),
     .clk_out (clk_core)
   );
 
   clock_mux u_div2_mux (
     .clk0    (div2_q),
-    .clk1    (ref_clk),
+    .clk1    (ref_delayed),
     .sel     (test_mode),
     .clk_out (clk_div2)
   );
 
   clock_mux u_div4_mux (
     .clk0    (div4_q),
-    .clk1    (ref_clk),
+    .clk1    (ref_delayed),
     .sel     (test_mode),
     .clk_out (clk_div4)
   );
 
   clock_mux u_tx_mux (
     .clk0    (tx_q),
-    .clk1    (ref_clk),
+    .clk1    (ref_delayed),
     .sel     (test_mode),
     .clk_out (tx_clk)
   );
