@@ -132,19 +132,19 @@ check-function: check-replay test-check-replay xprop-bsr_top test-xprop-fails
 
 check-flow: place-antenna_channel check-floorplan-antenna_channel test-check-floorplan \
             check-placed-antenna_channel test-check-placed early-antenna_channel \
-            final-antenna_channel check-routed-antenna_channel \
-            place-bsr_top check-placed-bsr_top early-bsr_top final-bsr_top check-routed-bsr_top \
+            routed-antenna_channel check-routed-antenna_channel \
+            place-bsr_top check-placed-bsr_top early-bsr_top routed-bsr_top check-routed-bsr_top \
             picture-antenna_channel picture-bsr_top
 
 # The routed levels: router rules, opens and shorts, antennas, slack in
 # every mode and corner, electrical limits and the clock trees, and at the
 # chip its crossings and macro views
 .PHONY: check-routed-antenna_channel check-routed-bsr_top
-check-routed-antenna_channel: final-antenna_channel
+check-routed-antenna_channel: routed-antenna_channel
 	signoff run signoff/antenna_channel.toml --only routing,antenna,slack,electrical,clocks \
 	  --out $(BUILD)/ci/antenna_channel_routed
 
-check-routed-bsr_top: final-bsr_top
+check-routed-bsr_top: routed-bsr_top
 	signoff run signoff/bsr_top.toml --only routing,antenna,slack,electrical,clocks,crossings,macros \
 	  --out $(BUILD)/ci/bsr_top_routed
 
@@ -172,10 +172,10 @@ check-project: check-channels test-check-channels check-reset-assertion test-che
                xprop-bsr_top-netlist check-clock-tree-listed test-clock-tree-fails \
                check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers
 
-check-clock-tree-listed: final-bsr_top
+check-clock-tree-listed: routed-bsr_top
 	$(call listed_miss,clock-tree-bsr_top,clock_tree_chip)
 
-check-flat-timing-listed: final-bsr_top
+check-flat-timing-listed: routed-bsr_top
 	$(call listed_miss,flat-timing-bsr_top,flat_timing_chip)
 
 # ---------------------------------------------------------------------------

@@ -16,7 +16,7 @@ $(CHANNEL_BUILD)/place/netlist.v: $(CHANNEL_RESULTS)/3_place.def scripts/write_n
 	ODB=$(CHANNEL_RESULTS)/3_place.odb NETLIST=$@ REMOVE_CELLS="$(CHANNEL_NO_LOGIC)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(CHANNEL_BUILD)/place/netlist.log)
 
-$(CHANNEL_BUILD)/final/netlist.v: $(CHANNEL_RESULTS)/6_final.gds scripts/write_netlist.tcl
+$(CHANNEL_BUILD)/final/netlist.v: $(CHANNEL_RESULTS)/6_final.odb scripts/write_netlist.tcl
 	ODB=$(CHANNEL_RESULTS)/6_final.odb NETLIST=$@ REMOVE_CELLS="$(CHANNEL_NO_LOGIC)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(CHANNEL_BUILD)/final/netlist.log)
 

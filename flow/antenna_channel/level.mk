@@ -21,7 +21,8 @@ CLEAN_DIRS += $(CHANNEL_BUILD)
 
 .PHONY: synth-antenna_channel floorplan-antenna_channel place-antenna_channel
 .PHONY: picture-antenna_channel check-floorplan-antenna_channel early-antenna_channel test-check-floorplan
-.PHONY: cts-antenna_channel grt-antenna_channel route-antenna_channel final-antenna_channel views-antenna_channel
+.PHONY: cts-antenna_channel grt-antenna_channel route-antenna_channel routed-antenna_channel final-antenna_channel
+.PHONY: views-antenna_channel
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -133,22 +134,32 @@ $(CHANNEL_RESULTS)/5_route.def: $(CHANNEL_RESULTS)/5_1_grt.odb
 # Final stage and views
 # ---------------------------------------------------------------------------
 
-final-antenna_channel: $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_BUILD)/final/clocks.rpt \
-                       $(CHANNEL_BUILD)/final/layout.png views-antenna_channel
+# The routed level, its views and reports, without fill. CI stops here.
+routed-antenna_channel: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_BUILD)/final/clocks.rpt \
+                        $(CHANNEL_BUILD)/final/layout.png views-antenna_channel
 
-$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.def
+final-antenna_channel: routed-antenna_channel $(CHANNEL_RESULTS)/6_final.gds
+
+# The flow's GDS is taken away, so that the filled one below is the only
+# 6_final.gds and is rebuilt whenever the layout changes
+$(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/5_route.def
 	mkdir -p $(CHANNEL_BUILD)/final
+	rm -f $(CHANNEL_RESULTS)/6_*
 	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),finish) \
 	  > $(CHANNEL_BUILD)/final/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/final/flow.log; exit 1)
+	rm -f $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
+	cp $(CHANNEL_RESULTS)/6_1_merged.gds $@
 
 # Trees and slack on the extracted layout, nominal wires at both corners
-$(CHANNEL_BUILD)/final/clocks.rpt: $(CHANNEL_RESULTS)/6_final.gds scripts/report_clocks.tcl
+$(CHANNEL_BUILD)/final/clocks.rpt: $(CHANNEL_RESULTS)/6_final.odb scripts/report_clocks.tcl
 	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(CHANNEL_SDC) REPORT=$@ PARASITICS=extracted \
 	  SPEF_SLOW=$(CHANNEL_RESULTS)/6_final.spef SPEF_FAST=$(CHANNEL_RESULTS)/6_final.spef \
 	  CHANNEL_SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" CHANNEL_FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
 	  $(call layout_script,scripts/report_clocks.tcl,$(CHANNEL_BUILD)/final/clocks.log)
 
-$(CHANNEL_BUILD)/final/layout.png: $(CHANNEL_RESULTS)/6_final.gds scripts/layout_picture.tcl
+$(CHANNEL_BUILD)/final/layout.png: $(CHANNEL_RESULTS)/6_final.odb scripts/layout_picture.tcl
 	DEF=$(CHANNEL_RESULTS)/6_final.def PNG=$@ RESOLUTION=3.2 LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES)" \
 	  $(call layout_picture,scripts/layout_picture.tcl,$(CHANNEL_BUILD)/final/picture.log)
 
@@ -159,11 +170,11 @@ views-antenna_channel: $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_VIEWS)/ante
                        $(CHANNEL_VIEWS)/antenna_channel.lef $(CHANNEL_VIEWS)/antenna_channel.v \
                        $(CHANNEL_VIEWS)/antenna_channel.spef
 
-$(CHANNEL_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.gds
+$(CHANNEL_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANNEL_RESULTS)/6_final.v $@
 
-$(CHANNEL_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.gds
+$(CHANNEL_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANNEL_RESULTS)/6_final.spef $@
 

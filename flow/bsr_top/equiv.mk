@@ -17,7 +17,7 @@ $(TOP_BUILD)/place/netlist.v: $(TOP_RESULTS)/3_place.def scripts/write_netlist.t
 	ODB=$(TOP_RESULTS)/3_place.odb NETLIST=$@ REMOVE_CELLS="$(TOP_NO_LOGIC)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(TOP_BUILD)/place/netlist.log)
 
-$(TOP_BUILD)/final/netlist.v: $(TOP_RESULTS)/6_final.gds scripts/write_netlist.tcl
+$(TOP_BUILD)/final/netlist.v: $(TOP_RESULTS)/6_final.odb scripts/write_netlist.tcl
 	ODB=$(TOP_RESULTS)/6_final.odb NETLIST=$@ REMOVE_CELLS="$(TOP_NO_LOGIC)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(TOP_BUILD)/final/netlist.log)
 

@@ -26,7 +26,7 @@ TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 CLEAN_DIRS += $(TOP_BUILD) $(PARTITION_VIEWS)
 
 .PHONY: synth-bsr_top floorplan-bsr_top place-bsr_top picture-bsr_top early-bsr_top
-.PHONY: cts-bsr_top grt-bsr_top route-bsr_top final-bsr_top
+.PHONY: cts-bsr_top grt-bsr_top route-bsr_top routed-bsr_top final-bsr_top
 .PHONY: abstract-antenna_channel
 
 # ---------------------------------------------------------------------------
@@ -45,11 +45,11 @@ PARTITION_CORNER_LIBS_slow := $(CHANNEL_SLOW_LIBS)
 PARTITION_CORNER_LIBS_typ  := $(CHANNEL_TYP_LIBS)
 PARTITION_CORNER_LIBS_fast := $(CHANNEL_FAST_LIBS)
 
-$(PARTITION_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.gds
+$(PARTITION_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANNEL_RESULTS)/6_final.v $@
 
-$(PARTITION_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.gds
+$(PARTITION_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANNEL_RESULTS)/6_final.spef $@
 
@@ -195,8 +195,12 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.odb
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-final-bsr_top: $(TOP_RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(TOP_RESULTS)/6_final_$(corner).spef) \
-               $(TOP_BUILD)/final/clocks_slow.rpt $(TOP_BUILD)/final/clocks_fast.rpt $(TOP_BUILD)/final/layout.png
+# The routed chip, its parasitics and reports, without seal ring fill. CI
+# stops here.
+routed-bsr_top: $(TOP_RESULTS)/6_final.odb $(foreach corner,slow typ fast,$(TOP_RESULTS)/6_final_$(corner).spef) \
+                $(TOP_BUILD)/final/clocks_slow.rpt $(TOP_BUILD)/final/clocks_fast.rpt $(TOP_BUILD)/final/layout.png
+
+final-bsr_top: routed-bsr_top $(TOP_RESULTS)/6_final.gds
 
 # Seal ring over the whole die. The kit's script draws its width argument
 # along y and its height along x, so the die's sizes go in swapped.
@@ -206,14 +210,18 @@ $(TOP_BUILD)/final/sealring.gds: $(TOP_RESULTS)/5_route.def
 	  $$(awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$8 / 1000, $$7 / 1000}' $<) \
 	  -rd output=$@ > $(TOP_BUILD)/final/sealring.log 2>&1 || (tail -20 $(TOP_BUILD)/final/sealring.log; exit 1)
 
-# The flow merges cells, partition and seal ring. The kit's metal fill then
-# goes in without its Activ and poly fill, whose step had not ended on a die
-# of this size, and the project's Activ and GatPoly fill outside the cells
-# follows.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds flow/bsr_top/activ_fill.py
+# The flow merges cells, partition and seal ring. Its GDS is taken away, so
+# that the filled one below is the only 6_final.gds.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds $(CHANNEL_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),finish) \
 	  > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/final/flow.log; exit 1)
+	rm -f $(TOP_RESULTS)/6_final.gds
+
+# The kit's metal fill goes in without its Activ and poly fill, whose step
+# had not ended on a die of this size, and the project's Activ and GatPoly
+# fill outside the cells follows.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/bsr_top/activ_fill.py
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP_BUILD)/final/metal_fill.gds -rd no_activ \
 	  $(TOP_RESULTS)/6_1_merged.gds > $(TOP_BUILD)/final/filler.log 2>&1 || (tail -20 $(TOP_BUILD)/final/filler.log; exit 1)
 	$(KIT_KLAYOUT) -r flow/bsr_top/activ_fill.py -rd input=$(TOP_BUILD)/final/metal_fill.gds -rd output=$@ \
@@ -223,7 +231,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealri
 # Parasitics of each corner from the kit's minimum, nominal and maximum rules
 RCX_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 
-$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.gds flow/bsr_top/corner_spef.tcl
+$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.odb flow/bsr_top/corner_spef.tcl
 	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$@ \
 	  RULES=$(RCX_RULES_DIR)/ihp-sg13g2.$(if $(filter slow,$*),max,$(if $(filter fast,$*),min,nom)).magic.rules \
 	  $(call layout_script,flow/bsr_top/corner_spef.tcl,$(TOP_BUILD)/final/spef_$*.log)
@@ -233,6 +241,6 @@ $(TOP_BUILD)/final/clocks_%.rpt: $(TOP_RESULTS)/6_final_%.spef flow/bsr_top/repo
 	  LIBS="$(TOP_$(shell echo $* | tr a-z A-Z)_LIBS)" \
 	  $(call layout_script,flow/bsr_top/report_clocks.tcl,$(TOP_BUILD)/final/clocks_$*.log)
 
-$(TOP_BUILD)/final/layout.png: $(TOP_RESULTS)/6_final.gds scripts/layout_picture.tcl
+$(TOP_BUILD)/final/layout.png: $(TOP_RESULTS)/6_final.odb scripts/layout_picture.tcl
 	DEF=$(TOP_RESULTS)/6_final.def PNG=$@ RESOLUTION=8 LEFS="$(TOP_LEFS)" \
 	  $(call layout_picture,scripts/layout_picture.tcl,$(TOP_BUILD)/final/picture.log)
