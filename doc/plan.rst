@@ -110,8 +110,51 @@ Words 400 to 511 and bits 63:62 of odd words are unused.
 2.3 Cell estimate
 -----------------
 
-The first synthesis replaces the plan's estimate. The measured figures stand in
-the run records and in the README.
+The first synthesis replaces the plan's estimate. The top's own logic was
+planned at 27,000 cells and synthesizes to 32,485 (pad ring excluded), so the
+estimate is corrected to the synthesized figure. Most of the difference lies
+in the combiner, whose weight adaptation and record assembly take 21,315
+cells. The partition was planned at 22,000 cells and synthesizes to 21,395.
+
+The counts below are from synthesis at ``SLOTS = 8`` (``make synth-bsr_top``
+and ``make synth-antenna_channel``, which write them to the units report of
+each level). Scan flops, clock trees and timing repair add about 16% more
+cells in the layout (24,882 placed cells per partition).
+
+.. table:: Synthesized cells of the chip top
+
+   =====================  ========  ============
+   unit                   cells     area (um2)
+   =====================  ========  ============
+   ``u_combiner``           21,315       314,572
+   ``u_host_link``           6,557       119,405
+   ``u_adc_fifo``            3,076        57,912
+   ``u_adc_lane_0..3``         662        17,996
+   ``u_clock_gen``              43         1,176
+   resets and muxes             11           416
+   chip top, loose cells       821        32,735
+   total                    32,485       544,211
+   pad ring (95 pads)           95     1,368,000
+   =====================  ========  ============
+
+.. table:: Synthesized cells of one antenna_channel partition
+
+   ============================  ========  ============
+   unit                          cells     area (um2)
+   ============================  ========  ============
+   ``g_lane[0..1].u_mix_lane``      9,400       122,499
+   ``g_lane[0..1].u_decimator``     3,415        61,180
+   ``u_tracker``                    2,722        61,138
+   ``u_sample_cond``                1,641        21,384
+   ``u_preamble_buffer``              971        16,456
+   ``u_cal_memory``                   345         6,752
+   ``u_config``                       310        12,677
+   partition top, loose cells       2,591        33,563
+   total                           21,395       335,649
+   ============================  ========  ============
+
+The partition also holds three SRAMs (two 256x32 and one 512x64) of
+249,079 um2 together.
 
 3. Clocks and resets
 ====================

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -30,10 +31,13 @@ def read_areas(paths):
     return areas
 
 
-def unit_of(instance):
+def unit_of(instance, top_label, folds):
     parts = re.split(r"[./]", instance.lstrip("\\"))
+    for pattern, name in folds:
+        if fnmatch.fnmatchcase(parts[0], pattern):
+            return name
     if len(parts) == 1:
-        return "(partition top)"
+        return top_label
     # A generate block names no unit of its own: take the instance below it
     if parts[0].startswith("g_") and len(parts) > 2:
         return ".".join(parts[:2])
@@ -45,7 +49,17 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--top-label", default="(partition top)")
+    parser.add_argument("--fold", nargs="*", default=[], metavar="PATTERN=UNIT",
+                        help="instances whose first name matches PATTERN count as UNIT")
+    parser.add_argument("--block", nargs="*", default=[], metavar="MASTER",
+                        help="hardened blocks, counted apart from the cells")
     args = parser.parse_args()
+    folds = []
+    for fold in args.fold:
+        if "=" not in fold:
+            sys.exit(f"unit_cells: --fold takes PATTERN=UNIT, not {fold}")
+        folds.append(tuple(fold.split("=", 1)))
 
     areas = read_areas(args.liberty)
     units = {}
@@ -59,8 +73,13 @@ def main():
             if master not in areas:
                 missing.add(master)
                 continue
-            entry = units.setdefault(unit_of(instance), {"cells": 0, "area_um2": 0.0, "macros": 0, "macro_area_um2": 0.0})
-            if master.startswith("RM_IHPSG13"):
+            entry = units.setdefault(unit_of(instance, args.top_label, folds),
+                                     {"cells": 0, "area_um2": 0.0, "macros": 0, "macro_area_um2": 0.0,
+                                      "blocks": 0, "block_area_um2": 0.0})
+            if master in args.block:
+                entry["blocks"] += 1
+                entry["block_area_um2"] += areas[master]
+            elif master.startswith("RM_IHPSG13"):
                 entry["macros"] += 1
                 entry["macro_area_um2"] += areas[master]
             else:
@@ -73,15 +92,17 @@ def main():
     total_area = sum(unit["area_um2"] for unit in units.values())
     macro_area = sum(unit["macro_area_um2"] for unit in units.values())
 
-    rows = [(name, unit["cells"], unit["area_um2"], unit["macros"]) for name, unit in sorted(units.items())]
-    rows.append(("total", total_cells, total_area, sum(unit["macros"] for unit in units.values())))
+    rows = [(name, unit["cells"], unit["area_um2"], unit["macros"], unit["blocks"])
+            for name, unit in sorted(units.items())]
+    rows.append(("total", total_cells, total_area, sum(unit["macros"] for unit in units.values()),
+                 sum(unit["blocks"] for unit in units.values())))
     width = max(len(row[0]) for row in rows) + 4
-    rule = f"{'=' * width} {'=' * 8} {'=' * 12} {'=' * 6}"
+    rule = f"{'=' * width} {'=' * 8} {'=' * 12} {'=' * 6} {'=' * 6}"
     print(rule)
-    print(f"{'unit':<{width}} {'cells':>8} {'area_um2':>12} {'SRAMs':>6}")
+    print(f"{'unit':<{width}} {'cells':>8} {'area_um2':>12} {'SRAMs':>6} {'blocks':>6}")
     print(rule)
-    for name, cells, area, macros in rows:
-        print(f"{'``' + name + '``' if name != 'total' else name:<{width}} {cells:>8} {area:>12.1f} {macros:>6}")
+    for name, cells, area, macros, blocks in rows:
+        print(f"{'``' + name + '``' if name != 'total' else name:<{width}} {cells:>8} {area:>12.1f} {macros:>6} {blocks:>6}")
     print(rule)
 
     if args.json:

@@ -71,7 +71,16 @@ $(PARTITION_VIEWS)/antenna_channel_%.lib: $(PARTITION_VIEWS)/antenna_channel.spe
 
 # The partition is linked as a cell of its timing view, so its own RTL is
 # left out. Pads and partition come after the standard cells.
-synth-bsr_top: $(TOP_NETLIST)
+synth-bsr_top: $(TOP_NETLIST) $(TOP_BUILD)/synth/units.rst
+
+# Cells of each unit, the pad ring as one and the partitions as blocks
+$(TOP_BUILD)/synth/units.rst: $(TOP_NETLIST) scripts/unit_cells.py
+	python3 scripts/unit_cells.py --netlist $< --liberty $(SYNTH_LIB_FILES) \
+	  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(PARTITION_VIEWS)/antenna_channel_slow.lib \
+	  --top-label '(chip top)' --block antenna_channel \
+	  --fold 'g_pad_*=pad ring' 'u_pad_*=pad ring' 'u_east_*=pad ring' 'u_west_*=pad ring' \
+	         'u_north_*=pad ring' 'u_south_*=pad ring' \
+	  --json $(TOP_BUILD)/synth/units.json > $@
 
 $(TOP_BUILD)/synth/inputs.sum: $(PARTITION_LIBS) $(PARTITION_LEF) FORCE
 	$(call update_sum,$(TOP_FILES) $(TOP_SDC) $(PARTITION_VIEWS)/antenna_channel_slow.lib tools/synth.tcl tools/tools.mk)
