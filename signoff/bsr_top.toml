@@ -51,8 +51,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # The kit's pad cells, corners and pad fillers of the ring, from the flow
-# platform's copy of their views. The corners and fillers have no timing, and
-# the kit's placeholder view stands for them.
+# platform's copy of their views. The corners and fillers have no timing and
+# take the project's view of them alone: the kit's placeholder view also
+# defines every pad with a fixed 1 ns delay, which replaced the pads' tables.
 [[macro]]
 name = "sg13g2_IOPad*"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
@@ -63,13 +64,13 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08
 name = "sg13g2_Corner"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib" }
+lib  = "flow/bsr_top/views/pad_fillers.lib"
 
 [[macro]]
 name = "sg13g2_Filler*"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib" }
+lib  = "flow/bsr_top/views/pad_fillers.lib"
 
 # The flow platform's bond pad, placed over every pad cell
 [[macro]]
@@ -127,7 +128,7 @@ modes    = ["shift"]
 input_ns = [4.0, 16.0]
 
 [[timing.port]]
-name      = ["scan_out*", "host_tx_*", "tx_clk"]
+name      = ["scan_out*", "host_tx_*"]
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
