@@ -13,7 +13,8 @@ The plan was reviewed before design work by working concrete cases through
 the requirements and the plan. Each finding is listed with the case that
 fails, its severity, the fix, and the test or run that covers it. Findings
 DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
-second reading of the plan and by the replay testbench. A check that does not
+second reading of the plan and by the replay testbench, and DR-17 to DR-19 in
+the review of the plan revised from the measured chip. A check that does not
 exist yet is marked as open.
 
 .. table:: Review findings
@@ -25,7 +26,7 @@ exist yet is marked as open.
                       3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  runs/chip_second_route.rst section 5 (10.49
                       64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to    mm2 routed; a densely packed top and the
                                                                     fit.                                          smallest pad ring tried); signoff/pending
-                                                                                                                  key die_area.
+                                                                                                                  key bsr_top:goals:die_area_um2.
    DR-2    serious    adc_rst_n alone clears the write pointer      Each crossing FIFO reset by either domain     Testbench runs host_reset, core_reset and
                       while the reader keeps its own: the reader    reset, synchronized into both clocks;         adc_reset (each reset alone in traffic, an
                       sees 14 entries of 8 and replays stale        nothing valid until both sides are out of     access in the first cycle after release).
@@ -92,4 +93,25 @@ exist yet is marked as open.
                       overflows it, since the link has no flow      section 10.4; an assertion that the inbound   loads back to back, one followed at once by
                       control.                                      FIFO is never full when pushed.               a WRITE of its entry) with the FIFO
                                                                                                                   assertion, seen to fire on a fault.
+   DR-17   serious    Skew across levels. A top clk_div4 register   Partition trees budgeted at 1.2 ns;           make clock-tree-bsr_top at every corner, per
+                      at the plan's earliest 3.0 ns drives          partition registers 3.55 to 3.85 ns; top      domain across both levels and per crossing
+                      ``smp_*`` into a partition whose pin is at    registers of the three clocks 3.3 to 3.5 ns   pair: worst pairs 0.15 (clk_core), 0.27
+                      2.65 ns and whose tree is 1.05 ns: 3.7 - 3.0  (plan section 8). The windows are not built:  (clk_div2) and 0.26 ns (clk_div4), met; top
+                      = 0.7 ns against 0.6. The plan's 1.0 ns tree  the matched trunks are still the tree         registers 3.89 to 4.11 ns at the slow
+                      was 0.2 ns below the measured 1.2 ns.         builder's.                                    corner, open (signoff/pending key
+                                                                                                                  clock_tree_chip).
+   DR-18   serious    Generator flops at the root. The counter and  ``core_phase`` comes from the ``phase``       make clock-tree-bsr_top counts the
+                      divider flops are clocked at about 1.55 ns,   register on clk_core behind its mux, not      generator's registers (clk_core top
+                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 1.57 ns) and its pairs:
+                      ``core_phase`` into a partition register is   staging at the root is not built.             ``phase`` to the partitions 0.15 ns, met;
+                      a 2.05 ns pair, the counter's reset from a                                                  reset pairs listed for information; flat
+                      main-tree synchronizer a 1.5 ns pair.                                                       hold at the fast corner passes (make flat-
+                                                                                                                  timing-bsr_top). The reset staging stays
+                                                                                                                  open.
+   DR-19   minor      Pad row and ring inset. The west row is       Partition height follows the built ring and   Open: the ring was not rebuilt at a smaller
+                      3,540 um with the 10 um I/O fillers, and a    pad row; the ring at the smallest inset that  inset and the partition outline is still
+                      bond pad touching the seal ring is not        the kit's DRC passes.                         square (die 10.49 mm2, signoff/pending key
+                      legal, so the inset is about 45 um. The                                                     bsr_top:goals:die_area_um2).
+                      plan's partition height was an estimate that
+                      should follow the built ring.
    ======  =========  ============================================  ============================================  ============================================
