@@ -17,3 +17,4 @@ chip_first_route,2026-12-23,bsr_top,clock tree,1.074,0.000,0.102,,,,,flow figure
 chip_first_route,2026-12-23,bsr_top,global route,1.051,0.000,0.109,106,,,,flow figures with global route parasitics; 456 hold buffers; no gcell edge short of tracks
 chip_first_route,2026-12-23,bsr_top,detailed route,0.530,0.000,0.108,106,0,,,sign-off in func mode at the slow corner and hold at the fast; hold met in shift mode too; shift setup misses by 2.228 ns at tx_clk
 chip_second_route,2026-12-23,bsr_top,detailed route,0.525,0.000,0.010,121,0,39740,695057,full sign-off run: worst setup in shift mode at tx_clk (func +0.688) and hold at the fast corner in func mode (shift +0.108); root balance target fixed and partition pins trimmed (0.072 ns apart); host tree delayed for shift mode
+chip_third_route,2026-12-23,bsr_top,detailed route,0.227,0.000,0.107,53,0,39009,698190,full sign-off run with the pads timed by the kit's tables: worst setup func slow at scan_in into a partition (shift +1.640); hold fast +0.107; matched delay kept and scan bypass after it; flat timing met in both modes; open on metal density and die area
