@@ -5,6 +5,9 @@
 SHELL := /bin/bash
 BUILD := $(CURDIR)/build
 
+# Hand-off views, whose parasitics the timing checks of both levels also read
+VIEWS_OUT := $(BUILD)/views
+
 include tools/tools.mk
 include tools/equiv.mk
 
@@ -22,6 +25,24 @@ define update_sum
 endef
 
 # ---------------------------------------------------------------------------
+# Closing ECO
+# ---------------------------------------------------------------------------
+
+# A setting that a level's config.mk exports
+# $(call flow_setting,CONFIG,NAME)
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+
+# The ECO measures on the extraction that sign-off makes, and places and
+# routes with the level's own flow settings
+# $(call eco_settings,CONFIG)
+eco_settings = RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  FILL_CELLS="$(call flow_setting,$(1),FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call flow_setting,$(1),MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call flow_setting,$(1),MAX_ROUTING_LAYER) \
+  SETUP_SLACK_MARGIN=$(call flow_setting,$(1),SETUP_SLACK_MARGIN) \
+  HOLD_SLACK_MARGIN=$(call flow_setting,$(1),HOLD_SLACK_MARGIN)
+
+# ---------------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------------
 
@@ -34,6 +55,7 @@ include $(sort $(wildcard flow/*/equiv.mk))
 include tools/sim.mk
 include tests/checks.mk
 include tests/replay/replay.mk
+include scripts/views.mk
 include scripts/timing.mk
 include flow/antenna_channel/checks.mk
 
@@ -182,13 +204,14 @@ check-flat-timing-listed: routed-bsr_top
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every level from its sources to GDS, the full sign-off run of each, the
-# partition first, and the project's own checks. Every step runs, and the
-# target fails if any of them did.
+# Every level from its sources to GDS through its closing ECO, the hand-off
+# views, the full sign-off run of each level, the partition first, and the
+# project's own checks. Every step runs, and the target fails if any of them
+# did.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final-antenna_channel final-bsr_top || exit 1; \
+	$(MAKE) --no-print-directory final-antenna_channel final-bsr_top views || exit 1; \
 	signoff run signoff/antenna_channel.toml || status=1; \
 	signoff run signoff/bsr_top.toml || status=1; \
 	for target in check-channels check-reset-assertion check-signal-layers-bsr_top scan-antenna_channel scan-bsr_top \

@@ -11,11 +11,9 @@ TIMING_MODES   ?= func shift
 # Inputs
 # ---------------------------------------------------------------------------
 
-# Both levels' final netlists and the SPEF that each level's flow extracts,
-# which serves every corner. With TIMING_RC = kit, each corner gets the
-# kit's own rules instead (maximum at slow, minimum at fast): the top's files
-# from its final stage, the partition's extracted here from its final
-# database. A single TIMING_TOP_SPEF or TIMING_CHANNEL_SPEF serves every
+# Both levels' final netlists, and each corner's parasitics as the views
+# carry them: the extraction that sign-off makes, scaled for the slow and
+# fast corners. A single TIMING_TOP_SPEF or TIMING_CHANNEL_SPEF serves every
 # corner in place of either. With TIMING_TOP_ODB set to a placed or clock
 # tree database, the top's netlist and placement estimate are written from it.
 TIMING_TOP_ODB ?=
@@ -27,21 +25,12 @@ endif
 
 TIMING_TOP_NETLIST     ?= $(TOP_RESULTS)/6_final.v
 TIMING_CHANNEL_NETLIST ?= $(CHANNEL_RESULTS)/6_final.v
-TIMING_CHANNEL_ODB     ?= $(CHANNEL_RESULTS)/6_final.odb
 TIMING_CHANNEL_VIEWS   ?= $(PARTITION_VIEWS)
-TIMING_RC              ?= flow
+TIMING_TOP_SPEF        ?=
+TIMING_CHANNEL_SPEF    ?=
 
-ifeq ($(TIMING_RC),kit)
-TIMING_TOP_SPEF     ?=
-TIMING_CHANNEL_SPEF ?=
-timing_top_spef      = $(or $(TIMING_TOP_SPEF),$(TOP_RESULTS)/6_final_$(1).spef)
-timing_channel_spef  = $(or $(TIMING_CHANNEL_SPEF),$(TIMING_OUT)/parasitics/antenna_channel_$(1).spef)
-else
-TIMING_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
-TIMING_CHANNEL_SPEF ?= $(CHANNEL_RESULTS)/6_final.spef
-timing_top_spef      = $(TIMING_TOP_SPEF)
-timing_channel_spef  = $(TIMING_CHANNEL_SPEF)
-endif
+timing_top_spef     = $(or $(TIMING_TOP_SPEF),$(VIEWS_OUT)/bsr_top/bsr_top_$(1).spef)
+timing_channel_spef = $(or $(TIMING_CHANNEL_SPEF),$(VIEWS_OUT)/antenna_channel/antenna_channel_$(1).spef)
 
 TIMING_TOP_SPEF_slow     ?= $(call timing_top_spef,slow)
 TIMING_TOP_SPEF_typ      ?= $(call timing_top_spef,typ)
@@ -50,9 +39,8 @@ TIMING_CHANNEL_SPEF_slow ?= $(call timing_channel_spef,slow)
 TIMING_CHANNEL_SPEF_typ  ?= $(call timing_channel_spef,typ)
 TIMING_CHANNEL_SPEF_fast ?= $(call timing_channel_spef,fast)
 
-TIMING_EXTRACTED := $(filter $(TIMING_OUT)/parasitics/%, \
-                      $(foreach corner,$(TIMING_CORNERS),$(TIMING_CHANNEL_SPEF_$(corner))))
-TIMING_INPUTS    := $(TIMING_ESTIMATE) $(TIMING_EXTRACTED)
+TIMING_INPUTS  = $(TIMING_ESTIMATE) \
+                 $(filter $(VIEWS_OUT)/%,$(foreach corner,$(TIMING_CORNERS),$(TIMING_TOP_SPEF_$(corner)) $(TIMING_CHANNEL_SPEF_$(corner))))
 
 # Standard cells, SRAMs and pads of each corner
 TIMING_LIBS_slow = $(CHANNEL_SLOW_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -73,17 +61,6 @@ timing_session = mkdir -p $(dir $(4)) && \
   TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(or $(6),$(TIMING_TOP_SPEF_$(2))) \
   CHANNEL_NETLIST=$(TIMING_CHANNEL_NETLIST) CHANNEL_SPEF=$(TIMING_CHANNEL_SPEF_$(2)) CHANNEL_LIB=$(5) \
   $(call layout_script,$(1),$(basename $(4)).log)
-
-# Partition parasitics of one corner, with the kit's rules as the top uses them
-timing_rules_slow := max
-timing_rules_typ  := nom
-timing_rules_fast := min
-
-$(TIMING_OUT)/parasitics/antenna_channel_%.spef: THREADS := $(TIMING_THREADS)
-$(TIMING_OUT)/parasitics/antenna_channel_%.spef: $(TIMING_CHANNEL_ODB) flow/bsr_top/corner_spef.tcl
-	mkdir -p $(@D)
-	ODB=$(TIMING_CHANNEL_ODB) SPEF=$@ RULES=$(RCX_RULES_DIR)/ihp-sg13g2.$(timing_rules_$*).magic.rules \
-	  $(call layout_script,flow/bsr_top/corner_spef.tcl,$(@D)/antenna_channel_$*.log)
 
 $(TIMING_OUT)/estimate/bsr_top.v: $(TIMING_TOP_ODB) scripts/chip_estimate.tcl
 	mkdir -p $(@D)

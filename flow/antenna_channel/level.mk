@@ -21,8 +21,7 @@ CLEAN_DIRS += $(CHANNEL_BUILD)
 
 .PHONY: synth-antenna_channel floorplan-antenna_channel place-antenna_channel
 .PHONY: picture-antenna_channel check-floorplan-antenna_channel early-antenna_channel test-check-floorplan
-.PHONY: cts-antenna_channel grt-antenna_channel route-antenna_channel routed-antenna_channel final-antenna_channel
-.PHONY: views-antenna_channel
+.PHONY: cts-antenna_channel grt-antenna_channel route-antenna_channel eco-antenna_channel routed-antenna_channel final-antenna_channel
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -134,17 +133,42 @@ $(CHANNEL_RESULTS)/5_route.def: $(CHANNEL_RESULTS)/5_1_grt.odb
 # Final stage and views
 # ---------------------------------------------------------------------------
 
-# The routed level, its views and reports, without fill. CI stops here.
+# ---------------------------------------------------------------------------
+# Closing ECO
+# ---------------------------------------------------------------------------
+
+# The last violations of the routed level are mended on its database. With
+# none left, the database passes through unchanged and the record says so.
+eco-antenna_channel: $(CHANNEL_RESULTS)/5_4_eco.odb
+
+$(CHANNEL_RESULTS)/5_4_eco.odb: $(CHANNEL_RESULTS)/5_route.def scripts/eco.tcl scripts/eco_measure.tcl \
+                                scripts/extract_spef.tcl scripts/scale_spef.py $(CHANNEL_SDC) sdc/antenna_channel_shift.sdc
+	mkdir -p $(CHANNEL_BUILD)/eco
+	LEVEL=antenna_channel ODB=$(CHANNEL_RESULTS)/5_route.odb OUT_ODB=$@ REPORT=$(CHANNEL_BUILD)/eco/eco.rpt \
+	  SDC_FUNC=$(CHANNEL_SDC) SDC_SHIFT=sdc/antenna_channel_shift.sdc \
+	  LIBS_slow="$(CHANNEL_SLOW_LIBS)" LIBS_typ="$(CHANNEL_TYP_LIBS)" LIBS_fast="$(CHANNEL_FAST_LIBS)" \
+	  $(call eco_settings,$(CHANNEL_CONFIG)) \
+	  $(call layout_script,scripts/eco.tcl,$(CHANNEL_BUILD)/eco/eco.log)
+
+# ---------------------------------------------------------------------------
+# Final stage
+# ---------------------------------------------------------------------------
+
+# The routed level after its ECO, and its reports, without fill. CI stops here.
 routed-antenna_channel: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_BUILD)/final/clocks.rpt \
-                        $(CHANNEL_BUILD)/final/layout.png views-antenna_channel
+                        $(CHANNEL_BUILD)/final/layout.png
 
 final-antenna_channel: routed-antenna_channel $(CHANNEL_RESULTS)/6_final.gds
 
 # The flow's GDS is taken away, so that the filled one below is the only
 # 6_final.gds and is rebuilt whenever the layout changes
-$(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/5_route.def
+# The finish stage starts from the ECO's database, given as the flow's
+# fill stage result, which is newer than the routed one and so is kept
+$(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/5_4_eco.odb
 	mkdir -p $(CHANNEL_BUILD)/final
 	rm -f $(CHANNEL_RESULTS)/6_*
+	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/6_1_fill.odb
+	cp $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_RESULTS)/6_1_fill.sdc
 	$(call layout_flow,$(CHANNEL_CONFIG),$(CHANNEL_BUILD),$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),finish) \
 	  > $(CHANNEL_BUILD)/final/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/final/flow.log; exit 1)
 	rm -f $(CHANNEL_RESULTS)/6_final.gds
@@ -162,34 +186,6 @@ $(CHANNEL_BUILD)/final/clocks.rpt: $(CHANNEL_RESULTS)/6_final.odb scripts/report
 $(CHANNEL_BUILD)/final/layout.png: $(CHANNEL_RESULTS)/6_final.odb scripts/layout_picture.tcl
 	DEF=$(CHANNEL_RESULTS)/6_final.def PNG=$@ RESOLUTION=3.2 LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES)" \
 	  $(call layout_picture,scripts/layout_picture.tcl,$(CHANNEL_BUILD)/final/picture.log)
-
-CHANNEL_VIEWS   := $(CHANNEL_BUILD)/views
-CHANNEL_CORNERS := slow typ fast
-
-views-antenna_channel: $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_VIEWS)/antenna_channel_$(corner).lib) \
-                       $(CHANNEL_VIEWS)/antenna_channel.lef $(CHANNEL_VIEWS)/antenna_channel.v \
-                       $(CHANNEL_VIEWS)/antenna_channel.spef
-
-$(CHANNEL_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.v $@
-
-$(CHANNEL_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.spef $@
-
-# The views read an SDC whose driving cells name no library cell, since
-# the slow library's buffer would count in every arc of every corner.
-$(CHANNEL_VIEWS)/views.sdc: $(CHANNEL_SDC)
-	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-$(CHANNEL_VIEWS)/antenna_channel.lef: $(CHANNEL_VIEWS)/antenna_channel_slow.lib
-
-$(CHANNEL_VIEWS)/antenna_channel_%.lib: $(CHANNEL_VIEWS)/antenna_channel.spef $(CHANNEL_VIEWS)/views.sdc scripts/write_views.tcl
-	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(CHANNEL_VIEWS)/views.sdc SPEF=$< CORNER=$* OUT=$(CHANNEL_VIEWS) \
-	  LIBS="$(CHANNEL_$(shell echo $* | tr a-z A-Z)_LIBS)" $(if $(filter slow,$*),GEOMETRY=1) \
-	  $(call layout_script,scripts/write_views.tcl,$(CHANNEL_VIEWS)/$*.log)
 
 # ---------------------------------------------------------------------------
 # Checks

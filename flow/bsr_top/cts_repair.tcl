@@ -222,16 +222,11 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Host tree delay, shift mode
+# Port registers, shift mode
 # ---------------------------------------------------------------------------
 
 # In shift mode the registers on port paths are held to 1.2 ns of their
-# mean clock arrival. The host tree is the shortest, so the host registers
-# among them arrived 2.0 ns early at the slow corner on the routed chip.
-# Delay cells at the host clock mux's output delay the whole host tree in
-# both modes alike; the host ports' functional budgets count from the host
-# registers' own mean arrival, and host_clk meets the other clocks only
-# through synchronizers.
+# mean clock arrival.
 
 # Clock pin latency: the falling-edge ADC registers see their edge half a
 # scan_clk period later
@@ -258,6 +253,55 @@ proc ::mean_of {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins {::shift_latency $pin}]] / [llength $pins]}
 }
 
+# ---------------------------------------------------------------------------
+# ADC tree delay, shift mode
+# ---------------------------------------------------------------------------
+
+# The placer may put the ADC clock mux near the ref_clk pad. On a routed
+# chip with the mux there, the ADC registers came 1.4 ns ahead of the port
+# registers' mean in shift mode (slow corner), where the host and scan port
+# registers sit on the divided clocks' trees. Delay cells ahead of the
+# mux's ref_clk input delay the ADC tree in shift mode only, until its port
+# registers lie within 0.15 ns of those on the divided clocks' trees. The
+# host tree is balanced after this, against the new mean.
+set tree_sinks {}
+foreach {tree mux} {adc u_adc_mux.u_cell host u_host_mux.u_cell} {
+  foreach pin [get_fanout -from [get_pins $mux/X] -endpoints_only -flat] {
+    dict set tree_sinks [get_full_name $pin] $tree
+  }
+}
+for {set round 0} {$round < 12} {incr round} {
+  set adc     {}
+  set divided {}
+  foreach pin [::port_register_clocks] {
+    set name [get_full_name $pin]
+    if {![dict exists $tree_sinks $name]} {
+      lappend divided $pin
+    } elseif {[dict get $tree_sinks $name] eq "adc"} {
+      lappend adc $pin
+    }
+  }
+  if {![llength $adc] || ![llength $divided]} {
+    error "port registers: [llength $adc] on the ADC tree, [llength $divided] on the divided clocks' trees"
+  }
+  set deficit [expr {[::mean_of $divided] - [::mean_of $adc]}]
+  puts "Shift port registers, ADC round $round: [llength $adc] ADC registers [format %.3f $deficit] ns early against [llength $divided] on the divided clocks"
+  if {$deficit <= 0.15} break
+  ::insert_delay [::delay_cell $deficit] {} [list [get_pins u_adc_mux.u_cell/A1]] [::pin_location u_adc_mux.u_cell A1]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Host tree delay, shift mode
+# ---------------------------------------------------------------------------
+
+# The host tree is the shortest, so the host registers among the port
+# registers arrived 2.0 ns early at the slow corner on the routed chip.
+# Delay cells at the host clock mux's output delay the whole host tree in
+# both modes alike; the host ports' functional budgets count from the host
+# registers' own mean arrival, and host_clk meets the other clocks only
+# through synchronizers.
 set host_mux [$::balance_block findInst u_host_mux.u_cell]
 for {set round 0} {$round < 12} {incr round} {
   set ports [::port_register_clocks]

@@ -26,7 +26,7 @@ TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 CLEAN_DIRS += $(TOP_BUILD) $(PARTITION_VIEWS)
 
 .PHONY: synth-bsr_top floorplan-bsr_top place-bsr_top picture-bsr_top early-bsr_top
-.PHONY: cts-bsr_top grt-bsr_top route-bsr_top routed-bsr_top final-bsr_top
+.PHONY: cts-bsr_top grt-bsr_top route-bsr_top eco-bsr_top routed-bsr_top final-bsr_top
 .PHONY: abstract-antenna_channel
 
 # ---------------------------------------------------------------------------
@@ -49,9 +49,9 @@ $(PARTITION_VIEWS)/antenna_channel.v: $(CHANNEL_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANNEL_RESULTS)/6_final.v $@
 
-$(PARTITION_VIEWS)/antenna_channel.spef: $(CHANNEL_RESULTS)/6_final.odb
+$(PARTITION_VIEWS)/antenna_channel.spef: $(VIEWS_OUT)/antenna_channel/antenna_channel_typ.spef
 	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.spef $@
+	cp $< $@
 
 $(PARTITION_VIEWS)/antenna_channel.sdc: $(CHANNEL_SDC)
 	mkdir -p $(@D)
@@ -59,7 +59,7 @@ $(PARTITION_VIEWS)/antenna_channel.sdc: $(CHANNEL_SDC)
 
 $(PARTITION_LEF): $(PARTITION_VIEWS)/antenna_channel_slow.lib
 
-$(PARTITION_VIEWS)/antenna_channel_%.lib: $(PARTITION_VIEWS)/antenna_channel.spef \
+$(PARTITION_VIEWS)/antenna_channel_%.lib: $(VIEWS_OUT)/antenna_channel/antenna_channel_%.spef \
                                           $(PARTITION_VIEWS)/antenna_channel.sdc scripts/write_views.tcl
 	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(PARTITION_VIEWS)/antenna_channel.sdc SPEF=$< \
 	  CORNER=$* OUT=$(PARTITION_VIEWS) LIBS="$(PARTITION_CORNER_LIBS_$*)" $(if $(filter slow,$*),GEOMETRY=1) \
@@ -204,9 +204,21 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/5_1_grt.odb
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-# The routed chip, its parasitics and reports, without seal ring fill. CI
-# stops here.
-routed-bsr_top: $(TOP_RESULTS)/6_final.odb $(foreach corner,slow typ fast,$(TOP_RESULTS)/6_final_$(corner).spef) \
+# The last violations of the routed chip are mended on its database
+eco-bsr_top: $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.def $(PARTITION_LIBS) scripts/eco.tcl scripts/eco_measure.tcl \
+                            scripts/extract_spef.tcl scripts/scale_spef.py $(TOP_SDC) sdc/bsr_top_shift.sdc
+	mkdir -p $(TOP_BUILD)/eco
+	LEVEL=bsr_top ODB=$(TOP_RESULTS)/5_route.odb OUT_ODB=$@ REPORT=$(TOP_BUILD)/eco/eco.rpt \
+	  SDC_FUNC=$(TOP_SDC) SDC_SHIFT=sdc/bsr_top_shift.sdc \
+	  LIBS_slow="$(TOP_SLOW_LIBS)" LIBS_typ="$(TOP_TYP_LIBS)" LIBS_fast="$(TOP_FAST_LIBS)" \
+	  $(call eco_settings,$(TOP_CONFIG)) \
+	  $(call layout_script,scripts/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+
+# The routed chip after its ECO, its parasitics and reports, without seal
+# ring and fill. CI stops here.
+routed-bsr_top: $(TOP_RESULTS)/6_final.odb $(foreach corner,slow typ fast,$(VIEWS_OUT)/bsr_top/bsr_top_$(corner).spef) \
                 $(TOP_BUILD)/final/clocks_slow.rpt $(TOP_BUILD)/final/clocks_fast.rpt $(TOP_BUILD)/final/layout.png
 
 final-bsr_top: routed-bsr_top $(TOP_RESULTS)/6_final.gds
@@ -221,8 +233,12 @@ $(TOP_BUILD)/final/sealring.gds: $(TOP_RESULTS)/5_route.def
 
 # The flow merges cells, partition and seal ring. Its GDS is taken away, so
 # that the filled one below is the only 6_final.gds.
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.def $(TOP_BUILD)/final/sealring.gds $(CHANNEL_RESULTS)/6_final.gds
+# The finish stage starts from the ECO's database, given as the flow's fill
+# stage result
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_BUILD)/final/sealring.gds $(CHANNEL_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_RESULTS),$(TOP_NETLIST),finish) \
 	  > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/final/flow.log; exit 1)
 	rm -f $(TOP_RESULTS)/6_final.gds
@@ -237,15 +253,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/bsr_top/activ_fill.p
 	  > $(TOP_BUILD)/final/activ_fill.log 2>&1 || (tail -20 $(TOP_BUILD)/final/activ_fill.log; exit 1)
 	rm -f $(TOP_BUILD)/final/metal_fill.gds
 
-# Parasitics of each corner from the kit's minimum, nominal and maximum rules
-RCX_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-
-$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.odb flow/bsr_top/corner_spef.tcl
-	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$@ \
-	  RULES=$(RCX_RULES_DIR)/ihp-sg13g2.$(if $(filter slow,$*),max,$(if $(filter fast,$*),min,nom)).magic.rules \
-	  $(call layout_script,flow/bsr_top/corner_spef.tcl,$(TOP_BUILD)/final/spef_$*.log)
-
-$(TOP_BUILD)/final/clocks_%.rpt: $(TOP_RESULTS)/6_final_%.spef flow/bsr_top/report_clocks.tcl
+$(TOP_BUILD)/final/clocks_%.rpt: $(VIEWS_OUT)/bsr_top/bsr_top_%.spef flow/bsr_top/report_clocks.tcl
 	ODB=$(TOP_RESULTS)/6_final.odb SDC=$(TOP_SDC) REPORT=$@ CORNER=$* SPEF=$< \
 	  LIBS="$(TOP_$(shell echo $* | tr a-z A-Z)_LIBS)" \
 	  $(call layout_script,flow/bsr_top/report_clocks.tcl,$(TOP_BUILD)/final/clocks_$*.log)

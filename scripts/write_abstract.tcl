@@ -1,7 +1,6 @@
 # ---------------------------------------------------------------------------
-# corner_spef.tcl : extracted parasitics of one corner
+# write_abstract.tcl : abstract LEF of a routed level
 # ---------------------------------------------------------------------------
 
 read_db $::env(ODB)
-extract_parasitics -ext_model_file $::env(RULES)
-write_spef $::env(SPEF)
+write_abstract_lef -bloat_occupied_layers $::env(LEF)
