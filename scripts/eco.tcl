@@ -515,6 +515,10 @@ if {[llength $remaining]} {
   puts "WARNING: still violated after [llength $rounds] rounds: $remaining"
 }
 file copy -force $current $::env(OUT_ODB)
+
+# The copy keeps the routed database's date, which would leave the finish
+# stage behind it looking current
+file mtime $::env(OUT_ODB) [clock seconds]
 set after $figures
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 

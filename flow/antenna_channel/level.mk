@@ -173,8 +173,12 @@ $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/5_4_eco.odb
 	  > $(CHANNEL_BUILD)/final/flow.log 2>&1 || (tail -30 $(CHANNEL_BUILD)/final/flow.log; exit 1)
 	rm -f $(CHANNEL_RESULTS)/6_final.gds
 
-$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
-	cp $(CHANNEL_RESULTS)/6_1_merged.gds $@
+# The partition carries its own metal fill on Metal1 to Metal5, since the
+# chip's fill leaves its outline alone. The SRAMs are kept free of it.
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb scripts/metal_fill.py
+	klayout -b -r scripts/metal_fill.py -rd input=$(CHANNEL_RESULTS)/6_1_merged.gds -rd output=$@ \
+	  -rd area=outline -rd blocks="RM_IHPSG13_*" \
+	  > $(CHANNEL_BUILD)/final/metal_fill.log 2>&1 || (tail -20 $(CHANNEL_BUILD)/final/metal_fill.log; exit 1)
 
 # Trees and slack on the extracted layout, nominal wires at both corners
 $(CHANNEL_BUILD)/final/clocks.rpt: $(CHANNEL_RESULTS)/6_final.odb scripts/report_clocks.tcl

@@ -243,12 +243,16 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_BUILD)/final/sealri
 	  > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/final/flow.log; exit 1)
 	rm -f $(TOP_RESULTS)/6_final.gds
 
-# The kit's metal fill goes in without its Activ and poly fill, whose step
-# had not ended on a die of this size, and the project's Activ and GatPoly
-# fill outside the cells follows.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/bsr_top/activ_fill.py
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP_BUILD)/final/metal_fill.gds -rd no_activ \
-	  $(TOP_RESULTS)/6_1_merged.gds > $(TOP_BUILD)/final/filler.log 2>&1 || (tail -20 $(TOP_BUILD)/final/filler.log; exit 1)
+# Metal fill on Metal1 to Metal5 inside the seal ring, with the partitions,
+# which carry their own, and the pad ring kept free, then the project's
+# Activ and GatPoly fill outside the cells. The kit's own fill script left
+# Metal2 at 32% of the die and fills nothing inside the partitions.
+TOP_FILL_BLOCKS := antenna_channel sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_*
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb scripts/metal_fill.py flow/bsr_top/activ_fill.py
+	klayout -b -r scripts/metal_fill.py -rd input=$(TOP_RESULTS)/6_1_merged.gds -rd output=$(TOP_BUILD)/final/metal_fill.gds \
+	  -rd area=seal -rd blocks="$(TOP_FILL_BLOCKS)" \
+	  > $(TOP_BUILD)/final/metal_fill.log 2>&1 || (tail -20 $(TOP_BUILD)/final/metal_fill.log; exit 1)
 	$(KIT_KLAYOUT) -r flow/bsr_top/activ_fill.py -rd input=$(TOP_BUILD)/final/metal_fill.gds -rd output=$@ \
 	  > $(TOP_BUILD)/final/activ_fill.log 2>&1 || (tail -20 $(TOP_BUILD)/final/activ_fill.log; exit 1)
 	rm -f $(TOP_BUILD)/final/metal_fill.gds
