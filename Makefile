@@ -187,11 +187,11 @@ else \
 fi
 endef
 
-.PHONY: check-clock-tree-listed check-flat-timing-listed
+.PHONY: check-clock-tree-listed check-flat-timing-listed check-xprop-netlist-listed
 
 check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
                scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
-               xprop-bsr_top-netlist check-clock-tree-listed test-clock-tree-fails \
+               check-xprop-netlist-listed check-clock-tree-listed test-clock-tree-fails \
                check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers
 
 check-clock-tree-listed: routed-bsr_top
@@ -199,6 +199,9 @@ check-clock-tree-listed: routed-bsr_top
 
 check-flat-timing-listed: routed-bsr_top
 	$(call listed_miss,flat-timing-bsr_top,flat_timing_chip)
+
+check-xprop-netlist-listed: routed-bsr_top
+	$(call listed_miss,xprop-bsr_top-netlist,xprop_chip_netlist)
 
 # ---------------------------------------------------------------------------
 # Sign-off

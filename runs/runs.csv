@@ -18,3 +18,6 @@ chip_first_route,2026-12-23,bsr_top,global route,1.051,0.000,0.109,106,,,,flow f
 chip_first_route,2026-12-23,bsr_top,detailed route,0.530,0.000,0.108,106,0,,,sign-off in func mode at the slow corner and hold at the fast; hold met in shift mode too; shift setup misses by 2.228 ns at tx_clk
 chip_second_route,2026-12-23,bsr_top,detailed route,0.525,0.000,0.010,121,0,39740,695057,full sign-off run: worst setup in shift mode at tx_clk (func +0.688) and hold at the fast corner in func mode (shift +0.108); root balance target fixed and partition pins trimmed (0.072 ns apart); host tree delayed for shift mode
 chip_third_route,2026-12-23,bsr_top,detailed route,0.227,0.000,0.107,53,0,39009,698190,full sign-off run with the pads timed by the kit's tables: worst setup func slow at scan_in into a partition (shift +1.640); hold fast +0.107; matched delay kept and scan bypass after it; flat timing met in both modes; open on metal density and die area
+chip_fourth_route,2026-12-24,bsr_top,closing ECO and fill,0.401,0.000,0.069,1895,0,39557,693360,release run from a clean checkout: sign-off extraction for the project checks; closing ECO balanced the partition pins (0.217 to 0.093 ns slow); own metal fill at both levels; worst setup func slow at scan_in into a partition; hold fast +0.069
+chip_reshape,2026-12-23,bsr_top,detailed route,0.344,0.000,0.108,9,0,,,partition 1236 x 835 um under the west pad row; die 10.18 mm2; flat timing missed; not taken
+chip_clock_trunks,2026-12-24,bsr_top,closing ECO,-0.034,-0.034,-0.018,,0,,,hand-built trunks to the partition pins; project clock tree check met at every corner; sign-off slack failed; not taken
