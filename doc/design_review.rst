@@ -95,23 +95,26 @@ exist yet is marked as open.
                                                                                                                   assertion, seen to fire on a fault.
    DR-17   serious    Skew across levels. A top clk_div4 register   Partition trees budgeted at 1.2 ns;           make clock-tree-bsr_top at every corner, per
                       at the plan's earliest 3.0 ns drives          partition registers 3.55 to 3.85 ns; top      domain across both levels and per crossing
-                      ``smp_*`` into a partition whose pin is at    registers of the three clocks 3.3 to 3.5 ns   pair: worst pairs 0.15 (clk_core), 0.27
-                      2.65 ns and whose tree is 1.05 ns: 3.7 - 3.0  (plan section 8). The windows are not built:  (clk_div2) and 0.26 ns (clk_div4), met; top
-                      = 0.7 ns against 0.6. The plan's 1.0 ns tree  the matched trunks are still the tree         registers 3.89 to 4.11 ns at the slow
-                      was 0.2 ns below the measured 1.2 ns.         builder's.                                    corner, open (signoff/pending key
+                      ``smp_*`` into a partition whose pin is at    registers of the three clocks 3.3 to 3.5 ns   pair, on the parasitics that sign-off
+                      2.65 ns and whose tree is 1.05 ns: 3.7 - 3.0  (plan section 8). The closing ECO balances    extracts (runs/chip_fourth_route.rst): every
+                      = 0.7 ns against 0.6. The plan's 1.0 ns tree  the twelve partition pins on the routed       domain and crossing within 0.6 ns; top
+                      was 0.2 ns below the measured 1.2 ns.         chip. The matched trunks are still the tree   registers 3.58 to 3.92 ns at the slow
+                                                                    builder's.                                    corner and the pins 0.117 ns apart at the
+                                                                                                                  fast corner stay open (signoff/pending key
                                                                                                                   clock_tree_chip).
    DR-18   serious    Generator flops at the root. The counter and  ``core_phase`` comes from the ``phase``       make clock-tree-bsr_top counts the
                       divider flops are clocked at about 1.55 ns,   register on clk_core behind its mux, not      generator's registers (clk_core top
-                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 1.57 ns) and its pairs:
-                      ``core_phase`` into a partition register is   staging at the root is not built.             ``phase`` to the partitions 0.15 ns, met;
+                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 0.75 ns) and its pairs:
+                      ``core_phase`` into a partition register is   staging at the root is not built.             ``phase`` to the partitions 0.07 ns, met;
                       a 2.05 ns pair, the counter's reset from a                                                  reset pairs listed for information; flat
                       main-tree synchronizer a 1.5 ns pair.                                                       hold at the fast corner passes (make flat-
                                                                                                                   timing-bsr_top). The reset staging stays
                                                                                                                   open.
-   DR-19   minor      Pad row and ring inset. The west row is       Partition height follows the built ring and   Open: the ring was not rebuilt at a smaller
-                      3,540 um with the 10 um I/O fillers, and a    pad row; the ring at the smallest inset that  inset and the partition outline is still
-                      bond pad touching the seal ring is not        the kit's DRC passes.                         square (die 10.49 mm2, signoff/pending key
-                      legal, so the inset is about 45 um. The                                                     bsr_top:goals:die_area_um2).
-                      plan's partition height was an estimate that
-                      should follow the built ring.
+   DR-19   minor      Pad row and ring inset. The west row is       Partition height follows the built ring and   runs/chip_reshape.rst: the partition at
+                      3,540 um with the 10 um I/O fillers, and a    pad row; the ring at the smallest inset that  1236 x 835 um under the west pad row routes
+                      bond pad touching the seal ring is not        the kit's DRC passes.                         and passes the routed checks, die 10.18 mm2,
+                      legal, so the inset is about 45 um. The                                                     not taken. The ring at the smallest inset is
+                      plan's partition height was an estimate that                                                in runs/chip_ring_inset.rst. The die stays
+                      should follow the built ring.                                                               open (signoff/pending key
+                                                                                                                  bsr_top:goals:die_area_um2).
    ======  =========  ============================================  ============================================  ============================================

@@ -661,22 +661,28 @@ The static IR drop limit of 3% per rail is shared as 1.0% in the partition and
 The generator sits at mid-height in the east strip. Three matched trunks run
 north and south from it and are tapped at equal latency at each partition's
 clock pins and at the top's local trees. A separate branch runs west through
-the middle channel to the ADC FIFO read side.
+the middle channel to the ADC FIFO read side. As built, the tree builder
+makes the trunks and the top trees from the clock muxes' outputs, and the
+closing ECO balances the twelve partition clock pins on the routed chip.
+The last column gives the routed chip of runs/chip_fourth_route.rst.
 
 .. table:: Clock budget at the slow corner
 
-   ===============================================  =================  =========================
-   figure                                           specification      plan
-   ===============================================  =================  =========================
-   ref_clk pad to generator outputs                 none               1.8 ns
-   ref_clk pad to top registers                     3.5 ns max         3.2 ns
-   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree 1.0
-   arrival at a partition's three clock pins        none               equal within 0.1 ns
-   partition's three trees                          none               equal within 0.1 ns
-   skew within a domain                             0.6 ns             0.6 ns across both levels
-   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns
+   ===============================================  =================  =========================  ======================
+   figure                                           specification      plan                       built
+   ===============================================  =================  =========================  ======================
+   ref_clk pad to generator outputs                 none               1.8 ns                     1.2 to 1.35 ns
+   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     3.58 to 3.92 ns (miss)
+   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree     3.84 to 4.03 ns, trees
+                                                                       1.0 ns                     1.11 to 1.25 ns
+   arrival at a partition's three clock pins        none               equal within 0.1 ns        twelve pins within
+                                                                                                  0.093 ns (0.117 fast)
+   partition's three trees                          none               equal within 0.1 ns        within 0.12 ns
+   skew within a domain                             0.6 ns             0.6 ns across both levels  0.34 ns, adc_clk 0.67
+                                                                                                  (miss)
+   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.29 ns
    crossing pair
-   ===============================================  =================  =========================
+   ===============================================  =================  =========================  ======================
 
 Skew figures are arrival differences at each corner without derates. The 5%
 OCV on the paths that do not share a clock branch (about 2 ns each side) costs
