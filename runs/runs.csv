@@ -21,3 +21,4 @@ chip_third_route,2026-12-23,bsr_top,detailed route,0.227,0.000,0.107,53,0,39009,
 chip_fourth_route,2026-12-24,bsr_top,closing ECO and fill,0.401,0.000,0.069,1895,0,39557,693360,release run from a clean checkout: sign-off extraction for the project checks; closing ECO balanced the partition pins (0.217 to 0.093 ns slow); own metal fill at both levels; worst setup func slow at scan_in into a partition; hold fast +0.069
 chip_reshape,2026-12-23,bsr_top,detailed route,0.344,0.000,0.108,9,0,,,partition 1236 x 835 um under the west pad row; die 10.18 mm2; flat timing missed; not taken
 chip_clock_trunks,2026-12-24,bsr_top,closing ECO,-0.034,-0.034,-0.018,,0,,,hand-built trunks to the partition pins; project clock tree check met at every corner; sign-off slack failed; not taken
+chip_ring_inset,2026-12-24,bsr_top,final GDS,0.388,0.000,0.075,,0,,,pad ring inset 330 um (bond pad 60 um from the die edge by Pad.dR; core gap 20 um); die 10.21 mm2; ring bands match the design's DRC markers; not taken
