@@ -176,7 +176,20 @@ equivalence proofs of both levels (795 and 694 compare points).
    mutants, all / control          86.7% / 90.0%
    ==============================  ==========================
 
-@@RELEASE@@
+The release run (``signoff run --release``) followed on the same layouts,
+with the record written again:
+
+.. code-block:: text
+
+   SIGNOFF PASS antenna_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       (chip, against the record written from this layout)
+   FAIL  goals        2 of 3 items passed
+           fail die_area_um2: 1.0485e+07 (at most 7e+06)
+   SIGNOFF FAIL bsr_top (not signed off): 29 passed; failed: goals
+
+The release bars allow nothing open, so the die area goal, open in the
+ordinary run, fails the chip's release. The kit's extra DRC rules are left
+out of a release run of over 10,000 cells, by the command's own rule.
 
 7. Before and after
 ===================
