@@ -191,7 +191,7 @@ endef
 
 check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
                scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
-               check-xprop-netlist-listed check-clock-tree-listed test-clock-tree-fails \
+               check-xprop-netlist-listed test-xprop-netlist-fails check-clock-tree-listed test-clock-tree-fails \
                check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers
 
 check-clock-tree-listed: routed-bsr_top
@@ -218,7 +218,7 @@ signoff:
 	signoff run signoff/antenna_channel.toml || status=1; \
 	signoff run signoff/bsr_top.toml || status=1; \
 	for target in check-channels check-reset-assertion check-signal-layers-bsr_top scan-antenna_channel scan-bsr_top \
-	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist check-replay \
+	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist test-xprop-netlist-fails check-replay \
 	              clock-tree-bsr_top flat-timing-bsr_top equiv-antenna_channel equiv-bsr_top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \

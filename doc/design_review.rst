@@ -35,8 +35,8 @@ exist yet is marked as open.
                       flops cuts a clk_div2 pulse to 0.25 ns, and   clk_core; domain resets released 16 clk_core  (minimum lengths alone and together, from
                       the divided domains stay unreset while the    cycles after the dividers; minimum lengths    the start state at time zero). Four-state
                       clocks are stopped.                           in plan section 3.2.                          runs make xprop-bsr_top (chip RTL, pass) and
-                                                                                                                  xprop-bsr_top-netlist (routed chip, pass
-                                                                                                                  since the chains end on reset flops).
+                                                                                                                  xprop-bsr_top-netlist (routed chip, pass;
+                                                                                                                  scan_out compared after a flush of the chains).
    DR-4    serious    A weight pass of 64 reads before the replay   Weights from the live correlation; one        Testbench run round (every slot detecting in
                       loses the oldest preamble samples, and the    replay per detection, oldest first, from the  one round, twice, exact records).
                       eighth slot finds none.                       preamble's first sample.

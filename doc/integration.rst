@@ -697,10 +697,10 @@ after clk_div2 at the slow corner and 0.08 ns before it at the fast corner.
 Hand-built trunks met all three clock rows in the project's check but
 failed sign-off's slack by 0.034 ns (runs/chip_clock_trunks.rst).
 
-The four-state run of the chip netlist stands open as well (key
-``xprop_chip_netlist``): scan_out[8] turns unknown in shift mode from the
-128th shift cycle, since the chain now starts at the host link's unreset
-record entries. A tester must flush the chains before it compares scan_out.
+In shift mode scan_out carries the chains' contents, and registers without
+a reset (such as the host link's record entries) hold their power-up state
+until written. A tester must flush every chain (3,067 flops at most) before
+it compares scan_out.
 
 The following items were not checked or stay open outside that table.
 

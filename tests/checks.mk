@@ -18,7 +18,7 @@ $(CELL_MODELS): tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
 
 .PHONY: scan-antenna_channel scan-bsr_top scan-bsr_top-placed test-scan-fails
-.PHONY: xprop-bsr_top xprop-bsr_top-netlist xprop-antenna_channel test-xprop-fails
+.PHONY: xprop-bsr_top xprop-bsr_top-netlist xprop-antenna_channel test-xprop-fails test-xprop-netlist-fails
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -120,6 +120,17 @@ xprop-bsr_top-netlist: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST
 	  || (grep -E '^(FAIL|Unknown|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; tail -5 $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log; exit 1)
 	grep -E '^(FAIL|Unknown|Four-state|after)' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
 	grep -q '^Four-state: PASS' $(CHECK_BUILD)/xprop/bsr_top_netlist/sim.log
+
+# The same bench on the chip netlist with unknown scan data from the tester,
+# which must reach scan_out once the chains are flushed
+test-xprop-netlist-fails: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETLIST) tests/xprop/xprop_tb.sv
+	python3 tests/xprop/files.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_CHANNEL_NETLIST) \
+	  $(addprefix --lib ,$(SIM_LIBS)) --stub bondpad_70x70:pad --define GATE_LEVEL --define XPROP_SCAN_IN_UNKNOWN \
+	  --bench tests/xprop/xprop_tb.sv --out $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/files.f
+	! $(call run_sim_netlist,$(CHECK_BUILD)/xprop/bsr_top_netlist_fault/files.f,xprop_tb,$(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log)
+	grep -q '^Four-state: FAIL' $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log
+	grep -q '^FAIL: scan_out\[[0-9]\] unknown' $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log
+	grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log | head -4
 
 # With the reset synchronizer's flops unreset, the divided clocks stay
 # unknown after the power-up reset, and the bench must name them.

@@ -25,6 +25,24 @@ module xprop_tb;
   localparam real SETTLE_NS      = 40 * 2 * REF_HALF_FUNC;
   localparam real WINDOW_NS      = 12000.0;
 
+  // In shift mode scan_out carries the chains' contents, and registers
+  // without a reset hold their power-up unknown until written. On a netlist
+  // the chains are first flushed with known data for longer than the
+  // longest chain (3,067 flops on the routed chip), and scan_out is checked
+  // from then on. The RTL's scan ports are tied, so it needs no flush.
+`ifdef GATE_LEVEL
+  localparam int  SHIFT_FLUSH    = 3200;
+`else
+  localparam int  SHIFT_FLUSH    = 0;
+`endif
+
+  // Fault run of the scan_out check: the tester drives unknown scan data
+`ifdef XPROP_SCAN_IN_UNKNOWN
+  localparam bit  SCAN_IN_UNKNOWN = 1'b1;
+`else
+  localparam bit  SCAN_IN_UNKNOWN = 1'b0;
+`endif
+
   real  ref_half = REF_HALF_FUNC;
   logic ref_clk  = 1'b0;
   logic adc_clk  = 1'b0;
@@ -131,6 +149,7 @@ module xprop_tb;
 
   // 0: no check, 1: functional mode set, 2: shift mode set
   int    checking = 0;
+  bit    scan_out_checked = 1'b1;
   string phase    = "power-up";
   int    failures = 0;
   int    samples  = 0;
@@ -178,8 +197,9 @@ module xprop_tb;
     check("rst_adc_n",       rst_adc_n);
     check("rst_host_n",      rst_host_n);
     check("u_combiner reset", combiner_rst_n);
-    for (int bit_index = 0; bit_index < 10; bit_index++)
-      check($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
+    if (scan_out_checked)
+      for (int bit_index = 0; bit_index < 10; bit_index++)
+        check($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index]);
   endtask
 
   task automatic check_functional();
@@ -363,9 +383,15 @@ module xprop_tb;
     phase = "shift";
     repeat (2) @(negedge ref_clk);
     checking = 2;
+    scan_out_checked = 1'b0;
+    repeat (SHIFT_FLUSH) begin
+      @(negedge ref_clk);
+      scan_in = SCAN_IN_UNKNOWN ? 'x : $urandom;
+    end
+    scan_out_checked = 1'b1;
     repeat (200) begin
       @(negedge ref_clk);
-      scan_in = $urandom;
+      scan_in = SCAN_IN_UNKNOWN ? 'x : $urandom;
     end
     checking = 0;
 
