@@ -57,8 +57,9 @@ exist yet is marked as open.
                                                                                                                   trees equal within 8 ps, but 1.2 ns long.
    DR-9    minor      ADC FIFO read side fed through the partition  Separate west branch through the middle       make clock-tree-bsr_top: the FIFO read side
                       taps reaches 3.6 ns insertion.                channel.                                      is among the clk_div4 top registers, at most
-                                                                                                                  4.17 ns; the tree builder's trunks, not a
-                                                                                                                  separate west branch, were used (open).
+                                                                                                                  3.04 ns at the slow corner on the top tree
+                                                                                                                  of clk_div4 (runs/chip_clock_trunks.rst). No
+                                                                                                                  separate west branch is built.
    DR-10   minor      A one-cycle cfg_rvalid is lost before the     Decode, readback and record queue on          Testbench run readback, and an assertion of
                       next clk_div4 edge; a request held one        clk_div2; only the transmitter on clk_div4.   one response per request in every run.
                       clk_div4 cycle is taken twice.
@@ -96,20 +97,18 @@ exist yet is marked as open.
    DR-17   serious    Skew across levels. A top clk_div4 register   Partition trees budgeted at 1.2 ns;           make clock-tree-bsr_top at every corner, per
                       at the plan's earliest 3.0 ns drives          partition registers 3.55 to 3.85 ns; top      domain across both levels and per crossing
                       ``smp_*`` into a partition whose pin is at    registers of the three clocks 3.3 to 3.5 ns   pair, on the parasitics that sign-off
-                      2.65 ns and whose tree is 1.05 ns: 3.7 - 3.0  (plan section 8). The closing ECO balances    extracts (runs/chip_fourth_route.rst): every
-                      = 0.7 ns against 0.6. The plan's 1.0 ns tree  the twelve partition pins on the routed       domain and crossing within 0.6 ns; top
-                      was 0.2 ns below the measured 1.2 ns.         chip. The matched trunks are still the tree   registers 3.58 to 3.92 ns at the slow
-                                                                    builder's.                                    corner and the pins 0.117 ns apart at the
-                                                                                                                  fast corner stay open (signoff/pending key
-                                                                                                                  clock_tree_chip).
+                      2.65 ns and whose tree is 1.05 ns: 3.7 - 3.0  (plan section 8). The closing ECO balances    extracts (runs/chip_clock_trunks.rst): top
+                      = 0.7 ns against 0.6. The plan's 1.0 ns tree  the twelve partition pins on the routed       registers 2.90 to 3.04 ns and partition
+                      was 0.2 ns below the measured 1.2 ns.         chip. The matched trunks are built by a       registers 3.16 to 3.35 ns at the slow
+                                                                    script of their own ahead of the tree         corner, every domain and crossing within
+                                                                    builder.                                      0.40 ns, the twelve pins within 0.056 ns.
    DR-18   serious    Generator flops at the root. The counter and  ``core_phase`` comes from the ``phase``       make clock-tree-bsr_top counts the
                       divider flops are clocked at about 1.55 ns,   register on clk_core behind its mux, not      generator's registers (clk_core top
-                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 0.75 ns) and its pairs:
-                      ``core_phase`` into a partition register is   staging at the root is not built.             ``phase`` to the partitions 0.07 ns, met;
-                      a 2.05 ns pair, the counter's reset from a                                                  reset pairs listed for information; flat
-                      main-tree synchronizer a 1.5 ns pair.                                                       hold at the fast corner passes (make flat-
-                                                                                                                  timing-bsr_top). The reset staging stays
-                                                                                                                  open.
+                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 0.49 ns) and its pairs: phase
+                      ``core_phase`` into a partition register is   staging at the root is not built.             to the partitions 0.32 ns, met; reset pairs
+                      a 2.05 ns pair, the counter's reset from a                                                  listed for information; flat hold at the
+                      main-tree synchronizer a 1.5 ns pair.                                                       fast corner passes (make flat-timing-
+                                                                                                                  bsr_top). The reset staging stays open.
    DR-19   minor      Pad row and ring inset. The west row is       Partition height follows the built ring and   runs/chip_reshape.rst: the partition at
                       3,540 um with the 10 um I/O fillers, and a    pad row; the ring at the smallest inset that  1236 x 835 um under the west pad row routes
                       bond pad touching the seal ring is not        the kit's DRC passes.                         and passes the routed checks, die 10.18 mm2,

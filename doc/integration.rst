@@ -237,48 +237,51 @@ divided by 1.
 
 Insertion is counted from each clock's own pad without derates, on the
 parasitics that sign-off extracts (``make clock-tree-bsr_top`` on the chip of
-runs/chip_fourth_route.rst). The clk_core family is clk_core, clk_div2 and
-clk_div4. The generator's own registers sit at the root of clk_core and
-start at 0.75 ns (slow).
+runs/chip_fifth_route.rst). The clk_core family is clk_core, clk_div2 and
+clk_div4. Matched trunks of sg13g2_inv_16 reach the twelve partition clock
+pins, and the top registers' trees end about 0.95 ns after the pins. The
+generator's own registers sit at the root of clk_core and start at 0.49 ns
+(slow).
 
 .. table:: Clock insertion from the pad (ns)
 
    =================  ======================  ============  ============  ============  =====
    clock              sinks                   slow          typical       fast          limit
    =================  ======================  ============  ============  ============  =====
-   clk_core           top registers           0.75 to 3.92  0.48 to 2.47  0.33 to 1.66  3.5
-   clk_div2           top registers           3.72 to 3.85  2.41 to 2.49  1.65 to 1.72  3.5
-   clk_div4           top registers           3.58 to 3.78  2.29 to 2.42  1.57 to 1.65  3.5
-   clk_core family    partition registers     3.84 to 4.03  2.48 to 2.59  1.69 to 1.81  5.9
-   clk_div2           partition SRAMs         3.83 to 3.91  2.48 to 2.54  1.70 to 1.76  5.9
-   clk_core family    twelve partition pins,  0.093         0.076         0.117         0.1
+   clk_core           top registers           0.49 to 2.99  0.32 to 1.88  0.22 to 1.25  3.5
+   clk_div2           top registers           2.90 to 2.98  1.89 to 1.94  1.31 to 1.36  3.5
+   clk_div4           top registers           2.93 to 3.04  1.91 to 1.97  1.32 to 1.36  3.5
+   clk_core family    partition registers     3.16 to 3.35  2.06 to 2.21  1.43 to 1.56  5.9
+   clk_div2           partition SRAMs         3.15 to 3.28  2.06 to 2.14  1.43 to 1.49  5.9
+   clk_core family    twelve partition pins,  0.056         0.036         0.042         0.1
                       spread
-   adc_clk            top registers           2.06 to 2.77  1.36 to 1.81  0.94 to 1.25  none
-   host_clk           top registers           3.50 to 3.51  2.15 to 2.16  1.40 to 1.41  none
-   tx_clk             pad pin                 5.50          3.42          2.43          none
+   adc_clk            top registers           2.51 to 2.84  1.63 to 1.77  1.11 to 1.17  none
+   host_clk           top registers           2.63 to 2.64  1.62 to 1.63  1.05 to 1.06  none
+   tx_clk             pad pin                 5.24          3.25          2.30          none
    =================  ======================  ============  ============  ============  =====
 
 Skew is the capture less the launch latency over register pairs joined by
-a data path, at each corner, across both levels. The worst figures are
-given below.
+a data path, at each corner, across both levels. A pair across a partition
+edge counts the partition's own tree on one side only. The worst figures
+are given below.
 
 .. table:: Worst skew (ns)
 
    ===============================  ========  ========  ========  =====
    domain or crossing               slow      typical   fast      limit
    ===============================  ========  ========  ========  =====
-   clk_core                         0.072     0.090     0.098     0.6
-   clk_div2                         -0.229    -0.141    -0.119    0.6
-   clk_div4                         0.342     0.240     0.190     0.6
-   crossings among the three        -0.294    -0.159    0.102     0.6
-   host_clk                         -0.009    -0.008    -0.008    0.6
-   adc_clk, fall to rise capture    -0.670    -0.435    -0.279    0.6
+   clk_core                         0.320     0.308     0.285     0.6
+   clk_div2                         -0.399    0.256     -0.193    0.6
+   clk_div4                         0.339     0.265     0.226     0.6
+   crossings among the three        0.136     0.110     -0.092    0.6
+   host_clk                         -0.006    0.007     0.008     0.6
+   adc_clk, fall to rise capture    0.317     0.133     0.061     0.6
    ===============================  ========  ========  ========  =====
 
-The adc_clk figure comes from the adc_clk input pad, whose falling edge
-takes about 0.55 ns longer than its rising edge at the slow corner. The
-falling-edge capture flops therefore run late against the rising-edge word
-registers. Sign-off timing passes on that half-cycle path at every corner.
+The adc_clk input pad's falling edge takes about 0.55 ns longer than its
+rising edge at the slow corner. The falling-edge capture flops therefore
+have a tree of their own, and the rising-edge tree is delayed to end within
+0.35 ns of them.
 
 3. Resets
 =========
@@ -667,35 +670,23 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-The misses below stand open on the routed chip of runs/chip_fourth_route.rst,
-each with its figure. They stand in signoff/pending under the keys
-``bsr_top:goals:die_area_um2`` and ``clock_tree_chip``.
+One miss stands open on the routed chip of runs/chip_fifth_route.rst, under
+the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
 
 .. table:: Open misses
 
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         10.49 mm2                             7 mm2 (goal)            runs/chip_fourth_route.rst,
+   die area                         10.49 mm2                             7 mm2 (goal)            runs/chip_fifth_route.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst
-   top register insertion           3.58 to 3.92 ns at the slow corner    3.5 ns                  make clock-tree-bsr_top
-   adc_clk skew                     -0.670 ns at the slow corner          0.6 ns                  make clock-tree-bsr_top
-   twelve partition clock pins      0.117 ns at the fast corner           0.1 ns                  make clock-tree-bsr_top
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four
 partitions at 64% utilization and the pad ring. A partition outline that
-matches the west pad row gave 10.18 mm2. The top registers miss their
-insertion at the slow corner because the tree builder holds them near the
-partition registers, behind the partitions' 1.2 ns trees. The adc_clk skew
-comes from the input pad, whose falling edge takes 0.55 ns longer than its
-rising edge, so the falling-edge capture flops run late against the
-rising-edge word registers. The twelve pins meet the limit at the slow and
-typical corners after the closing ECO, but clk_core reaches the pins 0.05 ns
-after clk_div2 at the slow corner and 0.08 ns before it at the fast corner.
-Hand-built trunks met all three clock rows in the project's check but
-failed sign-off's slack by 0.034 ns (runs/chip_clock_trunks.rst).
+matches the west pad row gave 10.18 mm2, and the ring at the kit's smallest
+inset 10.21 mm2.
 
 In shift mode scan_out carries the chains' contents, and registers without
 a reset (such as the host link's record entries) hold their power-up state
@@ -709,10 +700,12 @@ The following items were not checked or stay open outside that table.
 - The partition's shift-mode constraints carry no allowance for the skew
   among its three clock pins that the top delivers. With 0.1 ns of source
   latency spread on the pins, shift hold at the fast corner reads -0.011 ns
-  on the ``smp_q`` inputs.
-- The separate west clock branch to the ADC FIFO (design review DR-9) and
-  the divider's reset staging at the clock root (design review DR-18) are
-  not built.
+  on the ``smp_q`` inputs. On the chip the pins lie within 0.042 ns at the
+  fast corner, and flat timing across both levels reads +0.033 ns of shift
+  hold there.
+- The separate west clock branch to the ADC FIFO (design review DR-9) is
+  not built, since the top tree of clk_div4 meets the limit. The divider's
+  reset staging at the clock root (design review DR-18) is not built.
 - The 16 mA output pad would halve the peak switching current on the east
   edge and stays a candidate change until a simultaneous switching analysis
   is run.

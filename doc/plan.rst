@@ -660,27 +660,31 @@ The static IR drop limit of 3% per rail is shared as 1.0% in the partition and
 
 The generator sits at mid-height in the east strip. Three matched trunks run
 north and south from it and are tapped at equal latency at each partition's
-clock pins and at the top's local trees. A separate branch runs west through
-the middle channel to the ADC FIFO read side. As built, the tree builder
-makes the trunks and the top trees from the clock muxes' outputs, and the
-closing ECO balances the twelve partition clock pins on the routed chip.
-The last column gives the routed chip of runs/chip_fourth_route.rst.
+clock pins and at the top's local trees. As built, each trunk is an H-tree
+of sg13g2_inv_16 cells about 600 um apart, placed from the partition pins
+by its own script ahead of the tree builder, in three lanes just outside the
+partitions' halo. Each clock mux drives its trunk and a root buffer of the
+top registers' tree, which the tree builder makes alone and which is delayed
+to end 0.95 ns after the partition pins. The ADC FIFO read side hangs on the
+top tree of clk_div4, since that tree meets its limit, so the separate west
+branch of the first plan is not built. The falling-edge ADC capture flops
+get a tree of their own. The last column gives the routed chip of
+runs/chip_fifth_route.rst.
 
 .. table:: Clock budget at the slow corner
 
    ===============================================  =================  =========================  ======================
    figure                                           specification      plan                       built
    ===============================================  =================  =========================  ======================
-   ref_clk pad to generator outputs                 none               1.8 ns                     1.2 to 1.35 ns
-   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     3.58 to 3.92 ns (miss)
-   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree     3.84 to 4.03 ns, trees
-                                                                       1.0 ns                     1.11 to 1.25 ns
+   ref_clk pad to generator outputs                 none               1.8 ns                     0.9 ns
+   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     2.90 to 3.04 ns
+   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree     3.16 to 3.35 ns, trees
+                                                                       1.0 ns                     1.17 to 1.33 ns
    arrival at a partition's three clock pins        none               equal within 0.1 ns        twelve pins within
-                                                                                                  0.093 ns (0.117 fast)
-   partition's three trees                          none               equal within 0.1 ns        within 0.12 ns
-   skew within a domain                             0.6 ns             0.6 ns across both levels  0.34 ns, adc_clk 0.67
-                                                                                                  (miss)
-   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.29 ns
+                                                                                                  0.056 ns (0.042 fast)
+   partition's three trees                          none               equal within 0.1 ns        within 0.14 ns
+   skew within a domain                             0.6 ns             0.6 ns across both levels  0.40 ns, adc_clk 0.32
+   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.14 ns
    crossing pair
    ===============================================  =================  =========================  ======================
 

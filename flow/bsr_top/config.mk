@@ -101,8 +101,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # The library's fanout limit of 8 holds on clock nets too. Trunks run up to
 # 2.3 mm from the ref_clk pad to the generator and on to the far registers,
 # and a buffer every 600 um gave 1.3 ns less insertion than one every 150 um
-# at the same skew. The partitions' own insertion comes from their timing
-# views, so the tree taps their pins early.
+# at the same skew. The partition clock pins are reached by trunks of their
+# own, placed ahead of the tree builder, which builds the top's trees alone.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_DISTANCE     = 600

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# cts_repair.tcl : partition clock pins balanced, then timing repair
+# cts_repair.tcl : top and ADC trees balanced, then timing repair
 # ---------------------------------------------------------------------------
 
 # The ports' budgets count from the built tree, so the SDC is read again
@@ -18,28 +18,44 @@ proc ::mean_arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
-# Mean arrival at the four partitions' pins of one clock
-proc ::partition_pins_mean {clock} {
-  set times [lmap pin [get_pins u_channel_*/$clock] {::mean_arrival $pin}]
+proc ::mean_of_pins {pins} {
+  set times [lmap pin $pins {::mean_arrival $pin}]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# A delay cell for the time to make up, the longest below it
+# Register clock pins of a clock's top tree
+proc ::top_sinks {clock} {
+  get_fanout -from [get_pins ${clock}_top_root/X] -endpoints_only -flat
+}
+
+# A delay cell for the time to make up, the longest that does not
+# overshoot it. Ahead of a root buffer at the slow corner a delay gate
+# adds about 0.22 ns, sg13g2_buf_1 0.20 and sg13g2_buf_4 0.08.
 proc ::delay_cell {deficit} {
-  if {$deficit > 0.45} {
+  if {$deficit >= 0.25} {
     return sg13g2_dlygate4sd1_1
-  } elseif {$deficit > 0.18} {
+  } elseif {$deficit >= 0.2} {
     return sg13g2_buf_1
   }
   return sg13g2_buf_4
 }
 
-# One cell ahead of the given loads, or of the whole net, beside a pin
+# One cell ahead of the given loads, or of the whole net, beside a pin. The
+# trunk cells are kept from repair, so the flag is lifted while a load of
+# theirs moves to the new cell.
 proc ::insert_delay {cell net loads location} {
   set name balance_delay_$::balance_count
   set wire balance_net_$::balance_count
   incr ::balance_count
   lassign $location x y
+  set kept {}
+  foreach load $loads {
+    set inst [$::balance_block findInst [get_full_name [get_property $load instance]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
   if {[llength $loads]} {
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
       -buffer_name $name -net_name $wire
@@ -47,47 +63,62 @@ proc ::insert_delay {cell net loads location} {
     insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
       -buffer_name $name -net_name $wire
   }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
   set_dont_touch [get_cells $name]
 }
 
-# Beside a pin, just outside the partition's halo for a partition pin
+# Beside a pin, 6 um east of it
 proc ::pin_location {inst_name pin_name} {
   set box [[[$::balance_block findInst $inst_name] findITerm $pin_name] getBBox]
   list [expr {double([$box xMax]) / $::balance_dbu + 6.0}] [expr {double([$box yMin]) / $::balance_dbu}]
 }
 
 set clocks {clk_core clk_div2 clk_div4}
-set muxes  {clk_core u_clock_gen.u_core_mux.u_cell clk_div2 u_clock_gen.u_div2_mux.u_cell
-            clk_div4 u_clock_gen.u_div4_mux.u_cell}
 
 # ---------------------------------------------------------------------------
-# Root balance
+# Top trees
 # ---------------------------------------------------------------------------
 
-# Every path among the three clocks is timed, and inside a partition they
-# meet at every handoff, so the three reach the partition pins together.
-# The earlier clocks are delayed at their mux outputs until each lies
-# within 0.07 ns of the latest, measured over the four partitions. The
-# target is taken once: with a new target each round, a cell of 0.13 ns
-# that overshot made the others late in turn, and 16 rounds of this added
-# 0.9 ns to every root.
-set target 0.0
+# The three clocks meet at the top's handoffs and at the top's ports to
+# the partitions, so their top trees end together. The tree of clk_core
+# holds only the generator's phase and reset registers and is far shorter
+# than the others. The earlier trees are delayed at their root buffer until
+# each lies within 0.1 ns of the target, as a mean over its registers. The
+# target is taken once, so that a cell that overshoots raises no new
+# target for the others.
+#
+# The target is the latest tree, and no earlier than the partition pins
+# plus the top lead. A partition's own tree takes 1.1 to 1.25 ns at the
+# slow corner, so the top registers must end at least 0.72 ns after the
+# pins for the pairs across a partition edge to keep within 0.6 ns, and
+# the top's limit of 3.5 ns leaves little above that. The lead of 0.62 ns
+# here gave 0.65 to 0.82 ns on the routed chip, whose extraction is
+# slower than this estimate on the top trees. The clk_core tree is mostly
+# delay cells, which came out 0.15 ns later against the other two trees
+# after routing, so its target is lower.
+set top_lead  0.95
+set core_lead  0.0
+set pins   [get_pins {u_channel_*/clk_core u_channel_*/clk_div2 u_channel_*/clk_div4}]
+set target [expr {[::mean_of_pins $pins] + $top_lead}]
 foreach clock $clocks {
-  set target [expr {max($target, [::partition_pins_mean $clock])}]
+  set target [expr {max($target, [::mean_of_pins [::top_sinks $clock]])}]
 }
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set means {}
   foreach clock $clocks {
-    dict set means $clock [::partition_pins_mean $clock]
+    dict set means $clock [::mean_of_pins [::top_sinks $clock]]
   }
-  puts "Partition pins, root round $round: [join [lmap {clock mean} $means {format "%s %.3f" $clock $mean}] {, }], target [format %.3f $target]"
+  puts "Top registers, round $round: [join [lmap {clock mean} $means {format "%s %.3f" $clock $mean}] {, }], target [format %.3f $target]"
   set added 0
   dict for {clock mean} $means {
     set deficit [expr {$target - $mean}]
-    if {$deficit <= 0.07} continue
-    set mux [dict get $muxes $clock]
-    set net [[[$::balance_block findInst $mux] findITerm X] getNet]
-    ::insert_delay [::delay_cell $deficit] [$net getName] {} [::pin_location $mux X]
+    if {$clock eq "clk_core"} {
+      set deficit [expr {$deficit + $core_lead}]
+    }
+    if {$deficit <= 0.1} continue
+    ::insert_delay [::delay_cell $deficit] {} [list [get_pins ${clock}_top_root/A]] [::pin_location ${clock}_top_root A]
     incr added
   }
   if {!$added} break
@@ -95,104 +126,130 @@ for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
 }
 
-# ---------------------------------------------------------------------------
-# Pin balance
-# ---------------------------------------------------------------------------
-
-# Each partition clock pin first gets a buffer of its own, so that later
-# delay cells on one pin no longer load a leaf net shared with others.
-foreach clock $clocks {
-  foreach pin [get_pins u_channel_*/$clock] {
-    lassign [split [get_full_name $pin] /] inst name
-    ::insert_delay sg13g2_buf_4 {} [list $pin] [::pin_location $inst $name]
+# The divided clocks' top trees spread over 0.17 ns after routing, and the
+# earliest registers pair with partition registers that arrive last. A
+# leaf net whose registers lie more than 0.03 ns before their tree's mean
+# gets a buffer ahead of them. This estimate sees a spread of about 0.1 ns
+# and finds few such leaves (one on clk_div2 on the routed chip).
+foreach clock {clk_div2 clk_div4} {
+  set sinks [::top_sinks $clock]
+  set mean  [::mean_of_pins $sinks]
+  set early [dict create]
+  foreach pin $sinks {
+    if {[::mean_arrival $pin] < $mean - 0.03} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
+  dict for {net pins} $early {
+    set first [lindex $pins 0]
+    ::insert_delay sg13g2_buf_4 {} $pins \
+      [::pin_location [get_full_name [get_property $first instance]] [get_name [get_property $first liberty_port]]]
+  }
+  puts "Top registers of $clock: [dict size $early] early leaves delayed"
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Pins that still arrive early against the latest of all twelve get delay
-# cells between their own buffer and the pin. The target is taken once, so
-# that a cell that overshoots raises no new target for the rest. A delay
-# cell of 0.13 ns goes in only where it leaves the pin nearer the target
-# than before; a run that added one at 0.05 ns early widened the spread
-# from 0.074 to 0.112 ns.
-set target 0.0
-foreach clock $clocks {
-  foreach pin [get_pins u_channel_*/$clock] {
-    set target [expr {max($target, [::mean_arrival $pin])}]
-  }
+# ---------------------------------------------------------------------------
+# Partition pins
+# ---------------------------------------------------------------------------
+
+# Each trunk is matched by construction, but the three muxes switch up to
+# 0.04 ns apart, and the pins of clk_div4 lie 80 um further north. The
+# trunks are trimmed by the strength of their root cell while the three
+# clocks' pins lie more than 0.02 ns apart: the latest clock gets the next
+# stronger root or, where that does not narrow the spread, the earliest
+# the next weaker one. A swap that does not narrow it is taken back.
+# Slowing a trunk also delays its partition registers, which already
+# arrive last against the top, so the stronger root is tried first.
+set stronger {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+              sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set weaker   {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2
+              sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+proc ::swap_root {clock master} {
+  set root [$::balance_block findInst ${clock}_trunk_root]
+  set old  [[$root getMaster] getName]
+  $root setDoNotTouch 0
+  $root swapMaster [[ord::get_db] findMaster $master]
+  $root setDoNotTouch 1
+  estimate_parasitics -placement
+  return $old
 }
-for {set round 0} {$round < 10} {incr round} {
-  set pins {}
-  foreach clock $clocks {
-    foreach pin [get_pins u_channel_*/$clock] {
-      dict set pins [get_full_name $pin] [::mean_arrival $pin]
-    }
+proc ::pin_means {clocks} {
+  lmap clock $clocks {::mean_of_pins [get_pins u_channel_*/$clock]}
+}
+proc ::pin_spread {clocks} {
+  set means [::pin_means $clocks]
+  expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}
+}
+# Tries the next root of a clock from the given table, and keeps it if the
+# spread narrows
+proc ::try_root {clocks clock table} {
+  set master [[[$::balance_block findInst ${clock}_trunk_root] getMaster] getName]
+  if {![dict exists $table $master]} {
+    return 0
   }
-  set added 0
-  dict for {name time} $pins {
-    set deficit [expr {$target - $time}]
-    if {$deficit <= 0.09} continue
-    lassign [split $name /] inst pin
-    ::insert_delay [::delay_cell $deficit] {} [list [get_pins $name]] [::pin_location $inst $pin]
-    incr added
+  set before [::pin_spread $clocks]
+  ::swap_root $clock [dict get $table $master]
+  if {[::pin_spread $clocks] < $before} {
+    return 1
   }
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $pins]] - [tcl::mathfunc::min {*}[dict values $pins]]}]
-  puts "Partition pins, pin round $round: [format %.3f $spread] ns apart, $added delay cells"
-  if {!$added} break
+  ::swap_root $clock $master
+  return 0
+}
+for {set round 0} {$round < 6} {incr round} {
+  if {[::pin_spread $clocks] <= 0.02} break
+  set order  [lsort -real -indices [::pin_means $clocks]]
+  set early  [lindex $clocks [lindex $order 0]]
+  set late   [lindex $clocks [lindex $order end]]
+  if {![::try_root $clocks $late $stronger] && ![::try_root $clocks $early $weaker]} break
+  puts "Partition pins, trim round $round: [join [lmap clock $clocks mean [::pin_means $clocks] {format "%s %.3f" $clock $mean}] {, }]"
+}
+
+# ---------------------------------------------------------------------------
+# ADC clock
+# ---------------------------------------------------------------------------
+
+# The falling-edge capture flops have a tree of their own, but the pad's
+# falling edge still reaches them late against the rising-edge registers
+# that take their byte. The rising tree is delayed at its root until its
+# registers lie within 0.35 ns before the falling-edge flops, which keeps
+# the pair within its skew limit at the other corners too, where the
+# pad's edges lie closer together.
+#
+# The pad's falling edge depends on the transition at its input, which
+# the SDC's driving cell gives into the port's net. The routed chip's
+# extraction puts 1.86 pF of bond pad on that net, and nothing stands for
+# it here, so the ADC trees are measured with that load on the port.
+set_load 1.86 [get_ports adc_clk]
+proc ::adc_means {} {
+  set rising  {}
+  set falling {}
+  foreach pin [get_fanout -from [get_pins adc_clk_rise_root/X] -endpoints_only -flat] {
+    lappend rising [::mean_arrival $pin]
+  }
+  lassign [[lindex [get_clocks adc_clk] 0] waveform] rise fall
+  set half [expr {$fall * 1e9}]
+  foreach pin [get_fanout -from [get_pins adc_clk_fall_root/X] -endpoints_only -flat] {
+    lappend falling [expr {[::mean_arrival $pin] - $half}]
+  }
+  list [expr {[tcl::mathop::+ {*}$rising] / [llength $rising]}] \
+       [expr {[tcl::mathop::+ {*}$falling] / [llength $falling]}]
+}
+for {set round 0} {$round < 12} {incr round} {
+  lassign [::adc_means] rising falling
+  puts [format "ADC registers, round %d: rising %.3f ns, falling %.3f ns" $round $rising $falling]
+  set deficit [expr {$falling - 0.35 - $rising}]
+  if {$deficit <= 0.07} break
+  ::insert_delay [::delay_cell $deficit] {} [list [get_pins adc_clk_rise_root/A]] [::pin_location adc_clk_rise_root A]
   detailed_placement
   estimate_parasitics -placement
 }
-
-# The rest is trimmed by the strength of the cell that drives each pin: a
-# pin still more than 0.03 ns early gets the next weaker buffer, which is
-# taken back if the pin then arrives more than 0.03 ns late.
-proc ::pin_driver {name} {
-  lassign [split $name /] inst pin
-  set net [[[$::balance_block findInst $inst] findITerm $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-set weaker {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
-set db [ord::get_db]
-for {set round 0} {$round < 4} {incr round} {
-  set swapped {}
-  foreach clock $clocks {
-    foreach pin [get_pins u_channel_*/$clock] {
-      set name [get_full_name $pin]
-      if {$target - [::mean_arrival $pin] <= 0.03} continue
-      set driver [::pin_driver $name]
-      if {$driver eq ""} continue
-      set master [[$driver getMaster] getName]
-      if {![dict exists $weaker $master]} continue
-      $driver swapMaster [$db findMaster [dict get $weaker $master]]
-      lappend swapped [list $name $driver $master]
-    }
-  }
-  if {![llength $swapped]} break
-  estimate_parasitics -placement
-  set kept 0
-  foreach item $swapped {
-    lassign $item name driver master
-    if {[::mean_arrival [get_pins $name]] - $target > 0.03} {
-      $driver swapMaster [$db findMaster $master]
-    } else {
-      incr kept
-    }
-  }
-  estimate_parasitics -placement
-  puts "Partition pins, trim round $round: $kept of [llength $swapped] weaker drivers kept"
-}
-detailed_placement
-estimate_parasitics -placement
+set_load 0 [get_ports adc_clk]
 
 foreach clock $clocks {
   set arrivals [lmap pin [get_pins u_channel_*/$clock] {format %.3f [::mean_arrival $pin]}]
-  puts "Partition pins of $clock: [join $arrivals {, }] ns"
+  puts "Partition pins of $clock: [join $arrivals {, }] ns; top registers [format %.3f [::mean_of_pins [::top_sinks $clock]]] ns"
 }
 
 # ---------------------------------------------------------------------------
@@ -202,6 +259,7 @@ foreach clock $clocks {
 # The delay cells moved the registers' clocks, so the SDC is read again
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
 repair_timing_helper
 
 # ---------------------------------------------------------------------------
@@ -332,3 +390,11 @@ set_mode func
 
 detailed_placement
 check_placement -verbose
+
+# The trunks' nets are free again for the diodes that global routing puts
+# at the partition pins; their cells stay kept.
+foreach net [$::balance_block getNets] {
+  if {[$net isDoNotTouch] && [regexp {^(clk_(core|div2|div4)_trunk|ref_clk_generator)} [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}

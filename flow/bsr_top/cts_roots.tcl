@@ -11,18 +11,17 @@ set block [ord::get_db_block]
 # their divider flops first. Given the pad's net alone, the tree builder
 # takes every register behind the muxes as a sink of ref_clk and builds one
 # deep tree through them. Each net below gets a tree of its own instead: the
-# three pads' nets, which reach the generator and the muxes, and the output
-# of every clock mux.
-set roots {}
+# root nets left beside the trunks at the ref_clk pad and at the muxes of
+# clk_core, clk_div2, clk_div4 and adc_clk, the other two pads' nets, and
+# the outputs of the tx_clk and host clock muxes. The trunks themselves are
+# left out, so that they are not buffered again.
+source [file join [file dirname [info script]] cts_trunks.tcl]
+
+set roots [lmap cell $::tree_roots {format %s_net $cell}]
 foreach {inst pin} {
-  u_pad_ref_clk.u_cell           p2c
   u_pad_adc_clk.u_cell           p2c
   u_pad_host_clk.u_cell          p2c
-  u_clock_gen.u_core_mux.u_cell  X
-  u_clock_gen.u_div2_mux.u_cell  X
-  u_clock_gen.u_div4_mux.u_cell  X
   u_clock_gen.u_tx_mux.u_cell    X
-  u_adc_mux.u_cell               X
   u_host_mux.u_cell              X
 } {
   set cell [$block findInst $inst]

@@ -157,7 +157,7 @@ cts-bsr_top: $(TOP_BUILD)/cts/clocks_slow.rpt $(TOP_BUILD)/cts/clocks_fast.rpt
 
 $(TOP_BUILD)/cts/inputs.sum: $(TOP_RESULTS)/3_place.def FORCE
 	$(call update_sum,$(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(TOP_SDC) sdc/bsr_top_shift.sdc flow/bsr_top/cts_roots.tcl \
-	  flow/bsr_top/cts_repair.tcl flow/bsr_top/channel_rows.tcl tools/cts_args.tcl)
+	  flow/bsr_top/cts_repair.tcl flow/bsr_top/cts_trunks.tcl flow/bsr_top/channel_rows.tcl tools/cts_args.tcl)
 
 $(TOP_RESULTS)/4_cts.def: $(TOP_BUILD)/cts/inputs.sum
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_BUILD)/route/inputs.sum
