@@ -23,9 +23,13 @@ exist yet is marked as open.
    id      severity   failing case                                  fix                                           covering test or run                        
    ======  =========  ============================================  ============================================  ============================================
    DR-1    serious    A 7 mm2 die with a 350 um pad ring leaves     Partition outline from the measured cell      runs/bsr_top_first_placement.rst (9.48 mm2);
-                      3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  runs/chip_second_route.rst section 5 (10.49
-                      64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to    mm2 routed; a densely packed top and the
-                                                                    fit.                                          smallest pad ring tried); signoff/pending
+                      3.56 mm2 of core, while four partitions at    area at 64%; die area carried as a miss from  runs/chip_fifth_route.rst (10.49 mm2
+                      64% need about 0.97 mm2 each.                 the first floorplan; cell count not cut to    routed); runs/chip_reshape.rst,
+                                                                    fit.                                          runs/chip_ring_inset.rst and
+                                                                                                                  runs/chip_dataflow.rst (routed attempts at
+                                                                                                                  10.18, 10.21 and 9.63 mm2, not taken); floor
+                                                                                                                  of about 9.3 mm2 in the design
+                                                                                                                  specification, section 7; signoff/pending
                                                                                                                   key bsr_top:goals:die_area_um2.
    DR-2    serious    adc_rst_n alone clears the write pointer      Each crossing FIFO reset by either domain     Testbench runs host_reset, core_reset and
                       while the reader keeps its own: the reader    reset, synchronized into both clocks;         adc_reset (each reset alone in traffic, an

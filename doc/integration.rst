@@ -680,13 +680,18 @@ the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
    ===============================  ====================================  ======================  =========================================
    die area                         10.49 mm2                             7 mm2 (goal)            runs/chip_fifth_route.rst,
                                                                                                   runs/chip_reshape.rst,
-                                                                                                  runs/chip_ring_inset.rst
+                                                                                                  runs/chip_ring_inset.rst,
+                                                                                                  runs/chip_dataflow.rst
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four
 partitions at 64% utilization and the pad ring. A partition outline that
 matches the west pad row gave 10.18 mm2, and the ring at the kit's smallest
-inset 10.21 mm2.
+inset 10.21 mm2. The top's logic at 60% on that outline, with the readback
+chained down the column, routed at 9.63 mm2, but the wide partition's own
+clock trees (1.8 to 1.9 ns) leave no insertion window for the top
+registers. The floor from the measured areas is about 9.3 mm2 (design
+specification, section 7).
 
 In shift mode scan_out carries the chains' contents, and registers without
 a reset (such as the host link's record entries) hold their power-up state

@@ -649,6 +649,30 @@ lie side by side along the south edge, mirrored so their pins face north. The
 conditioning and the mixer lanes sit west, the decimators and the tracker
 east between the macros.
 
+The die area follows from the measured areas. The partitions' outlines at
+64% take 4.15 mm2 whatever their aspect, the top's own cells (693,360 um2 on
+the routed chip) take 1.16 mm2 at the highest top density that routed (60%),
+and the three channels 0.15 to 0.19 mm2. The west pad row sets the core
+height to at least 3.57 mm, and the ring at the kit's smallest inset adds
+330 um on every side. The table gives the floor that this leaves.
+
+.. table:: Die area floor from the measured areas
+
+   ============================================  ===============
+   item                                          value
+   ============================================  ===============
+   partitions, four outlines at 64%              4.15 mm2
+   top cells at 60%                              1.16 mm2
+   channels, wide partition outline              0.19 mm2
+   core, 3.57 mm tall                            1.54 x 3.57 mm
+   die, ring inset 330 um                        2.20 x 4.23 mm
+   die area                                      9.3 mm2
+   ============================================  ===============
+
+A 7 mm2 die under the same ring leaves 3.6 mm2 of core, less than the four
+partitions alone. The best routed die is 9.63 mm2 (runs/chip_dataflow.rst),
+and the design's is 10.49 mm2.
+
 The partition grid uses Metal5 and TopMetal1 straps, with Metal5 crossing the
 SRAM supply pins on Metal4 and the partition's supply pins on TopMetal1. The
 top grid uses TopMetal1 and TopMetal2 and joins each partition from TopMetal2.
