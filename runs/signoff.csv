@@ -22,11 +22,11 @@ bsr_top,core_area_um2,5.99427e+06
 bsr_top,die_area_um2,1.04849e+07
 bsr_top,excepted_endpoints,310
 bsr_top,exceptions,9
-bsr_top,hold_slack_ns,0.069292
+bsr_top,hold_slack_ns,0.105341
 bsr_top,max_delays_ns,7.8
 bsr_top,period_ns,7.8125
 bsr_top,power_mw,122.049
-bsr_top,setup_slack_ns,0.400943
+bsr_top,setup_slack_ns,0.509347
 bsr_top,synth_cells,32551
 bsr_top,timed_endpoints,28666
-bsr_top,wire_length_um,3.40221e+06
+bsr_top,wire_length_um,3.38914e+06
