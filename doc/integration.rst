@@ -34,12 +34,12 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,091.84 x 5,012.28 um (10.49 mm2)    runs/chip_fourth_route.rst section 1
+   die                             2,091.84 x 5,012.28 um (10.49 mm2)    runs/chip_fifth_route.rst section 1
    pad ring, each side             350 um                                runs/chip_second_route.rst section 5
    partition outline               1,016.16 x 1,018.86 um                runs/chip_second_route.rst section 5
    channels between partitions     49.62 um                              make check-channels
-   cells in the final netlist      39,557                                runs/chip_fourth_route.rst section 1
-   signal wire                     3,402,213 um on Metal2 to Metal5      runs/chip_fourth_route.rst section 1
+   standard cells, final netlist   38,650                                runs/chip_fifth_route.rst section 1
+   signal wire                     3,389,140 um on Metal2 to Metal5      runs/chip_fifth_route.rst section 1
    ==============================  ====================================  ======================================
 
 The ring width is the bond pad (70 um), the seal ring offset (70 um), the
@@ -377,33 +377,34 @@ inputs, and scan_out is strobed by no receiver, so their budgets are
 nominal.
 
 The worst sign-off slack of each mode and corner on the routed chip of
-runs/chip_fourth_route.rst is given below.
+runs/chip_fifth_route.rst is given below.
 
-.. table:: Sign-off slack, fourth routed chip (ns)
+.. table:: Sign-off slack, fifth routed chip (ns)
 
    =====  ========  ========  ========
    mode   corner    setup     hold
    =====  ========  ========  ========
-   func   slow      +0.401    +0.242
-   func   typical   +2.325    +0.139
-   func   fast      +2.888    +0.069
-   shift  slow      +2.652    +0.242
-   shift  typical   +3.143    +0.138
-   shift  fast      +3.403    +0.069
+   func   slow      +0.509    +0.319
+   func   typical   +2.011    +0.185
+   func   fast      +2.883    +0.105
+   shift  slow      +1.875    +0.116
+   shift  typical   +2.649    +0.134
+   shift  fast      +3.061    +0.105
    =====  ========  ========  ========
 
-The worst functional setup path is scan_in[7] into ``u_channel_3`` at its
-nominal budget, and the worst hold path is inside the host link's transmit
-shifter (``u_host_link.u_tx.first_shift``) at the fast corner. Flat timing
-of both levels meets setup by +0.409 ns and hold by +0.010 ns in functional
-mode and +0.004 ns in shift mode (make flat-timing-bsr_top). The host outputs leave the following margins.
+The worst functional setup path is scan_in[6] into ``u_channel_3`` at its
+nominal budget, and the worst hold path is the generator's counter into its
+clk_div4 flop (``u_clock_gen.div4_q``) at the fast corner. In shift mode
+the worst setup path is adc_data[0] into a falling-edge capture flop. Flat
+timing of both levels meets setup by +0.491 ns and hold by +0.033 ns in
+both modes (make flat-timing-bsr_top). The host outputs leave the following margins.
 
 .. table:: Host outputs against tx_clk at the pins (ns)
 
    ==================================  ========  ========  ==========================================
    timing                              setup     hold      source
    ==================================  ========  ========  ==========================================
-   flat timing, slow and fast corner   +5.78     +5.28     make flat-timing-bsr_top (design review
+   flat timing, slow and fast corner   +5.96     +5.23     make flat-timing-bsr_top (design review
                                                            DR-7)
    pad tables, kit extraction rules,   +5.15     +7.12     runs/chip_third_route.rst section 3
    slow corner
@@ -571,8 +572,7 @@ figures are given below.
    ==================================  =====================================  ======================================
    figure                              value                                  source
    ==================================  =====================================  ======================================
-   chip power, workload                122.0 mW                               runs/signoff.csv, from the sign-off
-                                                                              run of runs/chip_third_route.rst
+   chip power, workload                121.8 mW, each partition 23.0 mW       runs/chip_fifth_route.rst section 4
    chip power, second routed chip      119.8 mW, of which 92.1 mW in the      runs/chip_second_route.rst section 4
                                        four partitions
    partition power, typical corner     23.04 mW (clock 3.86 mW, SRAMs         runs/antenna_channel_signoff.rst
@@ -581,8 +581,8 @@ figures are given below.
                                                                               section 5
    IOVDD power                         not measured
    peak supply current                 not measured
-   static IR drop, chip, VDD           0.39% (limit 2.0%)                     runs/chip_third_route.rst section 5
-   static IR drop, chip, VSS           0.29% (limit 2.0%)                     runs/chip_third_route.rst section 5
+   static IR drop, chip, VDD           0.42%, 5.0 mV (limit 2.0%)             runs/chip_fifth_route.rst section 4
+   static IR drop, chip, VSS           0.37%, 4.5 mV (limit 2.0%)             runs/chip_fifth_route.rst section 4
    static IR drop, partition, VDD      0.040%, 0.47 mV (limit 1.0%)           runs/antenna_channel_signoff.rst
                                                                               section 5
    static IR drop, partition, VSS      0.028%, 0.34 mV (limit 1.0%)           runs/antenna_channel_signoff.rst
@@ -590,7 +590,7 @@ figures are given below.
    dynamic IR drop                     not measured
    ==================================  =====================================  ======================================
 
-The drops of the two levels add to 0.43% on VDD against 3%. The
+The drops of the two levels add to 0.46% on VDD against 3%. The
 partition's drop is taken with ideal supplies at the 20 pin shapes of each
 rail on TopMetal1. The activity comes from a simulation without cell
 delays, so glitch power is left out. No simultaneous switching analysis of

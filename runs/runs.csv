@@ -24,3 +24,4 @@ chip_clock_trunks,2026-12-24,bsr_top,closing ECO,-0.034,-0.034,-0.018,,0,,,hand-
 chip_ring_inset,2026-12-24,bsr_top,final GDS,0.388,0.000,0.075,,0,,,pad ring inset 330 um (bond pad 60 um from the die edge by Pad.dR; core gap 20 um); die 10.21 mm2; ring bands match the design's DRC markers; not taken
 chip_clock_trunks,2026-12-24,bsr_top,closing ECO,0.509,0.000,0.105,,0,,,second build with the trunk nets named apart from their cells; clock tree check met at every corner; sign-off slack; taken into the design
 chip_dataflow,2026-12-24,bsr_top,detailed route,0.341,0.000,0.072,0,0,,,wide partition outline; readback chained down the column; four-cut via stacks; top at 60%; die 9.63 mm2; with the clock trunks the partition trees broke the skew limit; not taken
+chip_fifth_route,2026-12-24,bsr_top,closing ECO and fill,0.509,0.000,0.105,1296,0,38650,692003,release run from a clean checkout of 0290413: clock trunks; SIGNOFF OPEN on the die area goal alone; every project check passed; hold fast +0.105
