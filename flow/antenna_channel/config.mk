@@ -39,9 +39,15 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The outline is derived from the netlist's cell area before initialization
+# The outline is derived from the netlist's cell area before initialization.
+# It lies flat under the chip's west pad row. The pad row needs a chip core
+# 3,500.28 um tall (926 rows); the column of four partitions, three 50 um
+# channels and two 40 um edge margins fits in it with partitions of at most
+# 817.57 um, so the core takes 214 rows (808.92 um, 816.48 um with its
+# margins) and the width then gives the utilization.
 export PARTITION_UTILIZATION = 0.64
-export PLACEMENT_GROWTH      = 1.04
+export PARTITION_ROWS        = 214
+export PLACEMENT_GROWTH      = 1.045
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
 
 # Scan flops go in before the power grid is built
@@ -88,7 +94,8 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_DISTANCE     = 200
 export CTS_SKEW_LIMIT       = 0.08
-export PRE_CTS_TCL          = $(PROJECT)/tools/cts_args.tcl
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_roots.tcl
+export CTS_ARGS_TCL         = $(PROJECT)/tools/cts_args.tcl
 
 # The port delays follow the tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1

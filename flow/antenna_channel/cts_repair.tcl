@@ -9,15 +9,72 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Tap balance
+# ---------------------------------------------------------------------------
+
+# The local trees under a clock's four taps are built apart and differ in
+# depth, so each tap whose registers are reached earlier than those of the
+# clock's slowest tap by more than 0.07 ns gets a delay cell at its input,
+# one at a time. A buffer there adds about 0.13 ns, so a tap closer than
+# that is left as it is rather than made the new slowest.
+set tap_block [ord::get_db_block]
+set tap_dbu   [$tap_block getDbUnitsPerMicron]
+set tap_count 0
+
+proc ::tap_mean {tap} {
+  set sinks [get_fanout -from [get_pins $tap/X] -endpoints_only -flat]
+  set times [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+foreach clock {clk_core clk_div2 clk_div4} {
+  set taps [lmap q {sw nw se ne} {
+    if {[$tap_block findInst ${clock}_tap_$q] eq "NULL"} continue
+    format %s_tap_%s $clock $q
+  }]
+  for {set round 0} {$round < 6} {incr round} {
+    set means [dict create]
+    foreach tap $taps {
+      dict set means $tap [::tap_mean $tap]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts "Taps of $clock, round $round: [join [lmap {tap mean} $means {format "%s %.3f" $tap $mean}] {, }]"
+    set added 0
+    dict for {tap mean} $means {
+      set deficit [expr {$target - $mean}]
+      if {$deficit <= 0.07} continue
+      set cell [expr {$deficit >= 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
+      set inst [$tap_block findInst $tap]
+      set box  [[$inst findITerm A] getBBox]
+      set feed [[$inst findITerm A] getNet]
+      $inst setDoNotTouch 0
+      $feed setDoNotTouch 0
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
+        -location [list [expr {double([$box xMin]) / $tap_dbu - 4.0}] [expr {double([$box yMin]) / $tap_dbu}]] \
+        -buffer_name tap_delay_$tap_count -net_name tap_delay_${tap_count}_net
+      $inst setDoNotTouch 1
+      $feed setDoNotTouch 1
+      set_dont_touch [get_cells tap_delay_$tap_count]
+      incr tap_count
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Insertion balance
 # ---------------------------------------------------------------------------
 
 # The three clocks arrive together at the partition pins, and every path
 # among them is timed, so their trees must have equal insertion. Buffers are
 # added at the root of the faster trees, one at a time, until each lies
-# within a third of the allowance of the slowest at the slow corner.
+# within 0.07 ns of the slowest at the slow corner. A buffer there adds
+# about 0.1 ns, and a closer tolerance had the clocks overtake each other
+# round after round.
 set clocks    {clk_core clk_div2 clk_div4}
-set tolerance 0.03
+set tolerance 0.07
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 
@@ -43,8 +100,11 @@ for {set round 0} {$round < 12} {incr round} {
     set box  [$port getBBox]
     set x    [expr {double([$box xMin]) / $dbu - 5.0}]
     set y    [expr {double([$box yMin]) / $dbu}]
+    set receiver [$block findInst ${clock}_receiver]
+    $receiver setDoNotTouch 0
     insert_buffer -buffer_cell $cell -net $clock -location [list $x $y] \
       -buffer_name ${clock}_delay_$round -net_name ${clock}_delayed_$round
+    $receiver setDoNotTouch 1
     incr added
   }
   if {!$added} break

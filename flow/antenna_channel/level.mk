@@ -91,7 +91,7 @@ $(CHANNEL_BUILD)/place/layout.png: $(CHANNEL_RESULTS)/3_place.def scripts/layout
 cts-antenna_channel: $(CHANNEL_BUILD)/cts/clocks.rpt
 
 $(CHANNEL_BUILD)/cts/inputs.sum: $(CHANNEL_RESULTS)/3_place.def FORCE
-	$(call update_sum,$(CHANNEL_RESULTS)/3_place.def $(CHANNEL_CONFIG) $(CHANNEL_SDC) flow/antenna_channel/cts_repair.tcl tools/cts_args.tcl)
+	$(call update_sum,$(CHANNEL_RESULTS)/3_place.def $(CHANNEL_CONFIG) $(CHANNEL_SDC) flow/antenna_channel/cts_repair.tcl flow/antenna_channel/cts_roots.tcl flow/antenna_channel/cts_trunks.tcl tools/cts_args.tcl)
 
 $(CHANNEL_RESULTS)/4_cts.def: $(CHANNEL_BUILD)/cts/inputs.sum
 	rm -f $(CHANNEL_RESULTS)/4_* $(CHANNEL_RESULTS)/5_* $(CHANNEL_RESULTS)/6_*

@@ -42,35 +42,46 @@ foreach inst [$block getInsts] {
 # Core and die
 # ---------------------------------------------------------------------------
 
-# The core is square unless the preamble buffers, side by side with their
+# The core's height is the given number of rows. Its width holds the cells
+# at the utilization, unless the preamble buffers, side by side with their
 # halos and a 40 um channel on either side, need it wider.
 set utilization $::env(PARTITION_UTILIZATION)
+set rows        $::env(PARTITION_ROWS)
 set halo        $::env(MACRO_HALO)
 set site_width  0.48
 set row_height  3.78
-set margin      4.80
+set margin_x    4.80
+set margin_y    3.78
 
-# Placement adds tie cells and repair buffers, about 4% of the cell area in
+# Placement adds tie cells and repair buffers, about 4.5% of the cell area in
 # the first placements, so the outline allows for them and the placed design
 # lands on the target utilization.
 set placement_growth $::env(PLACEMENT_GROWTH)
 set cell_area  [expr {$cell_area * $placement_growth}]
 set core_area  [expr {($cell_area + $macro_area) / $utilization}]
 set min_width  [expr {$macro_row_width + 2 * $halo + 2 * 40.0}]
-set core_width [expr {max(sqrt($core_area), $min_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The width is made up on the much finer site grid, which keeps the
+# outline within a few hundred um2 of the target and the partition under
+# its area goal.
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {max($core_area / $core_height, $min_width)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+
+# The core's corner lies on the row grid, so the rows fill the core to its
+# north edge, where the calibration memory stands
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+                        [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "cell_area_um2      %12.1f" $cell_area]
 puts $report [format "macro_area_um2     %12.1f" $macro_area]
 puts $report [format "utilization        %12.2f" $utilization]
+puts $report [format "rows               %12d" $rows]
 puts $report [format "core_area_um2      %12.1f" [expr {$core_width * $core_height}]]
 puts $report [format "core_width_um      %12.2f" $core_width]
 puts $report [format "core_height_um     %12.2f" $core_height]
