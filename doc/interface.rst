@@ -264,6 +264,32 @@ The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
 The record queue holds four records. A finished record waits in the combiner
 until the queue has room, so no record is lost.
 
+4.5 Readback latency
+--------------------
+
+The partitions' read data reaches the decoder down the column as one 64-bit
+word. Each of four clk_div2 stages registers the word of the stage above,
+ORed with its own partition's ``cfg_rdata`` where that partition's
+``cfg_rvalid`` is high, and ``cfg_rvalid`` is chained alike. The decoder has
+one read in flight and only the addressed partition raises ``cfg_rvalid``, so
+the OR returns the addressed word, and a partition that is held in reset adds
+a word of 0. The table gives the clk_div2 cycles from a partition's
+``cfg_rvalid`` to the decoder; the response then leaves as before.
+
+.. table:: Readback latency by channel
+
+   =======  ================  ==========================
+   channel  stages passed     cycles more than channel 3
+   =======  ================  ==========================
+   0        4                 3
+   1        3                 2
+   2        2                 1
+   3        1                 0
+   =======  ================  ==========================
+
+``cfg_ready`` keeps its single register, on which the handshake of section
+2.1 counts. The chain's registers take the top's clk_div2 reset.
+
 5. Reset and mode behaviour at the ports
 ========================================
 

@@ -800,6 +800,13 @@ A tag record of 64 bits is 48 nibbles, 1.5 us on the outbound link. A reply of
 64 bits at ``R = 1`` and FM0 lasts 128 samples, 32 us, so eight slots give at
 most one record every 4 us.
 
+A READ's response leaves up to three clk_div2 cycles (24 ns) later than with
+a register for each partition, since the readback of channel 0 passes the
+whole column
+(interface, section 4.5). Against the 656 ns of a response on the outbound
+link and the rule below of one READ in flight, the read rate falls by under
+4% and the record rate is unchanged.
+
 The inbound link has no flow control, so the host keeps two rules
 (interface, section 4.1). A READ is sent only after the response to the
 previous READ has ended, which keeps one response at most in flight, and the

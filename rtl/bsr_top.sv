@@ -404,8 +404,6 @@ module bsr_top
   logic [3:0][9:0]   pre_i;
   logic [3:0][9:0]   pre_q;
   logic [3:0]        cfg_ready;
-  logic [3:0]        cfg_rvalid;
-  logic [3:0][63:0]  cfg_rdata;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
@@ -413,13 +411,11 @@ module bsr_top
       pre_valid  <= 4'h0;
       pre_last   <= 4'h0;
       cfg_ready  <= 4'h0;
-      cfg_rvalid <= 4'h0;
     end else begin
       slot_valid <= channel_slot_valid;
       pre_valid  <= channel_pre_valid;
       pre_last   <= channel_pre_last;
       cfg_ready  <= channel_cfg_ready;
-      cfg_rvalid <= channel_cfg_rvalid;
     end
   end
 
@@ -429,8 +425,41 @@ module bsr_top
     slot_q    <= channel_slot_q;
     pre_i     <= channel_pre_i;
     pre_q     <= channel_pre_q;
-    cfg_rdata <= channel_cfg_rdata;
   end
+
+  // ---------------------------------------------------------------------------
+  // Readback chain
+  // ---------------------------------------------------------------------------
+
+  // The readback runs down the column as one word, and each stage ORs in its
+  // own partition's cfg_rdata gated by its cfg_rvalid. Only the addressed
+  // partition raises cfg_rvalid and one read is in flight at a time, so the
+  // OR is exact. cfg_ready keeps its single register, which the handshake
+  // counts on.
+  logic [3:0][63:0] readback;
+  logic [3:0]       readback_valid;
+
+  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      readback       <= '0;
+      readback_valid <= 4'h0;
+    end else begin
+      readback[0]       <= channel_cfg_rvalid[0] ? channel_cfg_rdata[0] : 64'd0;
+      readback_valid[0] <= channel_cfg_rvalid[0];
+      for (int a = 1; a < 4; a++) begin
+        readback[a]       <= readback[a - 1] | (channel_cfg_rvalid[a] ? channel_cfg_rdata[a] : 64'd0);
+        readback_valid[a] <= readback_valid[a - 1] | channel_cfg_rvalid[a];
+      end
+    end
+  end
+
+  // The decoder selects the addressed partition's lane, so every lane
+  // carries the chain's last stage.
+  logic [3:0]       cfg_rvalid;
+  logic [3:0][63:0] cfg_rdata;
+
+  assign cfg_rvalid = {4{readback_valid[3]}};
+  assign cfg_rdata  = {4{readback[3]}};
 
   // ---------------------------------------------------------------------------
   // Combiner

@@ -37,19 +37,27 @@ export CORNERS = slow fast
 # ---------------------------------------------------------------------------
 
 # The outline follows from the partition abstract, the top's cell area and
-# the pads, so it is computed before initialization.
+# the pads, so it is computed before initialization. Above 0.60 the repaired
+# cells outgrow the east strip and the placer moves them across the column,
+# so the channels overflow.
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
-export TOP_UTILIZATION    = 0.40
+export TOP_UTILIZATION    = 0.60
 export PARTITION_CHANNEL  = 50.0
 export CORE_EDGE_MARGIN   = 40.0
 export WEST_STRIP_MIN     = 60.0
 export EAST_STRIP_MIN     = 120.0
 
-# Bond pad 70, seal ring offset 70, I/O cell 180 and core ring 30 um
+# Ring inset from the die edge: bond pad, gap to the die edge, I/O cell and
+# core ring. The kit's seal ring ends 36.4 um inside the die edge. The pad
+# opening lies 2.135 um inside the bond pad's metal and is kept 25 um from
+# the seal ring, the kit's recommended space for wire bonding (Pad.dR), so
+# the bond pad starts 59.265 um in, taken up to the 1 um I/O site. The
+# core ring takes 2 um of clearance to the pad cells, two 8 um rings and
+# the 2 um TopMetal2 spacing (TM2.b).
 export IO_BONDPAD_SIZE    = 70
-export IO_SEALRING_OFFSET = 70
+export IO_SEALRING_OFFSET = 60
 export IO_LENGTH          = 180
-export IO_CORE_GAP        = 30
+export IO_CORE_GAP        = 20
 
 # Partitions and pad ring in the floorplan step. The units get no placement
 # regions: the placer kept every other cell out of a region's box, so the
@@ -87,7 +95,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 export PLACE_DENSITY       = 0.60
 export TNS_END_PERCENT     = 100
-export HOLD_SLACK_MARGIN   = 0.1
+# The delays that the closing ECO puts ahead of partition clock pins cost
+# the pad inputs into the partitions up to 0.18 ns of hold slack
+export HOLD_SLACK_MARGIN   = 0.15
 export SETUP_SLACK_MARGIN  = 0.05
 export SKIP_REPORT_METRICS = 1
 

@@ -90,15 +90,20 @@ set clocks {clk_core clk_div2 clk_div4}
 # target for the others.
 #
 # The target is the latest tree, and no earlier than the partition pins
-# plus the top lead. A partition's own tree takes 1.1 to 1.25 ns at the
-# slow corner, so the top registers must end at least 0.72 ns after the
-# pins for the pairs across a partition edge to keep within 0.6 ns, and
-# the top's limit of 3.5 ns leaves little above that. The lead of 0.62 ns
-# here gave 0.65 to 0.82 ns on the routed chip, whose extraction is
-# slower than this estimate on the top trees. The clk_core tree is mostly
-# delay cells, which came out 0.15 ns later against the other two trees
-# after routing, so its target is lower.
-set top_lead  0.95
+# plus the top lead. The flat partition's own tree takes 1.65 to 1.96 ns at
+# the slow corner from its pins, behind its trunks and the trees of its
+# clock gates, so the top registers must end at least 1.3 ns after the pins
+# for the pairs across a partition edge to keep within 0.6 ns, and the
+# top's limit of 3.5 ns leaves little above that. This estimate puts the
+# pins about 0.35 ns later than the routed chip and the top registers
+# about 0.1 ns later, so a lead of 0.95 ns gave 1.06 to 1.33 ns after
+# routing and one of 1.25 ns 1.39 to 1.65 ns, 0.009 ns past the limit on
+# one register; 1.2 ns missed it by 0.037 ns on another build. The lead is
+# 1.15 ns, and the registers that launch into the partitions are delayed
+# on their own below. The clk_core tree is mostly delay
+# cells, which came out 0.15 ns later against the other two trees after
+# routing, so its target is lower.
+set top_lead  1.15
 set core_lead  0.0
 set pins   [get_pins {u_channel_*/clk_core u_channel_*/clk_div2 u_channel_*/clk_div4}]
 set target [expr {[::mean_of_pins $pins] + $top_lead}]
@@ -147,6 +152,45 @@ foreach clock {clk_div2 clk_div4} {
   }
   puts "Top registers of $clock: [dict size $early] early leaves delayed"
 }
+# The top registers that launch into the partitions pair with partition
+# registers up to 0.3 ns later than the partition's mean, behind its clock
+# gates, and the pairs across the edge came out at 0.60 to 0.63 ns on the
+# routed chip with the top's latest register at 3.54 ns. Those launching
+# registers, where they lie before the top tree's mean plus 0.05 ns, get a
+# buffer ahead of their clock pins, leaf by leaf, which takes them about
+# 0.1 ns later while the rest of the tree, and its latest register, stay.
+set inputs {}
+foreach pin [get_pins u_channel_*/*] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[string match {u_channel_*/clk_*} [get_full_name $pin]]} continue
+  lappend inputs $pin
+}
+set launch [dict create]
+foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+  if {[catch {get_full_name [get_property $start instance]} inst]} continue
+  set clock_pin [get_pins -quiet $inst/CLK]
+  if {[llength $clock_pin]} {
+    dict set launch $inst $clock_pin
+  }
+}
+foreach clock $clocks {
+  set sinks [::top_sinks $clock]
+  set mean  [::mean_of_pins $sinks]
+  set late  [dict create]
+  foreach pin $sinks {
+    set inst [get_full_name [get_property $pin instance]]
+    if {[dict exists $launch $inst] && [::mean_arrival $pin] < $mean + 0.05} {
+      dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net pins} $late {
+    set first [lindex $pins 0]
+    ::insert_delay sg13g2_buf_4 {} $pins \
+      [::pin_location [get_full_name [get_property $first instance]] [get_name [get_property $first liberty_port]]]
+  }
+  puts "Top registers of $clock: [dict size $late] leaves into the partitions delayed"
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -175,8 +219,12 @@ proc ::swap_root {clock master} {
   estimate_parasitics -placement
   return $old
 }
+# After routing, the clk_div2 pins came out 0.04 to 0.06 ns later against
+# the other two than this estimate put them (0.106 ns across the twelve
+# pins, against the limit of 0.1), so the trim counts them that much later.
+set ::pin_bias {clk_core 0.0 clk_div2 0.04 clk_div4 0.0}
 proc ::pin_means {clocks} {
-  lmap clock $clocks {::mean_of_pins [get_pins u_channel_*/$clock]}
+  lmap clock $clocks {expr {[::mean_of_pins [get_pins u_channel_*/$clock]] + [dict get $::pin_bias $clock]}}
 }
 proc ::pin_spread {clocks} {
   set means [::pin_means $clocks]

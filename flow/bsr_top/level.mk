@@ -115,7 +115,7 @@ $(TOP_RESULTS)/2_floorplan.def: $(TOP_BUILD)/floorplan/inputs.sum
 place-bsr_top: $(TOP_BUILD)/place/timing_slow.rpt
 
 $(TOP_BUILD)/place/inputs.sum: $(TOP_RESULTS)/2_floorplan.def FORCE
-	$(call update_sum,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) flow/bsr_top/scan_stitch.tcl flow/bsr_top/pad_buffers.tcl)
+	$(call update_sum,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) flow/bsr_top/scan_stitch.tcl flow/bsr_top/clock_gen_place.tcl flow/bsr_top/pad_buffers.tcl)
 
 $(TOP_RESULTS)/3_place.def: $(TOP_BUILD)/place/inputs.sum
 	rm -f $(TOP_RESULTS)/3_* $(TOP_BUILD)/cts/inputs.sum

@@ -53,8 +53,16 @@ set utilization $::env(TOP_UTILIZATION)
 set channel     $::env(PARTITION_CHANNEL)
 set edge_margin $::env(CORE_EDGE_MARGIN)
 
-# The column of four partitions sets the height
-set core_height [expr {4 * $partition_height + 3 * $channel + 2 * $edge_margin}]
+# The column of four partitions or the taller of the west and east pad rows
+# sets the height. A pad row between the corner cells reaches 30 um past
+# the core at either end.
+set ring_inset  [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) + $::env(IO_CORE_GAP)}]
+set row_margin  [expr {2 * $::env(IO_CORE_GAP)}]
+set column_height [expr {4 * $partition_height + 3 * $channel + 2 * $edge_margin}]
+set core_height $column_height
+foreach edge {west east} {
+  set core_height [expr {max($core_height, [pad_edge_length [dict get $::pad_plan $edge]] - $row_margin)}]
+}
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # The strips hold the top's cells at the planned utilization, the ADC
@@ -66,16 +74,8 @@ set east_strip [expr {max($::env(EAST_STRIP_MIN), $east_area / $utilization / $c
 set core_width [expr {$west_strip + $partition_width + $east_strip}]
 
 # The north and south pads must fit between the corner cells
-set ring_inset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) + $::env(IO_CORE_GAP)}]
-set row_margin [expr {2 * $::env(IO_CORE_GAP)}]
 foreach edge {north south} {
   set core_width [expr {max($core_width, [pad_edge_length [dict get $::pad_plan $edge]] - $row_margin)}]
-}
-foreach edge {west east} {
-  set needed [expr {[pad_edge_length [dict get $::pad_plan $edge]] - $row_margin}]
-  if {$needed > $core_height} {
-    error "the $edge pads need [format %.1f $needed] um of core height, the partitions give [format %.1f $core_height]"
-  }
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set east_strip [expr {$core_width - $west_strip - $partition_width}]
@@ -97,6 +97,7 @@ set ::env(BSR_WEST_STRIP) $west_strip
 
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "partition_um       %9.2f x %.2f" $partition_width $partition_height]
+puts $report [format "column_um          %12.2f" $column_height]
 puts $report [format "top_cell_area_um2  %12.1f" $top_area]
 puts $report [format "west_cell_area_um2 %12.1f" $west_area]
 puts $report [format "utilization        %12.2f" $utilization]

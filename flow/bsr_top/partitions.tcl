@@ -24,11 +24,21 @@ if {[llength $partitions] != 4} {
   error "expected four antenna_channel instances, found [llength $partitions]"
 }
 
-# The column stands beside the west strip, u_channel_0 at the north. Each
-# partition is rounded upwards, so no channel grows beyond its width.
+# The column stands beside the west strip, u_channel_0 at the north, and is
+# centred in the core height, which the pad rows can make taller than the
+# column. Each partition is rounded upwards, so no channel grows beyond its
+# width.
 set x [expr {[$core xMin] + round($::env(BSR_WEST_STRIP) * $dbu)}]
 set x [expr {($x / $grid) * $grid}]
-set top [expr {[$core yMax] - $margin}]
+set column [expr {3 * $channel}]
+foreach inst $partitions {
+  set column [expr {$column + [[$inst getMaster] getHeight]}]
+}
+set spare [expr {[$core dy] - 2 * $margin - $column}]
+if {$spare < 0} {
+  error "the core is [expr {-$spare / $dbu}] um too short for the partitions' column"
+}
+set top [expr {[$core yMax] - $margin - (($spare / 2) / $grid) * $grid}]
 foreach inst $partitions {
   set height [[$inst getMaster] getHeight]
   set y [expr {$top - $height}]

@@ -20,20 +20,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------------
 
-# The core ring sits in the 30 um between the core and the pad cells and
+# The core ring sits in the 20 um between the core and the pad cells and
 # takes its supply from the pads' core rails. The rails drop from TopMetal1
 # straps, which run upright in the strips and channels and stop at the
 # partitions. TopMetal2 straps cross the whole core, partitions included.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 \
-  -core_offsets 4.0 -connect_to_pads
+# The ring holds only TopMetal1 and TopMetal2, which no standard cell uses,
+# so it starts at the core's edge. Its two nets keep the TopMetal2 spacing.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 \
+  -core_offsets 0.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 50.40 -offset 20.00 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 50.40 -offset 20.00 -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails to TopMetal1 are four cuts wide. Stacks as wide
+# as the 6 um straps closed Metal2 to Metal5 under every strap, about a
+# quarter of the vertical tracks in the strips.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------------------

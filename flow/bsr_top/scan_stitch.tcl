@@ -2,6 +2,10 @@
 # scan_stitch.tcl : top chains stitched by location, partition chains to pads
 # ---------------------------------------------------------------------------
 
+# The clock generator takes its place first, so that its flops are stitched
+# where they end up
+source [file join [file dirname [info script]] clock_gen_place.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
