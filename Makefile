@@ -33,14 +33,16 @@ endef
 flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(1))
 
 # The ECO measures on the extraction that sign-off makes, and places and
-# routes with the level's own flow settings
+# routes with the level's own flow settings. A level may give the ECO a
+# hold margin of its own (ECO_HOLD_SLACK_MARGIN), since the flow's margin
+# allows for estimated parasitics that the ECO no longer reads.
 # $(call eco_settings,CONFIG)
 eco_settings = RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   FILL_CELLS="$(call flow_setting,$(1),FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,$(1),MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call flow_setting,$(1),MAX_ROUTING_LAYER) \
   SETUP_SLACK_MARGIN=$(call flow_setting,$(1),SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(call flow_setting,$(1),HOLD_SLACK_MARGIN)
+  HOLD_SLACK_MARGIN=$(or $(call flow_setting,$(1),ECO_HOLD_SLACK_MARGIN),$(call flow_setting,$(1),HOLD_SLACK_MARGIN))
 
 # ---------------------------------------------------------------------------
 # Levels

@@ -107,6 +107,44 @@ proc balance_pins {pins} {
   set middle [expr {$latest - $::pin_aim / 2.0}]
   puts [format "Partition clock pins: %.3f ns apart, latest %.3f ns" [pin_spread $arrivals] $latest]
 
+  # A clock whose pins all lie early gets one cell ahead of its trunk root,
+  # where a strong buffer on the trunk adds less than the smallest delay
+  # that a cell ahead of a single pin could (0.1 ns and more)
+  set block [ord::get_db_block]
+  foreach clock {clk_core clk_div2 clk_div4} {
+    set root [$block findInst ${clock}_trunk_root]
+    if {$root eq "NULL"} continue
+    set own [dict filter $arrivals key */$clock]
+    if {![dict size $own] || [tcl::mathfunc::max {*}[dict values $own]] >= $floor} continue
+    set pin [get_pins ${clock}_trunk_root/A]
+    set kept [$root isDoNotTouch]
+    $root setDoNotTouch 0
+    set instance [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+                    -location [pin_location $pin] -buffer_name eco_trunk_delay_ -net_name eco_trunk_net_]]
+    $root setDoNotTouch $kept
+    set best ""
+    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+      replace_cell [get_cells $instance] $cell
+      set trial [read_pin_arrivals [dict keys $own]]
+      set high [tcl::mathfunc::max {*}[dict values $trial]]
+      if {$high > $latest} continue
+      set distance [expr {abs($high - $middle)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $cell $distance $high]
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers [list [get_cells $instance]]
+      puts [format "  trunk of %-15s every delay cell would make it the latest" $clock]
+      continue
+    }
+    lassign $best cell distance high
+    replace_cell [get_cells $instance] $cell
+    lappend ::changes [list added $instance $cell [format "ahead of the %s trunk, latest pin %.3f ns" $clock $high]]
+    puts [format "  trunk of %-15s latest pin to %.3f ns with %s" $clock $high $cell]
+  }
+  set arrivals [read_pin_arrivals $pins]
+
   dict for {name arrival} $arrivals {
     if {$arrival >= $floor} {
       continue

@@ -14,13 +14,18 @@ set scan_period 40.0
 
 create_clock -name scan_clk -period $scan_period [get_ports {clk_core clk_div2 clk_div4}]
 
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
 # The top's trunks deliver the three clock pins up to 0.1 ns apart, which
 # in shift mode is skew inside scan_clk that the partition alone does not
-# see. It is carried here as an allowance on top of the specification's
-# 0.05 and 0.25 ns.
+# see. Each pin gets that range as source latency. A path launched and
+# captured from the same pin shares its latency, which the removal of
+# common clock path pessimism takes back, so only the paths between two
+# pins carry the allowance.
 set pin_skew 0.1
-set_clock_uncertainty -setup [expr {0.25 + $pin_skew}] [all_clocks]
-set_clock_uncertainty -hold  [expr {0.05 + $pin_skew}] [all_clocks]
+set_clock_latency -source -early 0.0        [get_ports {clk_core clk_div2 clk_div4}]
+set_clock_latency -source -late  $pin_skew  [get_ports {clk_core clk_div2 clk_div4}]
 
 # ---------------------------------------------------------------------------
 # Variation

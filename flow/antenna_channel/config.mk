@@ -47,7 +47,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # margins) and the width then gives the utilization.
 export PARTITION_UTILIZATION = 0.64
 export PARTITION_ROWS        = 214
-export PLACEMENT_GROWTH      = 1.045
+# Growth of the cell area from synthesis to the routed partition. At 1.045
+# the routed partition came to 66.04% against the check's 66% at most; 1.051
+# keeps the die within its goal of 1,037,347 um2.
+export PLACEMENT_GROWTH      = 1.051
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
 
 # Scan flops go in before the power grid is built
@@ -79,6 +82,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY       = 0.62
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
+# The closing ECO reads the extraction, with the capacitance scaled 12% at
+# either corner, so it keeps a smaller margin. At the flow's 0.1 ns it put
+# 576 hold cells into the shift paths for one miss of 0.002 ns, and took
+# the routed partition past its utilization.
+export ECO_HOLD_SLACK_MARGIN = 0.04
 export SETUP_SLACK_MARGIN  = 0.05
 
 # Chains are stitched by location once the cells have their places

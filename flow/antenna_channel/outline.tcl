@@ -53,9 +53,10 @@ set row_height  3.78
 set margin_x    4.80
 set margin_y    3.78
 
-# Placement adds tie cells and repair buffers, about 4.5% of the cell area in
-# the first placements, so the outline allows for them and the placed design
-# lands on the target utilization.
+# Placement adds tie cells and repair buffers, and the clock trunks, the
+# trees and the closing ECO's hold cells come on top, about 5% of the cell
+# area in all on the flat outline, so the outline allows for them and the
+# routed design stays within the utilization check.
 set placement_growth $::env(PLACEMENT_GROWTH)
 set cell_area  [expr {$cell_area * $placement_growth}]
 set core_area  [expr {($cell_area + $macro_area) / $utilization}]

@@ -30,6 +30,14 @@ if {[llength $partitions] != 4} {
 # width.
 set x [expr {[$core xMin] + round($::env(BSR_WEST_STRIP) * $dbu)}]
 set x [expr {($x / $grid) * $grid}]
+
+# The channels are taken down to the grid here, so that the column is
+# measured as it is built and centred: rounding each partition upwards
+# instead left the channels 2.96 um short and put the difference of all
+# three into the margin below the column (53.76 um against 50). The half
+# of the spare height above the column is rounded up, since each partition
+# then moves up to the grid.
+set channel [expr {($channel / $grid) * $grid}]
 set column [expr {3 * $channel}]
 foreach inst $partitions {
   set column [expr {$column + [[$inst getMaster] getHeight]}]
@@ -38,7 +46,7 @@ set spare [expr {[$core dy] - 2 * $margin - $column}]
 if {$spare < 0} {
   error "the core is [expr {-$spare / $dbu}] um too short for the partitions' column"
 }
-set top [expr {[$core yMax] - $margin - (($spare / 2) / $grid) * $grid}]
+set top [expr {[$core yMax] - $margin - (($spare / 2 + $grid - 1) / $grid) * $grid}]
 foreach inst $partitions {
   set height [[$inst getMaster] getHeight]
   set y [expr {$top - $height}]
