@@ -13,8 +13,9 @@ The plan was reviewed before design work by working concrete cases through
 the requirements and the plan. Each finding is listed with the case that
 fails, its severity, the fix, and the test or run that covers it. Findings
 DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
-second reading of the plan and by the replay testbench, and DR-17 to DR-19 in
-the review of the plan revised from the measured chip. A check that does not
+second reading of the plan and by the replay testbench, DR-17 to DR-19 in
+the review of the plan revised from the measured chip, and DR-20 and DR-21
+in the review of its flat partition outline. A check that does not
 exist yet is marked as open.
 
 .. table:: Review findings
@@ -120,4 +121,17 @@ exist yet is marked as open.
                       plan's partition height was an estimate that                                                in runs/chip_ring_inset.rst. The die stays
                       should follow the built ring.                                                               open (signoff/pending key
                                                                                                                   bsr_top:goals:die_area_um2).
+   DR-20   serious    Die and floor. The floor was quoted at 9.3    Floor restated at the built 330 um ring: the  runs/chip_flat_partition.rst: the routed
+                      and at 9.1 mm2 for rings of 330 and 310 um;   pad row sets a core 3,500.28 um tall, and     chip on the 330 um ring, die 2250.24 x
+                      310 um breaks the kit's recommended rule      the partition's height keeps the column       4165.56 um (9.37 mm2), core 3,500.28 um tall
+                      Pad.dR at every pad, and a core taller than   within it.                                    as the pad row needs; the kit's DRC in the
+                      the pad row needs wastes about 0.07 mm2.                                                    full sign-off run; floor in doc/plan.rst
+                                                                                                                  section 7. The die stays open against 7 mm2
+                                                                                                                  (signoff/pending key
+                                                                                                                  bsr_top:goals:die_area_um2).
+   DR-21   minor      Outline utilization. 1,236.48 x 835.38 um is  The partition takes 214 rows (808.92 um of    make check-floorplan-antenna_channel
+                      1,032,931 um2, so the partition fills         core) from the column and the pad row, and    (placed, 64.0%) and make check-channels
+                      64.27%, and the column is 48 um shorter than  its width from 64%.                           (routed partition and placed chip, channels
+                      the pad row.                                                                                and margins within 50 um) on the layout of
+                                                                                                                  runs/chip_flat_partition.rst.
    ======  =========  ============================================  ============================================  ============================================

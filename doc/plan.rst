@@ -639,8 +639,8 @@ The die is about twice as tall as wide. The four partitions stand in one
 column, channel 0 at the north, with 50 um channels between them. The ADC
 receiver fills a narrow west strip, each ``adc_lane`` beside its own pads and
 partition, with its FIFO bank next to that partition's ``smp_*`` pins. The
-east strip holds the clock generator and the combiner at mid-height and the
-host link beside the host pads. Top signals route on Metal1 to Metal5 and
+east strip holds the combiner at mid-height, the host link beside the host
+pads, and the clock generator at its south end beside the ref_clk pad. Top signals route on Metal1 to Metal5 and
 cross between partitions only through the channels.
 
 Inside a partition the data flows west to east. The calibration memory lies
@@ -649,29 +649,41 @@ lie side by side along the south edge, mirrored so their pins face north. The
 conditioning and the mixer lanes sit west, the decimators and the tracker
 east between the macros.
 
-The die area follows from the measured areas. The partitions' outlines at
-64% take 4.15 mm2 whatever their aspect, the top's own cells (693,360 um2 on
-the routed chip) take 1.16 mm2 at the highest top density that routed (60%),
-and the three channels 0.15 to 0.19 mm2. The west pad row sets the core
-height to at least 3.57 mm, and the ring at the kit's smallest inset adds
-330 um on every side. The table gives the floor that this leaves.
+The die area follows from the measured areas and the built ring. The west
+pad row (3,540 um with its I/O fillers) needs a core 3,500.28 um tall
+(926 rows) inside the ring, whose inset is 330 um by the kit's recommended
+rule Pad.dR (runs/chip_ring_inset.rst). The column of four partitions,
+three channels and two 40 um margins must fit in that height, which caps a
+partition at 817.57 um; the partition takes 214 rows of core (816.48 um
+with its margins) and 1269.60 um of width at 64%, within its area goal.
+The top's own cells (636,310 um2 at synthesis with the scan flops counted,
+90,468 um2 of them in the ADC receiver) fill the west strip at its minimum
+of 60 um and an east strip of 260.16 um at 60%, the highest top density
+that routed (runs/chip_dataflow.rst section 4). The table gives the floor
+that this leaves, measured on the layout of runs/chip_flat_partition.rst.
 
-.. table:: Die area floor from the measured areas
+.. table:: Die area floor from the measured areas and the built ring
 
-   ============================================  ===============
+   ============================================  =====================
    item                                          value
-   ============================================  ===============
-   partitions, four outlines at 64%              4.15 mm2
-   top cells at 60%                              1.16 mm2
-   channels, wide partition outline              0.19 mm2
-   core, 3.57 mm tall                            1.54 x 3.57 mm
-   die, ring inset 330 um                        2.20 x 4.23 mm
-   die area                                      9.3 mm2
-   ============================================  ===============
+   ============================================  =====================
+   core height, west pad row                     3,500.28 um
+   partition, 214 rows at 64%                    1269.60 x 816.48 um
+   west strip, minimum                           60.00 um
+   east strip, top cells at 60%                  260.16 um
+   core                                          1589.76 x 3500.28 um
+   die, ring inset 330 um                        2250.24 x 4165.56 um
+   die area                                      9.37 mm2
+   ============================================  =====================
 
-A 7 mm2 die under the same ring leaves 3.6 mm2 of core, less than the four
-partitions alone. The best routed die is 9.63 mm2 (runs/chip_dataflow.rst),
-and the design's is 10.49 mm2.
+The built die of runs/chip_flat_partition.rst is this floor. The earlier
+estimate of about 9.3 mm2 took the top's cells at their routed area and a
+core 3.57 mm tall with a 330 um ring; against it the core is 0.07 mm
+shorter and the east strip wider by the cells that the scan flops add. A
+smaller die needs a top density above 60%, where the channels overflowed
+(65%: 250 tracks), or partitions denser than 64%. A 7 mm2 die under the
+same ring leaves 3.6 mm2 of core, less than the four partitions alone.
+Release 1.1's die was 10.49 mm2.
 
 The partition grid uses Metal5 and TopMetal1 straps, with Metal5 crossing the
 SRAM supply pins on Metal4 and the partition's supply pins on TopMetal1. The
@@ -682,35 +694,42 @@ The static IR drop limit of 3% per rail is shared as 1.0% in the partition and
 8. Clock distribution
 =====================
 
-The generator sits at mid-height in the east strip. Three matched trunks run
-north and south from it and are tapped at equal latency at each partition's
-clock pins and at the top's local trees. As built, each trunk is an H-tree
-of sg13g2_inv_16 cells about 600 um apart, placed from the partition pins
-by its own script ahead of the tree builder, in three lanes just outside the
-partitions' halo. Each clock mux drives its trunk and a root buffer of the
-top registers' tree, which the tree builder makes alone and which is delayed
-to end 0.95 ns after the partition pins. The ADC FIFO read side hangs on the
-top tree of clk_div4, since that tree meets its limit, so the separate west
-branch of the first plan is not built. The falling-edge ADC capture flops
-get a tree of their own. The last column gives the routed chip of
-runs/chip_fifth_route.rst.
+The generator sits at the south end of the east strip, beside the ref_clk
+pad. Three matched trunks run north from it and are tapped at equal latency
+at each partition's clock pins and at the top's local trees. As built, each
+trunk is an H-tree of sg13g2_inv_16 cells about 600 um apart, placed from
+the partition pins by its own script ahead of the tree builder, in three
+lanes just outside the partitions' halo. Each clock mux drives its trunk and
+a root buffer of the top registers' tree, which the tree builder makes alone
+and which is delayed to end 1.15 ns after the partition pins in the
+builder's estimate; the top registers that launch into the partitions get a
+delay of their own. Inside the partition each clock has a trunk of its own
+from its pin to four quadrant taps, with local trees under the taps. The
+ADC FIFO read side hangs on the top tree of clk_div4, since that tree meets
+its limit, so the separate west branch of the first plan is not built. The
+falling-edge ADC capture flops get a tree of their own. The last column
+gives the routed chip of runs/chip_flat_partition.rst.
 
 .. table:: Clock budget at the slow corner
 
    ===============================================  =================  =========================  ======================
    figure                                           specification      plan                       built
    ===============================================  =================  =========================  ======================
-   ref_clk pad to generator outputs                 none               1.8 ns                     0.9 ns
-   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     2.90 to 3.04 ns
-   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.3 ns, partition tree     3.16 to 3.35 ns, trees
-                                                                       1.0 ns                     1.17 to 1.33 ns
+   ref_clk pad to partition clock pins              none               2.0 to 2.6 ns              1.84 to 1.91 ns
+   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     up to 3.46 ns
+   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.2 to 3.8 ns, partition   3.39 to 3.59 ns, trees
+                                                                       tree 1.2 ns                1.52 to 1.71 ns
    arrival at a partition's three clock pins        none               equal within 0.1 ns        twelve pins within
-                                                                                                  0.056 ns (0.042 fast)
-   partition's three trees                          none               equal within 0.1 ns        within 0.14 ns
-   skew within a domain                             0.6 ns             0.6 ns across both levels  0.40 ns, adc_clk 0.32
-   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.14 ns
+                                                                                                  0.070 ns (0.051 fast)
+   partition's three trees                          none               equal within 0.1 ns        means within 0.08 ns
+   skew within a domain                             0.6 ns             0.6 ns across both levels  0.40 ns, adc_clk 0.40
+   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.29 ns
    crossing pair
    ===============================================  =================  =========================  ======================
+
+The partition trees miss the plan's 1.2 ns: the clk_div2 registers behind
+the partition's clock gates take 1.0 to 1.3 ns below their taps, and the
+other clocks are matched to them (runs/chip_flat_partition.rst section 2).
 
 Skew figures are arrival differences at each corner without derates. The 5%
 OCV on the paths that do not share a clock branch (about 2 ns each side) costs
