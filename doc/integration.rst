@@ -34,16 +34,17 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,091.84 x 5,012.28 um (10.49 mm2)    runs/chip_fifth_route.rst section 1
-   pad ring, each side             350 um                                runs/chip_second_route.rst section 5
-   partition outline               1,016.16 x 1,018.86 um                runs/chip_second_route.rst section 5
-   channels between partitions     49.62 um                              make check-channels
-   standard cells, final netlist   38,650                                runs/chip_fifth_route.rst section 1
-   signal wire                     3,389,140 um on Metal2 to Metal5      runs/chip_fifth_route.rst section 1
+   die                             2,250.24 x 4,165.56 um (9.37 mm2)     runs/chip_flat_partition.rst section 1
+   pad ring, each side             330 um                                runs/chip_ring_inset.rst section 2
+   partition outline               1,269.60 x 816.48 um                  runs/chip_flat_partition.rst section 1
+   channels between partitions     47.04 um                              make check-channels
+   standard cells, final netlist   40,767                                runs/chip_flat_partition.rst build
+   signal wire                     3,608,017 um on Metal2 to Metal5      runs/chip_flat_partition.rst section 1
    ==============================  ====================================  ======================================
 
-The ring width is the bond pad (70 um), the seal ring offset (70 um), the
-I/O cell (180 um) and the gap to the core ring (30 um). The core supply VDD
+The ring width is the bond pad (70 um), its distance from the die edge
+(60 um, the kit's recommended rule Pad.dR against the seal ring), the I/O
+cell (180 um) and the gap to the core ring (20 um). The core supply VDD
 is 1.2 V nominal. Timing is signed off at 1.08 V and 125 C (slow), 1.20 V
 and 25 C (typical) and 1.32 V and -40 C (fast), with the kit's I/O library
 at an IOVDD of 3.0, 3.3 and 3.6 V in the same corners.
@@ -203,7 +204,8 @@ beyond the clock uncertainty (0.25 ns for setup, 0.05 ns for hold) and the
 2.2 Generated clocks
 --------------------
 
-The generator ``u_clock_gen`` sits at mid-height in the east strip. A 2-bit
+The generator ``u_clock_gen`` sits at the south end of the east strip, beside
+the ref_clk pad, where a script sets it after global placement. A 2-bit
 counter on ref_clk and three decode flops make the divided clocks, and the
 clk_core branch passes a delay cell (``sg13g2_dlygate4sd1_1``) matched to
 the decode flops' clock-to-output, so that the four clocks leave the
@@ -237,27 +239,29 @@ divided by 1.
 
 Insertion is counted from each clock's own pad without derates, on the
 parasitics that sign-off extracts (``make clock-tree-bsr_top`` on the chip of
-runs/chip_fifth_route.rst). The clk_core family is clk_core, clk_div2 and
+runs/chip_flat_partition.rst). The clk_core family is clk_core, clk_div2 and
 clk_div4. Matched trunks of sg13g2_inv_16 reach the twelve partition clock
-pins, and the top registers' trees end about 0.95 ns after the pins. The
-generator's own registers sit at the root of clk_core and start at 0.49 ns
-(slow).
+pins (1.84 to 1.91 ns, slow), and inside each partition a trunk of each
+clock runs from its pin to four quadrant taps; the partition's trees take
+1.52 to 1.71 ns. The top registers' trees end 1.3 to 1.6 ns after the pins.
+The generator's own registers sit at the root of clk_core and start at
+0.46 ns (slow).
 
 .. table:: Clock insertion from the pad (ns)
 
    =================  ======================  ============  ============  ============  =====
    clock              sinks                   slow          typical       fast          limit
    =================  ======================  ============  ============  ============  =====
-   clk_core           top registers           0.49 to 2.99  0.32 to 1.88  0.22 to 1.25  3.5
-   clk_div2           top registers           2.90 to 2.98  1.89 to 1.94  1.31 to 1.36  3.5
-   clk_div4           top registers           2.93 to 3.04  1.91 to 1.97  1.32 to 1.36  3.5
-   clk_core family    partition registers     3.16 to 3.35  2.06 to 2.21  1.43 to 1.56  5.9
-   clk_div2           partition SRAMs         3.15 to 3.28  2.06 to 2.14  1.43 to 1.49  5.9
-   clk_core family    twelve partition pins,  0.056         0.036         0.042         0.1
+   clk_core           top registers           0.46 to 3.26  0.30 to 2.07  0.20 to 1.39  3.5
+   clk_div2           top registers           3.14 to 3.36  2.07 to 2.21  1.44 to 1.55  3.5
+   clk_div4           top registers           3.20 to 3.46  2.07 to 2.23  1.42 to 1.53  3.5
+   clk_core family    partition registers     3.39 to 3.59  2.22 to 2.35  1.56 to 1.67  5.9
+   clk_div2           partition SRAMs         3.39 to 3.53  2.21 to 2.31  1.55 to 1.63  5.9
+   clk_core family    twelve partition pins,  0.070         0.058         0.051         0.1
                       spread
-   adc_clk            top registers           2.51 to 2.84  1.63 to 1.77  1.11 to 1.17  none
-   host_clk           top registers           2.63 to 2.64  1.62 to 1.63  1.05 to 1.06  none
-   tx_clk             pad pin                 5.24          3.25          2.30          none
+   adc_clk            top registers           2.60 to 3.03  1.67 to 1.91  1.10 to 1.28  none
+   host_clk           top registers           2.94 to 2.95  1.83 to 1.84  1.20 to 1.21  none
+   tx_clk             pad pin                 5.21          3.23          2.29          none
    =================  ======================  ============  ============  ============  =====
 
 Skew is the capture less the launch latency over register pairs joined by
@@ -270,12 +274,12 @@ are given below.
    ===============================  ========  ========  ========  =====
    domain or crossing               slow      typical   fast      limit
    ===============================  ========  ========  ========  =====
-   clk_core                         0.320     0.308     0.285     0.6
-   clk_div2                         -0.399    0.256     -0.193    0.6
-   clk_div4                         0.339     0.265     0.226     0.6
-   crossings among the three        0.136     0.110     -0.092    0.6
-   host_clk                         -0.006    0.007     0.008     0.6
-   adc_clk, fall to rise capture    0.317     0.133     0.061     0.6
+   clk_core                         0.284     0.265     0.261     0.6
+   clk_div2                         -0.362    -0.216    -0.180    0.6
+   clk_div4                         0.233     0.180     0.171     0.6
+   crossings among the three        0.293     0.214     0.195     0.6
+   host_clk                         -0.011    0.008     0.009     0.6
+   adc_clk, fall to rise capture    0.401     0.224     0.175     0.6
    ===============================  ========  ========  ========  =====
 
 The adc_clk input pad's falling edge takes about 0.55 ns longer than its
@@ -377,27 +381,27 @@ inputs, and scan_out is strobed by no receiver, so their budgets are
 nominal.
 
 The worst sign-off slack of each mode and corner on the routed chip of
-runs/chip_fifth_route.rst is given below.
+runs/chip_flat_partition.rst is given below.
 
-.. table:: Sign-off slack, fifth routed chip (ns)
+.. table:: Sign-off slack, chip on the flat partition (ns)
 
    =====  ========  ========  ========
    mode   corner    setup     hold
    =====  ========  ========  ========
-   func   slow      +0.509    +0.319
-   func   typical   +2.011    +0.185
-   func   fast      +2.883    +0.105
-   shift  slow      +1.875    +0.116
-   shift  typical   +2.649    +0.134
-   shift  fast      +3.061    +0.105
+   func   slow      +0.241    +0.299
+   func   typical   +1.782    +0.195
+   func   fast      +2.725    +0.143
+   shift  slow      +2.237    +0.117
+   shift  typical   +2.845    +0.172
+   shift  fast      +3.163    +0.143
    =====  ========  ========  ========
 
 The worst functional setup path is scan_in[6] into ``u_channel_3`` at its
-nominal budget, and the worst hold path is the generator's counter into its
-clk_div4 flop (``u_clock_gen.div4_q``) at the fast corner. In shift mode
-the worst setup path is adc_data[0] into a falling-edge capture flop. Flat
-timing of both levels meets setup by +0.491 ns and hold by +0.033 ns in
-both modes (make flat-timing-bsr_top). The host outputs leave the following margins.
+nominal budget, and the worst hold paths run between the host link's
+record entries at the fast corner. In shift mode the worst setup path is
+adc_data[1] into a falling-edge capture flop. Flat timing of both levels is
+met by make flat-timing-bsr_top, with setup +0.281 ns (functional, slow)
+and hold +0.100 ns (both modes, fast). The host outputs leave the following margins.
 
 .. table:: Host outputs against tx_clk at the pins (ns)
 
@@ -572,7 +576,7 @@ figures are given below.
    ==================================  =====================================  ======================================
    figure                              value                                  source
    ==================================  =====================================  ======================================
-   chip power, workload                121.8 mW, each partition 23.0 mW       runs/chip_fifth_route.rst section 4
+   chip power, workload                126.3 mW, each partition 24.1 mW       runs/chip_flat_partition.rst section 6
    chip power, second routed chip      119.8 mW, of which 92.1 mW in the      runs/chip_second_route.rst section 4
                                        four partitions
    partition power, typical corner     23.04 mW (clock 3.86 mW, SRAMs         runs/antenna_channel_signoff.rst
@@ -581,18 +585,17 @@ figures are given below.
                                                                               section 5
    IOVDD power                         not measured
    peak supply current                 not measured
-   static IR drop, chip, VDD           0.42%, 5.0 mV (limit 2.0%)             runs/chip_fifth_route.rst section 4
-   static IR drop, chip, VSS           0.37%, 4.5 mV (limit 2.0%)             runs/chip_fifth_route.rst section 4
-   static IR drop, partition, VDD      0.040%, 0.47 mV (limit 1.0%)           runs/antenna_channel_signoff.rst
-                                                                              section 5
-   static IR drop, partition, VSS      0.028%, 0.34 mV (limit 1.0%)           runs/antenna_channel_signoff.rst
-                                                                              section 5
+   static IR drop, chip, VDD           1.11%, 13.3 mV (limit 2.0%)            runs/chip_flat_partition.rst section 6
+   static IR drop, chip, VSS           1.08%, 12.9 mV (limit 2.0%)            runs/chip_flat_partition.rst section 6
+   static IR drop, partition, VDD      0.04%, 0.44 mV (limit 1.0%)            runs/chip_flat_partition.rst section 6
+   static IR drop, partition, VSS      0.03%, 0.33 mV (limit 1.0%)            runs/chip_flat_partition.rst section 6
    dynamic IR drop                     not measured
    ==================================  =====================================  ======================================
 
-The drops of the two levels add to 0.46% on VDD against 3%. The
-partition's drop is taken with ideal supplies at the 20 pin shapes of each
-rail on TopMetal1. The activity comes from a simulation without cell
+The drops of the two levels add to 1.15% on VDD against 3%; the chip's
+share rose from 0.42% with the four-cut via stacks under the TopMetal1
+straps. The partition's drop is taken with ideal supplies at the 25 pin
+shapes of each rail on TopMetal1. The activity comes from a simulation without cell
 delays, so glitch power is left out. No simultaneous switching analysis of
 the output pads was run. An estimate from the kit's drive currents gives
 about 0.77 A with the 30 mA pads and 0.41 A with the 16 mA pads when the
@@ -670,28 +673,25 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-One miss stands open on the routed chip of runs/chip_fifth_route.rst, under
-the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
+One miss stands open on the routed chip of runs/chip_flat_partition.rst,
+under the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
 
 .. table:: Open misses
 
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         10.49 mm2                             7 mm2 (goal)            runs/chip_fifth_route.rst,
+   die area                         9.37 mm2                              7 mm2 (goal)            runs/chip_flat_partition.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst,
                                                                                                   runs/chip_dataflow.rst
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four
-partitions at 64% utilization and the pad ring. A partition outline that
-matches the west pad row gave 10.18 mm2, and the ring at the kit's smallest
-inset 10.21 mm2. The top's logic at 60% on that outline, with the readback
-chained down the column, routed at 9.63 mm2, but the wide partition's own
-clock trees (1.8 to 1.9 ns) leave no insertion window for the top
-registers. The floor from the measured areas is about 9.3 mm2 (design
-specification, section 7).
+partitions at 64% utilization, the top's cells at 60% and the pad ring at
+the kit's recommended inset. The built die is the floor that these leave
+(design specification, section 7). Release 1.1's die was 10.49 mm2, and
+the earlier attempts routed at 10.18, 10.21 and 9.63 mm2.
 
 In shift mode scan_out carries the chains' contents, and registers without
 a reset (such as the host link's record entries) hold their power-up state
@@ -702,12 +702,12 @@ The following items were not checked or stay open outside that table.
 
 - No constraint mode covers a capture cycle with ``test_mode`` high and
   ``scan_en`` low.
-- The partition's shift-mode constraints carry no allowance for the skew
-  among its three clock pins that the top delivers. With 0.1 ns of source
-  latency spread on the pins, shift hold at the fast corner reads -0.011 ns
-  on the ``smp_q`` inputs. On the chip the pins lie within 0.042 ns at the
-  fast corner, and flat timing across both levels reads +0.033 ns of shift
-  hold there.
+- The partition's shift-mode constraints carry the top's pin skew of
+  0.1 ns as a source latency range on scan_clk; the partition's own
+  sign-off covers it (shift hold +0.038 ns at the fast corner).
+- The partition's trees take 1.52 to 1.71 ns at the slow corner against
+  the plan's 1.2 ns; the chip's insertion and skew limits are met with them
+  (runs/chip_flat_partition.rst section 2).
 - The separate west clock branch to the ADC FIFO (design review DR-9) is
   not built, since the top tree of clk_div4 meets the limit. The divider's
   reset staging at the clock root (design review DR-18) is not built.

@@ -210,8 +210,10 @@ The partition's full sign-off run, with ``--record``, ended
 and gate-level simulation among them). On the chip, sign-off's bench, size,
 slack, power, exceptions, routing and IR drop groups passed, and with the
 placement, structure and constrained groups they wrote the chip's figures
-to runs/signoff.csv. The project's clock tree and channel checks passed;
-the full chip run is the release run of section 8.
+to runs/signoff.csv. The project's clock tree and channel checks passed,
+and flat timing of both levels (make flat-timing-bsr_top) met setup by
++0.281 ns (functional, slow) and hold by +0.100 ns (both modes, fast); the
+full chip run is the release run of section 8.
 
 .. table:: Slack in sign-off's slack group (ns)
 
@@ -263,6 +265,7 @@ stacks and stays within the top's share.
    twelve pins, slow / fast                    0.056 / 0.042 ns      0.070 / 0.051 ns
    worst domain skew, slow                     0.40 ns               0.40 ns
    readback of channel 0                       1 cycle               4 cycles
+   flat timing, setup / hold                   +0.491 / +0.033 ns    +0.281 / +0.100 ns
    sign-off setup, chip, func slow             +0.509 ns             +0.241 ns
    sign-off hold, chip, fast                   +0.105 ns             +0.143 ns
    sign-off setup, partition, func slow        +1.028 ns             +0.717 ns
