@@ -15,10 +15,14 @@
 # on the fill datatypes of Activ (1/22) and GatPoly (5/22).
 #
 # One fill tile is 6.0 x 5.0 um: an Activ block of 3.0 x 3.4 um and beside it
-# a GatPoly bar of 2.4 x 3.4 um, which never touch. Within the filled area
-# that gives 34% Activ and 27% GatPoly. Without this fill the chip held
-# 33.6% Activ and 13.4% GatPoly against the kit's 35% and 15% (sign-off's
-# density deck on the metal-filled GDS).
+# a GatPoly bar of 2.4 um over the tile's full height, which never touch.
+# Bars of tiles stacked in a column join into stripes of 2.4 um width, under
+# the GatPoly fill's largest width of 5 um (GFil.a) and at 3.6 um from the
+# next column's (GFil.c asks 0.8 um). Within the filled area that gives 34%
+# Activ and 40% GatPoly. Without this fill the 1.1 chip held 33.6% Activ and
+# 13.4% GatPoly against the kit's 35% and 15% (sign-off's density deck on
+# the metal-filled GDS). With the top at 60% and the 330 um ring, bars of
+# 2.4 x 3.4 um left the chip at 14.86% GatPoly (GFil.g).
 
 import sys
 
@@ -39,7 +43,7 @@ KEEP_OUT = 1.5
 TILE_W = 6.0
 TILE_H = 5.0
 ACTIV_BOX = (0.3, 0.8, 3.3, 4.2)
-GATPOLY_BOX = (3.5, 0.8, 5.9, 4.2)
+GATPOLY_BOX = (3.5, 0.0, 5.9, 5.0)
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -75,6 +79,8 @@ inside = seal.holes()
 if inside.is_empty():
     print("activ_fill.py: no seal ring found (EdgeSeal 39/0 has no hole)")
     sys.exit(1)
+# The bars reach their tile's edge, so the seal ring gets the cells' margin
+inside.size(-um(KEEP_OUT))
 
 # Cells that hold only fill shapes (the metal fill's tiles) or the seal
 # ring keep nothing out
