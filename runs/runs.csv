@@ -25,3 +25,7 @@ chip_ring_inset,2026-12-24,bsr_top,final GDS,0.388,0.000,0.075,,0,,,pad ring ins
 chip_clock_trunks,2026-12-24,bsr_top,closing ECO,0.509,0.000,0.105,,0,,,second build with the trunk nets named apart from their cells; clock tree check met at every corner; sign-off slack; taken into the design
 chip_dataflow,2026-12-24,bsr_top,detailed route,0.341,0.000,0.072,0,0,,,wide partition outline; readback chained down the column; four-cut via stacks; top at 60%; die 9.63 mm2; with the clock trunks the partition trees broke the skew limit; not taken
 chip_fifth_route,2026-12-24,bsr_top,closing ECO and fill,0.509,0.000,0.105,1296,0,38650,692003,release run from a clean checkout of 0290413: clock trunks; SIGNOFF OPEN on the die area goal alone; every project check passed; hold fast +0.105
+chip_flat_partition,2026-12-24,bsr_top,clock tree check,,,,,,,,four of the builds on the flat partition before the taken one missed the clock tree check: domain skew 0.70 and 0.78 ns; latest top register 3.509 and 3.537 ns; twelve pins 0.106 to 0.139 ns (section 5 of the record)
+chip_flat_partition,2026-12-24,antenna_channel,sign-off,0.717,0.000,0.038,,0,,421884,partition flat under the pad row (1269.60 x 816.48 um) with clock trunks to quadrant taps; SIGNOFF PASS (29 checks); 65.8% routed utilization
+chip_flat_partition,2026-12-24,bsr_top,closing ECO,0.241,0.000,0.117,722,0,40767,709022,chip on the flat partition: ring 330 um; top at 60%; readback chain; four-cut via stacks; die 9.37 mm2; clock tree check met at every corner
+chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,1,40767,709022,make signoff from a clean checkout of the attempt: partition SIGNOFF PASS; chip DRC fails GFil.g (global GatPoly density under 15%) and the die area goal is open; every project check passed; not taken
