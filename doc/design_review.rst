@@ -13,8 +13,9 @@ The plan was reviewed before design work by working concrete cases through
 the requirements and the plan. Each finding is listed with the case that
 fails, its severity, the fix, and the test or run that covers it. Findings
 DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
-second reading of the plan and by the replay testbench, and DR-17 to DR-19 in
-the review of the plan revised from the measured chip. A check that does not
+second reading of the plan and by the replay testbench, DR-17 to DR-19 in
+the review of the plan revised from the measured chip, and DR-20 and DR-21
+in the review of its flat partition outline. A check that does not
 exist yet is marked as open.
 
 .. table:: Review findings
@@ -120,4 +121,18 @@ exist yet is marked as open.
                       plan's partition height was an estimate that                                                in runs/chip_ring_inset.rst. The die stays
                       should follow the built ring.                                                               open (signoff/pending key
                                                                                                                   bsr_top:goals:die_area_um2).
+   DR-20   serious    Die and floor. The floor was quoted at 9.3    Floor restated at the 330 um ring: the pad    runs/chip_flat_partition.rst: the chip on
+                      and at 9.1 mm2 for rings of 330 and 310 um;   row sets a core 3,500.28 um tall, and the     the 330 um ring routed at 2250.24 x 4165.56
+                      310 um breaks the kit's recommended rule      partition's height keeps the column within    um (9.37 mm2) with a core 3,500.28 um tall;
+                      Pad.dR at every pad, and a core taller than   it.                                           the kit's DRC in its clean-checkout run
+                      the pad row needs wastes about 0.07 mm2.                                                    passed the ring and failed the global
+                                                                                                                  GatPoly density (GFil.g), so the attempt is
+                                                                                                                  not taken; floor in doc/plan.rst section 7.
+                                                                                                                  The die stays open (signoff/pending key
+                                                                                                                  bsr_top:goals:die_area_um2).
+   DR-21   minor      Outline utilization. 1,236.48 x 835.38 um is  The partition takes 214 rows (808.92 um of    runs/chip_flat_partition.rst: make check-
+                      1,032,931 um2, so the partition fills         core) from the column and the pad row, and    floorplan-antenna_channel (placed, 64.0%)
+                      64.27%, and the column is 48 um shorter than  its width from 64%.                           and make check-channels (routed 65.8%,
+                      the pad row.                                                                                channels and margins within 50 um) on the
+                                                                                                                  attempt's layout, which is not taken.
    ======  =========  ============================================  ============================================  ============================================

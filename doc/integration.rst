@@ -681,7 +681,8 @@ the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
    die area                         10.49 mm2                             7 mm2 (goal)            runs/chip_fifth_route.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst,
-                                                                                                  runs/chip_dataflow.rst
+                                                                                                  runs/chip_dataflow.rst,
+                                                                                                  runs/chip_flat_partition.rst
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four
@@ -690,8 +691,11 @@ matches the west pad row gave 10.18 mm2, and the ring at the kit's smallest
 inset 10.21 mm2. The top's logic at 60% on that outline, with the readback
 chained down the column, routed at 9.63 mm2, but the wide partition's own
 clock trees (1.8 to 1.9 ns) leave no insertion window for the top
-registers. The floor from the measured areas is about 9.3 mm2 (design
-specification, section 7).
+registers. With the partition laid flat under the pad row, clock trunks of
+its own and the 330 um ring, the chip routed at 9.37 mm2, the floor from
+the measured areas (design specification, section 7), and passed every
+check but the kit's global GatPoly density in its clean-checkout run, so it
+is not taken (runs/chip_flat_partition.rst).
 
 In shift mode scan_out carries the chains' contents, and registers without
 a reset (such as the host link's record entries) hold their power-up state

@@ -669,9 +669,18 @@ height to at least 3.57 mm, and the ring at the kit's smallest inset adds
    die area                                      9.3 mm2
    ============================================  ===============
 
-A 7 mm2 die under the same ring leaves 3.6 mm2 of core, less than the four
-partitions alone. The best routed die is 9.63 mm2 (runs/chip_dataflow.rst),
-and the design's is 10.49 mm2.
+Restated at the built ring with the measured areas of the attempt in
+runs/chip_flat_partition.rst, the floor is about 9.4 mm2. The west pad row
+(3,540 um with its fillers) needs a core 3,500.28 um tall inside the 330 um
+ring, which caps a partition at 817.57 um in the column; at 214 rows of
+core and 64% it is 1269.60 x 816.48 um. The top's cells (636,310 um2 at
+synthesis, 90,468 um2 of them in the ADC receiver) fill the 60 um west
+strip and an east strip of 260.16 um at 60%, so the core is 1589.76 x
+3500.28 um and the die 2250.24 x 4165.56 um, 9.37 mm2. The estimate above
+took a core 3.57 mm tall and the top's cells at their routed area. That
+attempt routed at the floor but failed the chip's global GatPoly density
+and is not taken. A 7 mm2 die under the same ring leaves 3.6 mm2 of core,
+less than the four partitions alone. The design's die is 10.49 mm2.
 
 The partition grid uses Metal5 and TopMetal1 straps, with Metal5 crossing the
 SRAM supply pins on Metal4 and the partition's supply pins on TopMetal1. The
