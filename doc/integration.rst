@@ -632,9 +632,10 @@ its corner loaded, because with several corners loaded each view takes the
 slow corner's clock-to-output. The driving cells are taken out of the SDC
 first, since the slow library's buffer would otherwise count in every arc.
 The parent's tree delivers the clock, so the views carry no source latency
-and the partition's tree of about 1.2 ns lies inside its arcs. At the
-chip the top timed with the partition's views agrees with flat timing on
-every handoff within 3 ps (runs/chip_timing.rst section 5).
+and the partition's tree (1.52 to 1.71 ns at the slow corner) lies inside
+its arcs. At the chip the top timed with the partition's views agrees with
+flat timing on every handoff within 4 ps, in every mode and corner of the
+release run (runs/chip_flat_partition.rst section 8).
 
 The SPEF of each corner comes from one extraction of the final database
 with the flow platform's rules, which sign-off also uses, after the cut

@@ -18,12 +18,20 @@ column and four-cut via stacks under the TopMetal1 straps. The die is
 9.63 mm2 for the best earlier attempt (runs/chip_dataflow.rst). The core
 is 3,500.28 um tall, as the west pad row needs. The 7 mm2 goal stays open.
 
+The first ``make signoff`` from a clean checkout (section 8) failed the
+chip's DRC on one rule, the kit's minimum global GatPoly density GFil.g.
+The GatPoly bars of the chip's Activ and GatPoly fill were then drawn over
+their tiles' full height (commit ``53c2e6b``), and the second clean-checkout
+run, of that commit, signed off the partition (SIGNOFF PASS) and left the
+chip open on the die area goal alone, with every project check passing.
+This is release 1.2.
+
 .. image:: bsr_top_flat_route.png
    :width: 200
 
 The layouts of this record were built in the working tree of commit
 ``de6a5d4`` with the partition's shift constraints of section 3 (commit
-``ccef756``); the release run of section 8 rebuilt them from a clean
+``ccef756``); the release runs of section 8 rebuilt them from a clean
 checkout.
 
 .. table:: Routed levels
@@ -99,6 +107,17 @@ planned, but the clk_div2 registers behind the clock gates take 1.0 to
 up to 2 mm of wire), and the other two clocks are delayed at their pins to
 match. The chip's limits are met with it (section 5), with the top
 registers' lead over the pins raised to suit.
+
+A query of the routed partition's 26 clock gates (their sinks and the
+buffers below each) shows where the time goes. The gates hang on leaves of
+the clk_div2 tap trees of the two eastern quadrants, so each comes after the
+full depth of its tap's tree, and its own tree of 5 to 20 buffers over 14 to
+52 registers adds two more levels. The registers of one gate lie within
+about 360 x 300 um, but the slot trackers' seed gates sit at the east end of
+their registers' span, up to 360 um from the far ones. The next step is to
+hang the gates on the taps themselves, ahead of the local trees, and to
+place each at the middle of its registers, so that a gated register has the
+depth of an ungated one; this has not been built.
 
 The chip's clock tree check gives the partition trees at every corner:
 
@@ -213,7 +232,7 @@ placement, structure and constrained groups they wrote the chip's figures
 to runs/signoff.csv. The project's clock tree and channel checks passed,
 and flat timing of both levels (make flat-timing-bsr_top) met setup by
 +0.281 ns (functional, slow) and hold by +0.100 ns (both modes, fast); the
-full chip run is the release run of section 8.
+full chip runs are the release runs of section 8.
 
 .. table:: Slack in sign-off's slack group (ns)
 
@@ -275,19 +294,87 @@ stacks and stays within the top's share.
    signal wire, chip                           3.39 m                3.61 m
    ==========================================  ====================  ====================
 
-8. Release run
-==============
+8. Release runs
+===============
 
-A ``make signoff`` from a clean checkout of the commit that holds this
-record's design and sign-off figures rebuilds both levels and runs the full
-sign-off of each and every project check. Its outcome is given in the
-README and in the run table (runs/runs.csv).
+``make signoff`` from a clean checkout of commit ``58d9e12``, the first
+commit with this record's design and sign-off figures, ran in 4,851 s and
+exited with 2. It rebuilt both levels to GDS with the layouts of this
+record (the record group compared both levels' figures with the recorded
+ones within its limits), signed off the partition and passed every project
+check, but the chip's DRC failed one rule:
+
+.. code-block:: text
+
+   SIGNOFF PASS antenna_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  drc          3 of 4 items passed, 2216 s          (chip)
+           fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1125.12, 2082.78) in bsr_top
+   SIGNOFF FAIL bsr_top (not signed off): 28 passed; failed: drc; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+The density deck's report gave 1,392,491 um2 of GatPoly over the die of
+9,373,510 um2, 14.856% against 15%. The chip's Activ and GatPoly fill
+(flow/bsr_top/activ_fill.py) fills only the area outside every cell and
+outside the partitions, whose GDS holds no Activ or GatPoly fill. With the
+top's logic at 60% and the 330 um ring it found 0.747 mm2 free and drew
+0.141 mm2 of GatPoly in bars of 2.4 x 3.4 um, against 1.090 mm2 and
+0.217 mm2 in release 1.1. Commit ``53c2e6b`` draws each tile's bar over
+the tile's full height, so that the bars of a column of tiles join into
+stripes 2.4 um wide (under GFil.a's largest width of 5 um, 3.6 um apart
+against GFil.c's 0.8 um), and keeps the fill the cells' margin of 1.5 um
+inside the seal ring. On the same layout it draws 0.208 mm2 of GatPoly,
+which puts the die at about 15.57% by the figures above (the deck reports
+no figure for a rule that passes). Sign-off's DRC group alone on that GDS
+(``signoff run --only drc``) passed: ``PASS  drc  3 of 3 items passed,
+2151 s``.
+
+``make signoff`` from a clean checkout of commit ``53c2e6b`` then ran in
+5,133 s and exited with 0. Its builds gave the same figures as the first
+run's in every level's record group, and the same clock tree reports.
+Sign-off's summary lines (the goal's reason, cut here, is the pending row
+of signoff/pending):
+
+.. code-block:: text
+
+   SIGNOFF PASS antenna_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  lvs          24 of 24 items passed, 1979 s
+   PASS  drc          3 of 3 items passed, 2415 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 9.3735e+06 (at most 7e+06) [open: 9.37 mm2 (2250.24 x 4165.56 um, ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN bsr_top (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+The project checks of the same run, from its log:
+
+- channels and utilization: ``check_channels: 0 of 14 failed`` (partition
+  65.8% routed, channels 46.20 to 47.04 um);
+- reset assertion: ``RESET ASSERTION PASS`` (adc_rst_n reaches 48
+  asynchronous pins, all of adc_clk; host_rst_n 25, all of host_clk);
+- signal layers: every routed signal shape of the chip on Cont, Metal1 to
+  Metal5 and Via1 to Via4;
+- scan shift: ``Scan shift: PASS, 2 chains, 3291 flops`` (partition) and
+  ``Scan shift: PASS, 10 chains, 19291 flops`` (chip);
+- four-state runs: ``Four-state: PASS`` for the chip's RTL, the partition
+  and the chip's netlist, and the planted fault's run failed as it should;
+- replay bench: ``replay: 14346 passed, 0 failed``;
+- clock tree check: met at the slow, typical and fast corners, twelve pins
+  within 0.070, 0.058 and 0.051 ns;
+- flat timing: met in both modes at every corner, setup +0.281 ns
+  (functional, slow), hold +0.100 ns (fast);
+- equivalence: ``EQUIVALENT`` for the partition (795 of 795 compare points)
+  and the chip (694 of 694).
+
+The lock group is not applicable in a clean checkout outside the working
+folder, since the locked copy is not there; run in the working tree,
+``signoff run --only lock`` passed at both levels. A clean-checkout run of
+the continuous integration command on commit ``53c2e6b`` passed in
+1,901 s, beside the DRC run above.
 
 9. Not run and open
 ===================
 
 The die area stays open against 7 mm2 (signoff/pending). The partition
-tree misses the plan's 1.2 ns (section 2), which the chip's limits allow.
+tree misses the plan's 1.2 ns (section 2), which the chip's limits allow;
+its cause and the next step are given there.
 The ECO's trunk delay (section 5) has not run on a layout. Not run: a
 simultaneous switching analysis of the output pads, dynamic IR drop, and
 a capture-mode constraint set.

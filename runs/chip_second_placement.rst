@@ -13,7 +13,7 @@ Both levels were rebuilt from a clean checkout (``make check`` in a fresh
 clone, commit ``4c149c5`` with the record build and CORDIC changes below)
 through placement at the slow corner with ideal clocks, 5% derates and 0.25 ns
 setup uncertainty. Every path group now has positive setup slack, against the
-issue's bar of -0.39 ns (5% of clk_core). The partition was placed with its
+placement bar of -0.39 ns (5% of clk_core). The partition was placed with its
 scan chains stitched. The chip after placement is shown below.
 
 .. image:: bsr_top_second_place.png

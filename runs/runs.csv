@@ -28,4 +28,6 @@ chip_fifth_route,2026-12-24,bsr_top,closing ECO and fill,0.509,0.000,0.105,1296,
 chip_flat_partition,2026-12-24,bsr_top,clock tree check,,,,,,,,four of the builds on the flat partition before the taken one missed the clock tree check: domain skew 0.70 and 0.78 ns; latest top register 3.509 and 3.537 ns; twelve pins 0.106 to 0.139 ns (section 5 of the record)
 chip_flat_partition,2026-12-24,antenna_channel,sign-off,0.717,0.000,0.038,,0,,421884,partition flat under the pad row (1269.60 x 816.48 um) with clock trunks to quadrant taps; SIGNOFF PASS (29 checks); 65.8% routed utilization
 chip_flat_partition,2026-12-24,bsr_top,closing ECO,0.241,0.000,0.117,722,0,40767,709022,chip on the flat partition: ring 330 um; top at 60%; readback chain; four-cut via stacks; die 9.37 mm2; clock tree check met at every corner
-chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,1,40767,709022,make signoff from a clean checkout of the attempt: partition SIGNOFF PASS; chip DRC fails GFil.g (global GatPoly density under 15%) and the die area goal is open; every project check passed; not taken
+chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,1,40767,709022,first make signoff from a clean checkout (58d9e12): partition SIGNOFF PASS; chip DRC fails GFil.g (global GatPoly density 14.86% against 15%) and the die area goal is open; every project check passed; the fill was changed (next rows)
+chip_flat_partition,2026-12-24,bsr_top,DRC of the refilled GDS,,,,,0,,,sign-off's DRC group alone on the first release run's layout with the GatPoly fill in full-height stripes (0.208 mm2 of GatPoly fill for 0.141): passed
+chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,0,40767,709022,make signoff from a clean checkout of 53c2e6b in 5133 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); every project check passed; release 1.2
