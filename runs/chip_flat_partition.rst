@@ -378,3 +378,24 @@ its cause and the next step are given there.
 The ECO's trunk delay (section 5) has not run on a layout. Not run: a
 simultaneous switching analysis of the output pads, dynamic IR drop, and
 a capture-mode constraint set.
+
+Sign-off's mutants group passed at both levels in the release run, with
+these mutants surviving the testbench. The bench is locked for this
+release, so they stay as listed weaknesses of it until a job that may
+edit the bench gives them tests:
+
+- partition: a preamble bank's SRAM enable stuck at 1
+  (rtl/sram_256x32.sv line 19); the replay's slot-busy term inverted
+  (rtl/preamble_buffer.sv line 134); the calibration seed request stuck at
+  0 in the configuration's ready term (rtl/channel_config.sv line 110);
+  test_mode stuck at 0 in a preamble bank's enable (rtl/sram_256x32.sv line
+  19); read_last never reset (rtl/preamble_buffer.sv line 217);
+  ready_last inverted (rtl/channel_config.sv line 70);
+- chip: the saturation compare in the mixer's update stuck at 0
+  (rtl/bsr_pkg.sv line 25); the clock of a slot tracker's seed gate
+  inverted (rtl/clock_gate.sv line 12); the calibration memory's access
+  stuck at 1 in its read term (rtl/cal_memory.sv line 166); the combiner's
+  replay order entry never reset (rtl/slot_queue.sv line 34); the clock
+  generator's release count compare stuck at 1 (rtl/clock_gen.sv line
+  152); the slot control's shift condition stuck at 1
+  (rtl/slot_control.sv line 261).
