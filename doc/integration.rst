@@ -708,7 +708,10 @@ The following items were not checked or stay open outside that table.
   sign-off covers it (shift hold +0.038 ns at the fast corner).
 - The partition's trees take 1.52 to 1.71 ns at the slow corner against
   the plan's 1.2 ns; the chip's insertion and skew limits are met with them
-  (runs/chip_flat_partition.rst section 2).
+  (runs/chip_flat_partition.rst section 2). With the clock gates hung on
+  the partition's taps they took 1.24 to 1.47 ns, but the chip rebuilt on
+  that partition failed sign-off's electrical group, and the attempt is not
+  taken (runs/partition_gate_taps.rst).
 - The separate west clock branch to the ADC FIFO (design review DR-9) is
   not built, since the top tree of clk_div4 meets the limit. The divider's
   reset staging at the clock root (design review DR-18) is not built.

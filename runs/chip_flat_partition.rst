@@ -103,9 +103,9 @@ hand-off view's parasitics):
 
 The partition tree misses the plan's 1.2 ns. The trunk is faster than
 planned, but the clk_div2 registers behind the clock gates take 1.0 to
-1.3 ns below their taps (gate, then a tree of its own over registers spread
-up to 2 mm of wire), and the other two clocks are delayed at their pins to
-match. The chip's limits are met with it (section 5), with the top
+1.3 ns below their taps (the tap's tree to the gate, the gate, then a tree
+of its own, as the query below gives), and the other two clocks are delayed
+at their pins to match. The chip's limits are met with it (section 5), with the top
 registers' lead over the pins raised to suit.
 
 A query of the routed partition's 26 clock gates (their sinks and the
@@ -117,7 +117,9 @@ about 360 x 300 um, but the slot trackers' seed gates sit at the east end of
 their registers' span, up to 360 um from the far ones. The next step is to
 hang the gates on the taps themselves, ahead of the local trees, and to
 place each at the middle of its registers, so that a gated register has the
-depth of an ungated one; this has not been built.
+depth of an ungated one. That attempt (runs/partition_gate_taps.rst) took
+the trees to 1.24 to 1.47 ns in the chip, and is not taken, since the chip
+rebuilt on it failed sign-off's electrical group.
 
 The chip's clock tree check gives the partition trees at every corner:
 

@@ -31,3 +31,6 @@ chip_flat_partition,2026-12-24,bsr_top,closing ECO,0.241,0.000,0.117,722,0,40767
 chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,1,40767,709022,first make signoff from a clean checkout (58d9e12): partition SIGNOFF PASS; chip DRC fails GFil.g (global GatPoly density 14.86% against 15%) and the die area goal is open; every project check passed; the fill was changed (next rows)
 chip_flat_partition,2026-12-24,bsr_top,DRC of the refilled GDS,,,,,0,,,sign-off's DRC group alone on the first release run's layout with the GatPoly fill in full-height stripes (0.208 mm2 of GatPoly fill for 0.141): passed
 chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,0,40767,709022,make signoff from a clean checkout of 53c2e6b in 5133 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); every project check passed; release 1.2
+partition_gate_taps,2026-12-24,antenna_channel,closing ECO,0.695,0.000,0.097,,0,,,attempt: clock gates on their quadrant taps through gate drivers and moved to the middle of their registers; partition trees 1.22 to 1.24 ns mean in its own report (1.47 to 1.54 in release 1.2); not taken
+partition_gate_taps,2026-12-24,bsr_top,clock tree check,0.645,0.000,0.097,,,,,attempt: chip on the partition with gates on taps; partition trees 1.24 to 1.47 ns slow; latest top register 3.356 ns; met at every corner; flat timing setup and hold as given
+partition_gate_taps,2026-12-24,bsr_top,sign-off groups,0.695,0.000,0.125,,,,706350,attempt: electrical fails (12 slew pins up to 2.634 ns against 2.507; 3 capacitance pins up to 407 fF against 300) on the resynthesised top; the closing ECO's round was dropped; not taken
