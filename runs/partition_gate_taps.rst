@@ -27,7 +27,7 @@ against 32,889), and on the rebuilt top the chip's electrical group fails:
 2.634 ns against 2.507 ns) and up to 3 pins over the capacitance limit
 (worst u_channel_0/cfg_rdata[6], the head of the readback chain, 407.1 fF
 against 300 fF), which the closing ECO did not mend: its round left the
-same excess and was dropped. There was no time left in the session for the
+same excess and was dropped (section 8 gives why). There was no time left in the session for the
 ECO, a new record of sign-off figures and a clean-checkout run, so the
 design stays release 1.2's. The changes are kept as
 runs/partition_gate_taps.patch (``git diff`` of flow/ from commit
@@ -182,7 +182,22 @@ with fresh setup files before this run.
 8. Not run and open
 ===================
 
-Not done: a closing ECO for the chip's slew and capacitance misses, a
-record of sign-off figures, the chip's full sign-off and a clean-checkout
-run. The trees still miss the plan's 1.2 ns: the trunk takes about 0.5 ns
+The closing ECO (scripts/eco.tcl) drops a round that leaves the worst
+excess no lower, and counts in that excess only negative slack and the
+partition pins' spread. A round that mends only pins over an electrical
+limit therefore always leaves it at 0.000 ns and is dropped, so the ECO
+cannot close electrical misses alone. Release 1.2's layouts had none, so
+its builds do not depend on this. With the rule changed in the attempt's
+working tree to keep such a round when it leaves fewer pins over a limit,
+the chip's round was kept and left no electrical miss (setup +0.891 ns,
+hold +0.062 ns at the fast corner in the ECO's own figures), but its
+repair resized 10,514 cells, and the clock tree check then missed the top
+registers' limit at the slow corner (latest clk_div4 register 3.501 ns
+against 3.5 ns). The changed rule is not in the repository: it would alter
+the flow after release 1.2's clean-checkout run, and its repair needs
+bounds (clock nets and cells kept, and the repair confined to the nets
+that break a limit) before it can serve.
+
+Not done: a bounded electrical repair in the closing ECO, a record of
+sign-off figures, the chip's full sign-off and a clean-checkout run. The trees still miss the plan's 1.2 ns: the trunk takes about 0.5 ns
 to the eastern taps and the gated branches about 0.8 ns below them.

@@ -34,3 +34,4 @@ chip_flat_partition,2026-12-24,bsr_top,release run,0.241,0.000,0.117,722,0,40767
 partition_gate_taps,2026-12-24,antenna_channel,closing ECO,0.695,0.000,0.097,,0,,,attempt: clock gates on their quadrant taps through gate drivers and moved to the middle of their registers; partition trees 1.22 to 1.24 ns mean in its own report (1.47 to 1.54 in release 1.2); not taken
 partition_gate_taps,2026-12-24,bsr_top,clock tree check,0.645,0.000,0.097,,,,,attempt: chip on the partition with gates on taps; partition trees 1.24 to 1.47 ns slow; latest top register 3.356 ns; met at every corner; flat timing setup and hold as given
 partition_gate_taps,2026-12-24,bsr_top,sign-off groups,0.695,0.000,0.125,,,,706350,attempt: electrical fails (12 slew pins up to 2.634 ns against 2.507; 3 capacitance pins up to 407 fF against 300) on the resynthesised top; the closing ECO's round was dropped; not taken
+partition_gate_taps,2026-12-24,bsr_top,closing ECO with electrical rule,0.891,0.000,0.062,,0,,,attempt: the ECO kept an electrical round when it left fewer pins over a limit; no electrical miss left but 10514 cells resized and the latest top register 3.501 ns against 3.5 (clock tree check missed); rule not taken
