@@ -27,6 +27,51 @@ proc ::tap_mean {tap} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# Under a tap that holds clock gates, the gate drivers and the local root
+# are balanced first, the same way: the gated registers come through a gate
+# and a tree of its own, the others through the local tree.
+foreach clock {clk_core clk_div2 clk_div4} {
+  foreach q {sw nw se ne} {
+    set branches {}
+    foreach inst [$tap_block getInsts] {
+      set name [$inst getName]
+      if {[string match ${clock}_gates_${q}_* $name] || $name eq "${clock}_local_$q"} {
+        lappend branches $name
+      }
+    }
+    if {[llength $branches] < 2} continue
+    for {set round 0} {$round < 6} {incr round} {
+      set means [dict create]
+      foreach branch $branches {
+        dict set means $branch [::tap_mean $branch]
+      }
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+      puts "Branches of ${clock}_tap_$q, round $round: [join [lmap {b mean} $means {format "%s %.3f" $b $mean}] {, }]"
+      set added 0
+      dict for {branch mean} $means {
+        set deficit [expr {$target - $mean}]
+        if {$deficit <= 0.07} continue
+        set cell [expr {$deficit >= 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
+        set inst [$tap_block findInst $branch]
+        set box  [[$inst findITerm A] getBBox]
+        set feed [[$inst findITerm A] getNet]
+        $inst setDoNotTouch 0
+        $feed setDoNotTouch 0
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+          -location [list [expr {double([$box xMin]) / $tap_dbu - 4.0}] [expr {double([$box yMin]) / $tap_dbu}]] \
+          -buffer_name tap_delay_$tap_count -net_name tap_delay_${tap_count}_net
+        $inst setDoNotTouch 1
+        $feed setDoNotTouch 1
+        set_dont_touch [get_cells tap_delay_$tap_count]
+        incr tap_count
+        incr added
+      }
+      if {!$added} break
+      estimate_parasitics -placement
+    }
+  }
+}
+
 foreach clock {clk_core clk_div2 clk_div4} {
   set taps [lmap q {sw nw se ne} {
     if {[$tap_block findInst ${clock}_tap_$q] eq "NULL"} continue

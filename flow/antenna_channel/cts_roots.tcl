@@ -5,10 +5,11 @@
 source $::env(CTS_ARGS_TCL)
 
 # The trunks are built first and left out of the tree builder's nets, so
-# that they are not buffered again. Each tap net gets a local tree.
+# that they are not buffered again. Each root net gets a local tree: a
+# tap's own net, or under a tap that holds clock gates, its local root's.
 source [file join [file dirname [info script]] cts_trunks.tcl]
 
-set roots [lmap cell $::tap_cells {format %s_net $cell}]
+set roots [lmap cell $::root_cells {format %s_net $cell}]
 
 # Given its nets by name, the tree builder leaves the nets behind the clock
 # gates unbuffered (fanouts of 42 and 52, 2.2 ns of slew). Their trees are

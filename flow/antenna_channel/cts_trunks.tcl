@@ -24,8 +24,11 @@ set ::receiver_buffer sg13g2_buf_16
 set ::node_inverter   sg13g2_inv_16
 set ::tap_buffer      sg13g2_buf_16
 set ::lane_pitch      6.0
+set ::gate_driver     sg13g2_buf_8
+set ::gates_per_driver 8
 set ::clock_cells     {}
 set ::tap_cells       {}
+set ::root_cells      {}
 
 # A cell that takes over the given loads from their net and drives them on
 # a new net, named after the cell with _net added. A net may not share its
@@ -88,6 +91,36 @@ set tap_x [dict create w [expr {($x_min + $x_mid) / 2.0}] e [expr {($x_mid + $x_
 set tap_y [dict create s [expr {($y_min + $y_mid) / 2.0}] n [expr {($y_mid + $y_max) / 2.0}]]
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Placement puts a clock gate by its enable logic, at one end of its
+# registers' span (the slot trackers' seed gates lay up to 360 um from
+# their far registers), and its own tree then took 0.35 to 0.6 ns. Each
+# gate moves to the middle of its registers; legalisation follows the tree.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} continue
+  set gx 0.0
+  set gy 0.0
+  foreach iterm $sinks {
+    lassign [::pin_point $iterm] px py
+    set gx [expr {$gx + $px / [llength $sinks]}]
+    set gy [expr {$gy + $py / [llength $sinks]}]
+  }
+  $inst setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+  incr moved
+}
+puts "Clock gates moved to the middle of their registers: $moved"
+
+# ---------------------------------------------------------------------------
 # Trunks
 # ---------------------------------------------------------------------------
 
@@ -115,6 +148,45 @@ foreach clock {clk_core clk_div2 clk_div4} {
     set y [expr {[dict get $tap_y [string index $q 0]] + $offset}]
     dict set taps $q [::clock_cell $::tap_buffer ${clock}_tap_$q $iterms $x $y]
     lappend ::tap_cells ${clock}_tap_$q
+
+    # The clock gates of the quadrant hang on the tap itself, through gate
+    # drivers of at most eight gates each, and the quadrant's other loads
+    # on a local root beside the tap, whose net gets the local tree. Hung
+    # at the leaves of the local tree, the gates came 0.5 to 0.75 ns after
+    # the tap, ahead of their own trees.
+    set gates {}
+    set others {}
+    foreach iterm $iterms {
+      if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {![llength $gates]} {
+      lappend ::root_cells ${clock}_tap_$q
+      continue
+    }
+    set gates [lsort -command {apply {{a b} {
+      expr {[lindex [::pin_point $a] 1] < [lindex [::pin_point $b] 1] ? -1 : 1}
+    }}} $gates]
+    set drivers [expr {([llength $gates] + $::gates_per_driver - 1) / $::gates_per_driver}]
+    set size [expr {([llength $gates] + $drivers - 1) / $drivers}]
+    for {set k 0} {$k < $drivers} {incr k} {
+      set group [lrange $gates [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+      set gx 0.0
+      set gy 0.0
+      foreach iterm $group {
+        lassign [::pin_point $iterm] px py
+        set gx [expr {$gx + $px / [llength $group]}]
+        set gy [expr {$gy + $py / [llength $group]}]
+      }
+      ::clock_cell $::gate_driver ${clock}_gates_${q}_$k $group $gx $gy
+    }
+    if {[llength $others]} {
+      ::clock_cell $::tap_buffer ${clock}_local_$q $others [expr {$x + 8.0}] $y
+      lappend ::root_cells ${clock}_local_$q
+    }
   }
 
   # The H: one inverter at the middle of each vertical bar, one at the
@@ -140,11 +212,11 @@ foreach clock {clk_core clk_div2 clk_div4} {
   puts [format "Trunk of %s: taps %s" $clock [join [lmap q {sw nw se ne} {format "%s %d" $q [llength [dict get $loads $q]]}] {, }]]
 }
 
-# Repair keeps every cell placed here and the nets between them. The tap
+# Repair keeps every cell placed here and the nets between them. The root
 # nets are left free for the trees built on them.
 foreach name $::clock_cells {
   set_dont_touch [get_cells $name]
-  if {$name ni $::tap_cells} {
+  if {$name ni $::root_cells} {
     set_dont_touch [get_nets ${name}_net]
   }
 }

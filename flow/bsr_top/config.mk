@@ -99,6 +99,13 @@ export TNS_END_PERCENT     = 100
 # the pad inputs into the partitions up to 0.18 ns of hold slack
 export HOLD_SLACK_MARGIN   = 0.15
 export SETUP_SLACK_MARGIN  = 0.05
+# The repairs before routing judge slew and load from estimated wires.
+# On a top built without a margin, sign-off's extraction read the head of
+# the readback chain 21% over its load limit at the typical corner and 36%
+# at the slow one, which adds 12% to every capacitance, so the repairs
+# keep 30% below each limit (runs/chip_gate_taps.rst).
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 30
 export SKIP_REPORT_METRICS = 1
 
 # Chains are stitched by location once the cells have their places

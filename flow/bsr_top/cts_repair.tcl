@@ -100,7 +100,10 @@ set clocks {clk_core clk_div2 clk_div4}
 # routing and one of 1.25 ns 1.39 to 1.65 ns, 0.009 ns past the limit on
 # one register; 1.2 ns missed it by 0.037 ns on another build. The lead is
 # 1.15 ns, and the registers that launch into the partitions are delayed
-# on their own below. The clk_core tree is mostly delay
+# on their own below. With the partition's clock gates hung on its taps,
+# its tree came about 0.25 ns shorter, and the same lead put the top
+# registers at 3.06 to 3.36 ns and the partition registers at 3.07 to
+# 3.32 ns in the routed chip, so the lead stays. The clk_core tree is mostly delay
 # cells, which came out 0.15 ns later against the other two trees after
 # routing, so its target is lower.
 set top_lead  1.15
