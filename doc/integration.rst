@@ -34,12 +34,12 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,250.24 x 4,165.56 um (9.37 mm2)     runs/chip_flat_partition.rst section 1
+   die                             2,249.28 x 4,165.56 um (9.37 mm2)     runs/chip_gate_taps.rst section 5
    pad ring, each side             330 um                                runs/chip_ring_inset.rst section 2
    partition outline               1,269.60 x 816.48 um                  runs/chip_flat_partition.rst section 1
    channels between partitions     47.04 um                              make check-channels
-   standard cells, final netlist   40,767                                runs/chip_flat_partition.rst build
-   signal wire                     3,608,017 um on Metal2 to Metal5      runs/chip_flat_partition.rst section 1
+   standard cells, final netlist   40,442                                runs/chip_gate_taps.rst section 5
+   signal wire                     3,355,460 um on Metal2 to Metal5      runs/chip_gate_taps.rst section 5
    ==============================  ====================================  ======================================
 
 The ring width is the bond pad (70 um), its distance from the die edge
@@ -239,11 +239,13 @@ divided by 1.
 
 Insertion is counted from each clock's own pad without derates, on the
 parasitics that sign-off extracts (``make clock-tree-bsr_top`` on the chip of
-runs/chip_flat_partition.rst). The clk_core family is clk_core, clk_div2 and
+runs/chip_gate_taps.rst). The clk_core family is clk_core, clk_div2 and
 clk_div4. Matched trunks of sg13g2_inv_16 reach the twelve partition clock
-pins (1.84 to 1.91 ns, slow), and inside each partition a trunk of each
-clock runs from its pin to four quadrant taps; the partition's trees take
-1.52 to 1.71 ns. The top registers' trees end 1.3 to 1.6 ns after the pins.
+pins (1.82 to 1.89 ns, slow), and inside each partition a trunk of each
+clock runs from its pin to four quadrant taps, where the clock gates hang
+on gate drivers beside a local root for the other loads; the partition's
+trees take 1.23 to 1.47 ns. The top registers' trees end 1.2 to 1.6 ns
+after the pins.
 The generator's own registers sit at the root of clk_core and start at
 0.46 ns (slow).
 
@@ -252,16 +254,16 @@ The generator's own registers sit at the root of clk_core and start at
    =================  ======================  ============  ============  ============  =====
    clock              sinks                   slow          typical       fast          limit
    =================  ======================  ============  ============  ============  =====
-   clk_core           top registers           0.46 to 3.26  0.30 to 2.07  0.20 to 1.39  3.5
-   clk_div2           top registers           3.14 to 3.36  2.07 to 2.21  1.44 to 1.55  3.5
-   clk_div4           top registers           3.20 to 3.46  2.07 to 2.23  1.42 to 1.53  3.5
-   clk_core family    partition registers     3.39 to 3.59  2.22 to 2.35  1.56 to 1.67  5.9
-   clk_div2           partition SRAMs         3.39 to 3.53  2.21 to 2.31  1.55 to 1.63  5.9
-   clk_core family    twelve partition pins,  0.070         0.058         0.051         0.1
+   clk_core           top registers           0.46 to 3.29  0.30 to 2.11  0.20 to 1.43  3.5
+   clk_div2           top registers           3.15 to 3.41  2.04 to 2.21  1.40 to 1.51  3.5
+   clk_div4           top registers           3.04 to 3.28  1.99 to 2.17  1.39 to 1.54  3.5
+   clk_core family    partition registers     3.05 to 3.32  2.01 to 2.19  1.42 to 1.56  5.9
+   clk_div2           partition SRAMs         3.14 to 3.27  2.06 to 2.15  1.45 to 1.53  5.9
+   clk_core family    twelve partition pins,  0.072         0.033         0.042         0.1
                       spread
-   adc_clk            top registers           2.60 to 3.03  1.67 to 1.91  1.10 to 1.28  none
-   host_clk           top registers           2.94 to 2.95  1.83 to 1.84  1.20 to 1.21  none
-   tx_clk             pad pin                 5.21          3.23          2.29          none
+   adc_clk            top registers           2.13 to 2.47  1.40 to 1.57  0.94 to 1.07  none
+   host_clk           top registers           2.31 to 2.40  1.45 to 1.49  0.97 to 0.99  none
+   tx_clk             pad pin                 5.18          3.21          2.27          none
    =================  ======================  ============  ============  ============  =====
 
 Skew is the capture less the launch latency over register pairs joined by
@@ -274,12 +276,12 @@ are given below.
    ===============================  ========  ========  ========  =====
    domain or crossing               slow      typical   fast      limit
    ===============================  ========  ========  ========  =====
-   clk_core                         0.284     0.265     0.261     0.6
-   clk_div2                         -0.362    -0.216    -0.180    0.6
-   clk_div4                         0.233     0.180     0.171     0.6
-   crossings among the three        0.293     0.214     0.195     0.6
-   host_clk                         -0.011    0.008     0.009     0.6
-   adc_clk, fall to rise capture    0.401     0.224     0.175     0.6
+   clk_core                         0.129     0.080     0.075     0.6
+   clk_div2                         -0.258    0.136     -0.145    0.6
+   clk_div4                         0.199     0.160     0.134     0.6
+   crossings among the three        -0.230    0.138     0.112     0.6
+   host_clk                         0.021     0.026     0.026     0.6
+   adc_clk, fall to rise capture    0.323     0.161     0.121     0.6
    ===============================  ========  ========  ========  =====
 
 The adc_clk input pad's falling edge takes about 0.55 ns longer than its
@@ -381,34 +383,35 @@ inputs, and scan_out is strobed by no receiver, so their budgets are
 nominal.
 
 The worst sign-off slack of each mode and corner on the routed chip of
-runs/chip_flat_partition.rst is given below.
+runs/chip_gate_taps.rst is given below.
 
-.. table:: Sign-off slack, chip on the flat partition (ns)
+.. table:: Sign-off slack, chip of release 1.3 (ns)
 
    =====  ========  ========  ========
    mode   corner    setup     hold
    =====  ========  ========  ========
-   func   slow      +0.241    +0.299
-   func   typical   +1.782    +0.195
-   func   fast      +2.725    +0.143
-   shift  slow      +2.237    +0.117
-   shift  typical   +2.845    +0.172
-   shift  fast      +3.163    +0.143
+   func   slow      +0.268    +0.459
+   func   typical   +1.858    +0.273
+   func   fast      +2.783    +0.165
+   shift  slow      +2.625    +0.371
+   shift  typical   +3.233    +0.273
+   shift  fast      +3.535    +0.165
    =====  ========  ========  ========
 
-The worst functional setup path is scan_in[6] into ``u_channel_3`` at its
-nominal budget, and the worst hold paths run between the host link's
-record entries at the fast corner. In shift mode the worst setup path is
-adc_data[1] into a falling-edge capture flop. Flat timing of both levels is
-met by make flat-timing-bsr_top, with setup +0.281 ns (functional, slow)
-and hold +0.100 ns (both modes, fast). The host outputs leave the following margins.
+The worst functional setup path is scan_in[7] into ``u_channel_3`` at its
+nominal budget, and the worst hold path at the fast corner runs in the
+clock generator's divider (count[1] to div4_q). In shift mode the worst
+setup path is scan_in[8] into a falling-edge ADC capture flop. Flat timing
+of both levels is met by make flat-timing-bsr_top, with setup +0.342 ns
+(functional, slow) and hold +0.097 ns (both modes, fast). The host outputs leave the following margins.
 
 .. table:: Host outputs against tx_clk at the pins (ns)
 
    ==================================  ========  ========  ==========================================
    timing                              setup     hold      source
    ==================================  ========  ========  ==========================================
-   flat timing, slow and fast corner   +5.96     +5.23     make flat-timing-bsr_top (design review
+   flat timing, slow and fast corner   +5.42     +5.32     make flat-timing-bsr_top on the chip of
+                                                           runs/chip_gate_taps.rst (design review
                                                            DR-7)
    pad tables, kit extraction rules,   +5.15     +7.12     runs/chip_third_route.rst section 3
    slow corner
@@ -576,7 +579,7 @@ figures are given below.
    ==================================  =====================================  ======================================
    figure                              value                                  source
    ==================================  =====================================  ======================================
-   chip power, workload                126.3 mW, each partition 24.1 mW       runs/chip_flat_partition.rst section 6
+   chip power, workload                125.6 mW, each partition 23.9 mW       runs/chip_gate_taps.rst section 4
    chip power, second routed chip      119.8 mW, of which 92.1 mW in the      runs/chip_second_route.rst section 4
                                        four partitions
    partition power, typical corner     23.04 mW (clock 3.86 mW, SRAMs         runs/antenna_channel_signoff.rst
@@ -585,16 +588,17 @@ figures are given below.
                                                                               section 5
    IOVDD power                         not measured
    peak supply current                 not measured
-   static IR drop, chip, VDD           1.11%, 13.3 mV (limit 2.0%)            runs/chip_flat_partition.rst section 6
-   static IR drop, chip, VSS           1.08%, 12.9 mV (limit 2.0%)            runs/chip_flat_partition.rst section 6
-   static IR drop, partition, VDD      0.04%, 0.44 mV (limit 1.0%)            runs/chip_flat_partition.rst section 6
-   static IR drop, partition, VSS      0.03%, 0.33 mV (limit 1.0%)            runs/chip_flat_partition.rst section 6
+   static IR drop, chip, VDD           0.75%, 9.03 mV (limit 2.0%)            runs/chip_gate_taps.rst section 4
+   static IR drop, chip, VSS           0.63%, 7.61 mV (limit 2.0%)            runs/chip_gate_taps.rst section 4
+   static IR drop, partition, VDD      0.04%, 0.44 mV (limit 1.0%)            runs/chip_gate_taps.rst section 4
+   static IR drop, partition, VSS      0.03%, 0.33 mV (limit 1.0%)            runs/chip_gate_taps.rst section 4
    dynamic IR drop                     not measured
    ==================================  =====================================  ======================================
 
-The drops of the two levels add to 1.15% on VDD against 3%; the chip's
-share rose from 0.42% with the four-cut via stacks under the TopMetal1
-straps. The partition's drop is taken with ideal supplies at the 25 pin
+The drops of the two levels add to 0.79% on VDD against 3%; the chip's
+share was 0.42% in release 1.1 and 1.11% in release 1.2, with the
+four-cut via stacks under the TopMetal1 straps, and its worst point now
+lies at a buffer of the top's clk_core root. The partition's drop is taken with ideal supplies at the 25 pin
 shapes of each rail on TopMetal1. The activity comes from a simulation without cell
 delays, so glitch power is left out. No simultaneous switching analysis of
 the output pads was run. An estimate from the kit's drive currents gives
@@ -632,10 +636,10 @@ its corner loaded, because with several corners loaded each view takes the
 slow corner's clock-to-output. The driving cells are taken out of the SDC
 first, since the slow library's buffer would otherwise count in every arc.
 The parent's tree delivers the clock, so the views carry no source latency
-and the partition's tree (1.52 to 1.71 ns at the slow corner) lies inside
+and the partition's tree (1.23 to 1.47 ns at the slow corner) lies inside
 its arcs. At the chip the top timed with the partition's views agrees with
-flat timing on every handoff within 4 ps, in every mode and corner of the
-release run (runs/chip_flat_partition.rst section 8).
+flat timing on every handoff within 3 ps, in every mode and corner
+(make flat-timing-bsr_top on the chip of runs/chip_gate_taps.rst).
 
 The SPEF of each corner comes from one extraction of the final database
 with the flow platform's rules, which sign-off also uses, after the cut
@@ -674,7 +678,7 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-One miss stands open on the routed chip of runs/chip_flat_partition.rst,
+One miss stands open on the routed chip of runs/chip_gate_taps.rst,
 under the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
 
 .. table:: Open misses
@@ -682,7 +686,8 @@ under the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         9.37 mm2                              7 mm2 (goal)            runs/chip_flat_partition.rst,
+   die area                         9.37 mm2                              7 mm2 (goal)            runs/chip_gate_taps.rst,
+                                                                                                  runs/chip_flat_partition.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst,
                                                                                                   runs/chip_dataflow.rst
@@ -705,13 +710,12 @@ The following items were not checked or stay open outside that table.
   ``scan_en`` low.
 - The partition's shift-mode constraints carry the top's pin skew of
   0.1 ns as a source latency range on scan_clk; the partition's own
-  sign-off covers it (shift hold +0.038 ns at the fast corner).
-- The partition's trees take 1.52 to 1.71 ns at the slow corner against
-  the plan's 1.2 ns; the chip's insertion and skew limits are met with them
-  (runs/chip_flat_partition.rst section 2). With the clock gates hung on
-  the partition's taps they took 1.24 to 1.47 ns, but the chip rebuilt on
-  that partition failed sign-off's electrical group, and the attempt is not
-  taken (runs/partition_gate_taps.rst).
+  sign-off covers it (shift hold +0.094 ns at the fast corner in release 1.3).
+- The partition's trees take 1.23 to 1.47 ns at the slow corner against
+  the plan's 1.2 ns, with the clock gates hung on the partition's taps
+  (1.52 to 1.71 ns in release 1.2); the chip's insertion and skew limits
+  are met with them (runs/chip_gate_taps.rst section 3,
+  runs/partition_gate_taps.rst).
 - The separate west clock branch to the ADC FIFO (design review DR-9) is
   not built, since the top tree of clk_div4 meets the limit. The divider's
   reset staging at the clock root (design review DR-18) is not built.

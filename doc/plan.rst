@@ -656,11 +656,12 @@ rule Pad.dR (runs/chip_ring_inset.rst). The column of four partitions,
 three channels and two 40 um margins must fit in that height, which caps a
 partition at 817.57 um; the partition takes 214 rows of core (816.48 um
 with its margins) and 1269.60 um of width at 64%, within its area goal.
-The top's own cells (636,310 um2 at synthesis with the scan flops counted,
-90,468 um2 of them in the ADC receiver) fill the west strip at its minimum
-of 60 um and an east strip of 260.16 um at 60%, the highest top density
-that routed (runs/chip_dataflow.rst section 4). The table gives the floor
-that this leaves, measured on the layout of runs/chip_flat_partition.rst.
+The top's own cells (636,310 um2 at release 1.2's synthesis with the scan
+flops counted, 90,468 um2 of them in the ADC receiver; release 1.3's
+synthesis is 1,374 um2 smaller) fill the west strip at its minimum of 60 um
+and an east strip of 259.20 um at 60%, the highest top density that routed
+(runs/chip_dataflow.rst section 4). The table gives the floor that this
+leaves, measured on the layout of runs/chip_gate_taps.rst.
 
 .. table:: Die area floor from the measured areas and the built ring
 
@@ -670,13 +671,14 @@ that this leaves, measured on the layout of runs/chip_flat_partition.rst.
    core height, west pad row                     3,500.28 um
    partition, 214 rows at 64%                    1269.60 x 816.48 um
    west strip, minimum                           60.00 um
-   east strip, top cells at 60%                  260.16 um
-   core                                          1589.76 x 3500.28 um
-   die, ring inset 330 um                        2250.24 x 4165.56 um
+   east strip, top cells at 60%                  259.20 um
+   core                                          1588.80 x 3500.28 um
+   die, ring inset 330 um                        2249.28 x 4165.56 um
    die area                                      9.37 mm2
    ============================================  =====================
 
-The built die of runs/chip_flat_partition.rst is this floor. The earlier
+The built die of runs/chip_gate_taps.rst is this floor; release 1.2's
+(runs/chip_flat_partition.rst) was 0.96 um wider. The earlier
 estimate of about 9.3 mm2 took the top's cells at their routed area and a
 core 3.57 mm tall with a 330 um ring; against it the core is 0.07 mm
 shorter and the east strip wider by the cells that the scan flops add. A
@@ -704,32 +706,38 @@ a root buffer of the top registers' tree, which the tree builder makes alone
 and which is delayed to end 1.15 ns after the partition pins in the
 builder's estimate; the top registers that launch into the partitions get a
 delay of their own. Inside the partition each clock has a trunk of its own
-from its pin to four quadrant taps, with local trees under the taps. The
+from its pin to four quadrant taps, with local trees under the taps; the
+clock gates hang on gate drivers at the taps, beside a local root for the
+other loads, and each gate sits in the middle of its registers. The
 ADC FIFO read side hangs on the top tree of clk_div4, since that tree meets
 its limit, so the separate west branch of the first plan is not built. The
 falling-edge ADC capture flops get a tree of their own. The last column
-gives the routed chip of runs/chip_flat_partition.rst.
+gives the routed chip of runs/chip_gate_taps.rst.
 
 .. table:: Clock budget at the slow corner
 
    ===============================================  =================  =========================  ======================
    figure                                           specification      plan                       built
    ===============================================  =================  =========================  ======================
-   ref_clk pad to partition clock pins              none               2.0 to 2.6 ns              1.84 to 1.91 ns
-   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     up to 3.46 ns
-   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.2 to 3.8 ns, partition   3.39 to 3.59 ns, trees
-                                                                       tree 1.2 ns                1.52 to 1.71 ns
+   ref_clk pad to partition clock pins              none               2.0 to 2.6 ns              1.82 to 1.89 ns
+   ref_clk pad to top registers                     3.5 ns max         3.2 ns                     up to 3.41 ns
+   ref_clk pad to partition registers and SRAMs     5.9 ns max         3.2 to 3.8 ns, partition   3.05 to 3.32 ns, trees
+                                                                       tree 1.2 ns                1.23 to 1.47 ns
    arrival at a partition's three clock pins        none               equal within 0.1 ns        twelve pins within
-                                                                                                  0.070 ns (0.051 fast)
-   partition's three trees                          none               equal within 0.1 ns        means within 0.08 ns
-   skew within a domain                             0.6 ns             0.6 ns across both levels  0.40 ns, adc_clk 0.40
-   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.29 ns
+                                                                                                  0.072 ns (0.042 fast)
+   partition's three trees                          none               equal within 0.1 ns        means within 0.02 ns
+   skew within a domain                             0.6 ns             0.6 ns across both levels  0.26 ns, adc_clk 0.32
+   skew among clk_core, clk_div2, clk_div4 at a     0.6 ns             0.5 ns                     0.23 ns
    crossing pair
    ===============================================  =================  =========================  ======================
 
-The partition trees miss the plan's 1.2 ns: the clk_div2 registers behind
-the partition's clock gates take 1.0 to 1.3 ns below their taps, and the
-other clocks are matched to them (runs/chip_flat_partition.rst section 2).
+The partition trees miss the plan's 1.2 ns. In release 1.2 the clk_div2
+registers behind the partition's clock gates took 1.0 to 1.3 ns below
+their taps, and the other clocks were matched to them
+(runs/chip_flat_partition.rst section 2). With the gates on the taps the
+trunk still takes about 0.5 ns to the eastern taps and the gated branches
+about 0.8 ns below them (runs/partition_gate_taps.rst,
+runs/chip_gate_taps.rst section 3).
 
 Skew figures are arrival differences at each corner without derates. The 5%
 OCV on the paths that do not share a clock branch (about 2 ns each side) costs

@@ -2,9 +2,14 @@
 .. partition_gate_taps.rst : the partition's clock gates hung on their taps
 .. ---------------------------------------------------------------------------
 
-=========================================================
-Partition clock gates on their taps (attempt, not taken)
-=========================================================
+==============================================================
+Partition clock gates on their taps (attempt, taken in 1.3)
+==============================================================
+
+This record was written when the attempt was not taken. Release 1.3 takes
+its partition change, with repairs that keep a margin below the top's
+electrical limits (runs/chip_gate_taps.rst); the sections below keep the
+attempt's own figures.
 
 1. Result
 =========
@@ -20,7 +25,7 @@ figure of the clock tree check is met at every corner with more margin, and
 flat timing meets setup by +0.645 ns (+0.281 ns in release 1.2). The trees
 still miss 1.2 ns.
 
-The attempt is not taken. The partition's timing view changes with its
+The attempt was not taken then. The partition's timing view changes with its
 trees, the chip's top netlist changes with it in synthesis (32,687 cells
 against 32,889), and on the rebuilt top the chip's electrical group fails:
 12 pins over the slow corner's slew limit (worst slot_q[56]'s scan enable,
@@ -29,10 +34,11 @@ against 32,889), and on the rebuilt top the chip's electrical group fails:
 against 300 fF), which the closing ECO did not mend: its round left the
 same excess and was dropped (section 8 gives why). There was no time left in the session for the
 ECO, a new record of sign-off figures and a clean-checkout run, so the
-design stays release 1.2's. The changes are kept as
-runs/partition_gate_taps.patch (``git diff`` of flow/ from commit
-``2646be5``; it applies cleanly to that commit), and the builds of this
-record were made from that patch in a working tree of its own.
+design stayed release 1.2's. The changes were kept as a patch of flow/
+against commit ``2646be5``, and the builds of this record were made from
+that patch in a working tree of its own. Release 1.3 holds the same
+changes in flow/antenna_channel/ and flow/bsr_top/cts_repair.tcl, so the
+patch is no longer kept.
 
 .. image:: antenna_channel_gate_taps.png
    :width: 300

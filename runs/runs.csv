@@ -35,3 +35,8 @@ partition_gate_taps,2026-12-24,antenna_channel,closing ECO,0.695,0.000,0.097,,0,
 partition_gate_taps,2026-12-24,bsr_top,clock tree check,0.645,0.000,0.097,,,,,attempt: chip on the partition with gates on taps; partition trees 1.24 to 1.47 ns slow; latest top register 3.356 ns; met at every corner; flat timing setup and hold as given
 partition_gate_taps,2026-12-24,bsr_top,sign-off groups,0.695,0.000,0.125,,,,706350,attempt: electrical fails (12 slew pins up to 2.634 ns against 2.507; 3 capacitance pins up to 407 fF against 300) on the resynthesised top; the closing ECO's round was dropped; not taken
 partition_gate_taps,2026-12-24,bsr_top,closing ECO with electrical rule,0.891,0.000,0.062,,0,,,attempt: the ECO kept an electrical round when it left fewer pins over a limit; no electrical miss left but 10514 cells resized and the latest top register 3.501 ns against 3.5 (clock tree check missed); rule not taken
+chip_gate_taps,2026-12-25,antenna_channel,sign-off,0.787,0.000,0.094,,0,,421719,release 1.3 partition: clock gates on their quadrant taps through gate drivers and moved to the middle of their registers; SIGNOFF PASS (29 checks) with --record; trees 1.22 to 1.24 ns mean in its own report
+chip_gate_taps,2026-12-25,bsr_top,closing ECO,0.335,0.000,0.166,1,0,40442,704795,release 1.3 chip: top repairs with 30% slew and load margins; no electrical miss before the ECO; one round mended a shift hold miss of -0.035 ns at the fast corner with 475 delay cells; die 2249.28 x 4165.56 um
+chip_gate_taps,2026-12-25,bsr_top,clock tree check,0.342,0.000,0.097,,,,,release 1.3 chip: clock tree check met at every corner; partition trees 1.23 to 1.47 ns slow; latest top register 3.408 ns; twelve pins 0.072 ns; flat timing setup and hold as given
+chip_gate_taps,2026-12-25,bsr_top,sign-off groups,0.268,0.000,0.165,,,40442,704795,release 1.3 chip: every group but drc and lvs with --record; 27 passed; open on the die area goal alone; electrical passed; IR drop 0.75%; 125.6 mW
+chip_gate_taps,2026-12-25,bsr_top,release run,0.268,0.000,0.165,1,0,40442,704795,make signoff from a clean checkout of 5de1f95 in 3932 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); DRC and LVS passed; every project check passed; release 1.3
