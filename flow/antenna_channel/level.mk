@@ -207,3 +207,17 @@ test-check-floorplan:
 
 early-antenna_channel: $(CHANNEL_RESULTS)/3_place.def
 	signoff run signoff/antenna_channel.toml --early $< --out $(BUILD)/signoff_ch_early
+
+# ---------------------------------------------------------------------------
+# Where the clock gate branches spend their insertion delay (slow corner)
+# ---------------------------------------------------------------------------
+
+.PHONY: gate-branches-antenna_channel
+gate-branches-antenna_channel: $(CHANNEL_BUILD)/final/gate_branches_slow.rpt
+
+$(CHANNEL_BUILD)/final/gate_branches_slow.rpt: $(CHANNEL_RESULTS)/6_final.odb \
+                                                $(VIEWS_OUT)/antenna_channel/antenna_channel_slow.spef \
+                                                scripts/report_gate_branches.tcl
+	ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=$(CHANNEL_SDC) SPEF=$(VIEWS_OUT)/antenna_channel/antenna_channel_slow.spef \
+	  REPORT=$@ LIBS="$(CHANNEL_SLOW_LIBS)" \
+	  $(call layout_script,scripts/report_gate_branches.tcl,$(CHANNEL_BUILD)/final/gate_branches.log)
