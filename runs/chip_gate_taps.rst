@@ -227,7 +227,36 @@ folder, since the locked copy is not there; run in the working tree,
 the continuous integration command (``.ci/run`` with an empty HOME) on
 commit ``5de1f95`` passed in 1,503 s, beside the release run.
 
-7. Not run and open
+7. Limit of the partition trees
+===============================
+
+``make gate-branches-antenna_channel`` (scripts/report_gate_branches.tcl)
+times the routed partition of this record with the slow corner's libraries
+and extraction, without derates, and writes for each of the 26 clock gates
+the arrival at its clock pin, at its gated output and at the registers
+behind it, and each trunk tap's output (``build/antenna_channel/final/
+gate_branches_slow.rpt``). From the partition's clock pin:
+
+- the eastern clk_div2 taps, which hold the gates, are reached at 0.60 ns:
+  0.32 ns through the receiver, the centre and the arm, 0.14 ns in a delay
+  cell that matches the taps, and 0.11 ns in the tap buffer;
+- the gates' clock pins at 0.74 to 0.87 ns, through the gate drivers and
+  their wires;
+- each gate adds 0.15 to 0.21 ns, and its own tree 0.24 to 0.40 ns;
+- the registers behind the gates end at 1.20 to 1.37 ns.
+
+The other branches are delayed to meet the gated ones (the clk_div2 tap of
+the north-west quadrant drives only the calibration memory's clock pin and
+is delayed to 1.31 ns for it). The chip's clock tree check reads the
+partition trees 0.10 to 0.14 ns later than the partition's own timing, with
+the slew that the top's trunk gives the pins. A tree of at most 1.2 ns in
+the chip's check therefore needs the slowest gated register at about
+1.08 ns here, 0.29 ns earlier: more than the taps' delay cell and the
+gate drivers' wires together. The gates themselves (sg13g2_slgcp_1, the
+kit's only size with a test enable) and trees over up to 52 registers
+behind a single gate set the rest.
+
+8. Not run and open
 ===================
 
 The die area stays open against 7 mm2 (signoff/pending); the die is the
