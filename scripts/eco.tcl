@@ -68,7 +68,8 @@ set max_rounds  6
 
 # One round of edits at one mode and corner, in a session of its own.
 # ECO_ROUND names the round, ECO_MODE and ECO_CORNER its scene, ECO_FIX the
-# kinds of violation to mend and ECO_PINS the file of clock pin names.
+# kinds of violation to mend, ECO_PINS the file of clock pin names and
+# ECO_ELECTRICAL the file of pins over an electrical limit at that scene.
 proc pin_spread {arrivals} {
   expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}
 }
@@ -199,6 +200,67 @@ proc hold_fallback {} {
   }
 }
 
+# Electrical repair bounded to the nets of the listed pins. Every other net
+# and every cell but those nets' drivers is held for the repair, and clock
+# nets are never opened, so that the repair neither resizes the clock trees
+# nor reworks nets that meet their limits. A limit missed on a clock net
+# stays for the report.
+proc repair_electrical {pins} {
+  set block [ord::get_db_block]
+  set open_nets {}
+  set open_insts {}
+  foreach name $pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      stage_error "electrical repair: no pin $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      stage_error "electrical repair: no net on $name"
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      stage_error "electrical repair: no database net [get_full_name $net]"
+    }
+    if {[$db_net getSigType] eq "CLOCK" || [llength [get_property $pin clocks]] > 0} {
+      puts "Electrical repair: $name lies on a clock net, left as it is"
+      continue
+    }
+    dict set open_nets [$db_net getName] 1
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        dict set open_insts [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  puts "Electrical repair: [llength $pins] pins, [dict size $open_nets] nets and [dict size $open_insts] drivers open"
+  if {[dict size $open_nets] == 0} {
+    return
+  }
+
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $open_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  repair_design
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+}
+
 proc run_round {} {
   global work
   set round  $::env(ECO_ROUND)
@@ -233,7 +295,10 @@ proc run_round {} {
 
   # Edits
   if {"electrical" in $fix} {
-    repair_design
+    set stream [open $::env(ECO_ELECTRICAL)]
+    set pins [read $stream]
+    close $stream
+    repair_electrical $pins
   }
   if {"setup" in $fix} {
     repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves -skip_placing_again \
@@ -451,6 +516,21 @@ proc violations {figures mode corner} {
   return $kinds
 }
 
+# Pins over an electrical limit, over every mode and corner. These carry no
+# slack, so a round that mends only them leaves the worst excess as it was.
+proc electrical_count {figures} {
+  set count 0
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set item [dict get $figures $mode,$corner]
+      foreach key {max_slew max_capacitance max_fanout} {
+        incr count [llength [dict get $item $key]]
+      }
+    }
+  }
+  return $count
+}
+
 # Worst excess over the limits of one database: negative slack at any mode
 # and corner, and the partition clock pins' spread beyond its limit
 proc worst_excess {figures} {
@@ -511,6 +591,12 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   set stream [open $pins_file w]
   puts $stream [dict keys [dict get $figures func,$corner pins]]
   close $stream
+  set electrical_file $work/round_${round}_electrical.txt
+  set stream [open $electrical_file w]
+  set item [dict get $figures $mode,$corner]
+  puts $stream [lsort -unique [concat [dict get $item max_slew] [dict get $item max_capacitance] \
+                                       [dict get $item max_fanout]]]
+  close $stream
 
   set out $work/round_$round.odb
   set result $work/round_$round.txt
@@ -519,7 +605,7 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   session [file normalize [info script]] $work/round_$round.log \
     [list ECO_ROUND $round ECO_MODE $mode ECO_CORNER $corner ECO_FIX $fix ECO_IN $current \
           ECO_SPEF $work/${current_tag}_${corner}.spef \
-          ECO_OUT $out ECO_RESULT $result ECO_PINS $pins_file]
+          ECO_OUT $out ECO_RESULT $result ECO_PINS $pins_file ECO_ELECTRICAL $electrical_file]
   if {![file isfile $out] || ![file isfile $result]} {
     stage_error "round $round wrote no database"
   }
@@ -532,8 +618,12 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   set measured [measure $out round_$round]
 
   # A round that mends one corner can spoil another. One that leaves the
-  # worst excess no lower is dropped, and the stage ends with the last one.
-  if {[worst_excess $measured] >= [worst_excess $figures]} {
+  # worst excess higher, or leaves it as it was with no fewer pins over an
+  # electrical limit, is dropped, and the stage ends with the last one.
+  set excess_after  [worst_excess $measured]
+  set excess_before [worst_excess $figures]
+  set fewer_pins    [expr {[electrical_count $measured] < [electrical_count $figures]}]
+  if {$excess_after > $excess_before + 1e-6 || ($excess_after > $excess_before - 1e-6 && !$fewer_pins)} {
     puts [format "Round %d dropped: worst excess %.3f ns against %.3f ns before it" \
             $round [worst_excess $measured] [worst_excess $figures]]
     lappend dropped [list $round $mode $corner $fix [worst_excess $measured] [worst_excess $figures]]

@@ -85,8 +85,10 @@ $(TOP_BUILD)/synth/units.rst: $(TOP_NETLIST) scripts/unit_cells.py
 $(TOP_BUILD)/synth/inputs.sum: $(PARTITION_LIBS) $(PARTITION_LEF) FORCE
 	$(call update_sum,$(TOP_FILES) $(TOP_SDC) $(PARTITION_VIEWS)/antenna_channel_slow.lib tools/synth.tcl tools/tools.mk)
 
-$(TOP_NETLIST): SYNTH_LIB_FILES += $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(PARTITION_VIEWS)/antenna_channel_slow.lib
-$(TOP_NETLIST): SYNTH_LEF_FILES += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PARTITION_LEF)
+# Private, so that the partition's synthesis, when the top's target builds
+# it first, does not read the partition's own view
+$(TOP_NETLIST): private SYNTH_LIB_FILES += $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(PARTITION_VIEWS)/antenna_channel_slow.lib
+$(TOP_NETLIST): private SYNTH_LEF_FILES += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PARTITION_LEF)
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sum
 	$(call run_synthesis,bsr_top,$(filter-out rtl/antenna_channel.sv,$(TOP_FILES)),$(TOP_SDC),$(TOP_BUILD)/synth)
 	touch $@
