@@ -62,11 +62,10 @@ nets (release 1.2: 215, 225 and 3, 1,078 buffers), and the repair after
 global routing inserted 304 buffers in 301 nets (346 in 337). The closing
 ECO then found no electrical miss. Its only round mended one hold miss in
 shift mode at the fast corner (-0.035 ns), adding 475 delay cells and
-resizing 57, with no router violation. Global routing ended with an
-overflow of 1 track in its final report (722 in release 1.2), and the
-chip's signal wire fell from 3.61 m to 3.36 m. Its rule for dropping a round
-(runs/partition_gate_taps.rst section 8) did not come into play, and is
-unchanged.
+resizing 57, with no router violation; its electrical repair and its rule
+for dropping a round, which section 8 changes, did not come into play.
+Global routing ended with an overflow of 1 track in its final report (722
+in release 1.2), and the chip's signal wire fell from 3.61 m to 3.36 m.
 
 3. Chip clocks
 ==============
@@ -256,18 +255,47 @@ gate drivers' wires together. The gates themselves (sg13g2_slgcp_1, the
 kit's only size with a test enable) and trees over up to 52 registers
 behind a single gate set the rest.
 
-8. Not run and open
+8. Closing ECO: bounded electrical repair
+=========================================
+
+scripts/eco.tcl dropped any round that left the worst excess no lower,
+and that excess counts only negative slack and the partition pins'
+spread, so a round that mended only pins over an electrical limit was
+always dropped (runs/partition_gate_taps.rst section 8). Its electrical
+repair was the whole level's repair_design, which in the attempt resized
+10,514 cells and moved the latest top register to 3.501 ns. The ECO now:
+
+- keeps a round that leaves the worst excess as it was and fewer pins over
+  an electrical limit, over every mode and corner;
+- repairs only the nets of the pins that sign-off's limits flag at the
+  round's mode and corner: every other net, and every cell but those nets'
+  drivers, is held for the repair, and a pin on a clock net is left as it
+  is and stays in the report.
+
+The change was tried on a chip built without the top's repair margins, in
+a working tree of its own with the two margin lines of
+flow/bsr_top/config.mk taken out and the partition of this record, which
+reproduces the attempt's top. Its ECO found 3 slew and 3 load pins over
+their limits at the slow corner (2 load pins at the typical and fast
+ones), and its only round (electrical, functional mode, slow corner)
+added 10 buffers and resized one, routed 14 nets again with no router
+violation, and left no pin over a limit at any mode and corner, with
+slack unchanged (setup +0.760 ns, hold +0.131 ns). The clock tree check
+of that chip was met at every corner (latest top registers 3.289, 3.348
+and 3.356 ns at the slow corner). The layouts of this record have no
+electrical miss before the ECO, so the change leaves them as they were
+(section 6 gives the release run on the commit that holds it).
+
+9. Not run and open
 ===================
 
 The die area stays open against 7 mm2 (signoff/pending); the die is the
 floor of doc/plan.rst section 7. The partition trees miss the plan's
-1.2 ns, which the chip's limits allow: the trunk takes about 0.5 ns to
-the eastern taps, and the gated branches about 0.8 ns below them. The
-closing ECO's rule for dropping a round still counts only negative slack
-and the pins' spread, so it cannot mend an electrical miss alone; this
-layout has none before the ECO, and the rule is unchanged. Not run: a
-simultaneous switching analysis of the output pads, dynamic IR drop, and
-a capture-mode constraint set. The testbench is locked. The mutants that
+1.2 ns, which the chip's limits allow; section 7 gives what limits them.
+Not run: a simultaneous switching analysis of the output pads, dynamic IR
+drop, and a capture-mode constraint set. The closing ECO's setup and
+hold repairs are not bounded to the failing paths' nets as its electrical repair
+now is. The testbench is locked. The mutants that
 survive it in the runs of this record are the same six at each level as
 those listed in runs/chip_flat_partition.rst section 9, and stay listed
 weaknesses of the bench.

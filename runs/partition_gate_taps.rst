@@ -8,8 +8,9 @@ Partition clock gates on their taps (attempt, taken in 1.3)
 
 This record was written when the attempt was not taken. Release 1.3 takes
 its partition change, with repairs that keep a margin below the top's
-electrical limits (runs/chip_gate_taps.rst); the sections below keep the
-attempt's own figures.
+electrical limits, and bounds the closing ECO's electrical repair to the
+flagged nets (runs/chip_gate_taps.rst sections 2 and 8); the sections
+below keep the attempt's own figures.
 
 1. Result
 =========
