@@ -226,6 +226,18 @@ folder, since the locked copy is not there; run in the working tree,
 the continuous integration command (``.ci/run`` with an empty HOME) on
 commit ``5de1f95`` passed in 1,503 s, beside the release run.
 
+Commit ``456a343`` then changed the closing ECO (section 8) and made the
+top's synthesis libraries private to its netlist target in
+flow/bsr_top/level.mk. ``make signoff`` from a clean checkout of
+``456a343`` ran in 4,913 s (a run of the continuous integration command
+ran beside it) and exited with 0, with the same summary lines as above
+but for the run times (chip LVS 1,906 s, chip DRC 2,319 s), the same
+project check lines, the same flat timing and clock tree figures, and
+both levels' record groups passed against the recorded figures. The
+continuous integration command passed on a clean clone of ``35af4e1``,
+which holds the same design, in 1,725 s. This is the run that the README
+quotes.
+
 7. Limit of the partition trees
 ===============================
 

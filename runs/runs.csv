@@ -40,3 +40,5 @@ chip_gate_taps,2026-12-25,bsr_top,closing ECO,0.335,0.000,0.166,1,0,40442,704795
 chip_gate_taps,2026-12-25,bsr_top,clock tree check,0.342,0.000,0.097,,,,,release 1.3 chip: clock tree check met at every corner; partition trees 1.23 to 1.47 ns slow; latest top register 3.408 ns; twelve pins 0.072 ns; flat timing setup and hold as given
 chip_gate_taps,2026-12-25,bsr_top,sign-off groups,0.268,0.000,0.165,,,40442,704795,release 1.3 chip: every group but drc and lvs with --record; 27 passed; open on the die area goal alone; electrical passed; IR drop 0.75%; 125.6 mW
 chip_gate_taps,2026-12-25,bsr_top,release run,0.268,0.000,0.165,1,0,40442,704795,make signoff from a clean checkout of 5de1f95 in 3932 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); DRC and LVS passed; every project check passed; release 1.3
+chip_gate_taps,2026-12-25,bsr_top,closing ECO without margins,0.760,0.000,0.131,,0,,,test of the bounded electrical repair in a working tree of its own with the top's repair margins taken out: 3 slew and 3 load pins at the slow corner mended in one round with 10 buffers and one resize; clock tree check met; not a release layout
+chip_gate_taps,2026-12-25,bsr_top,release run,0.268,0.000,0.165,1,0,40442,704795,make signoff from a clean checkout of 456a343 (bounded ECO electrical repair) in 4913 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone; DRC and LVS passed; every project check passed; release 1.3
