@@ -57,6 +57,7 @@ include $(sort $(wildcard flow/*/equiv.mk))
 include tools/sim.mk
 include tests/checks.mk
 include tests/replay/replay.mk
+include tests/clock_gen/clock_gen.mk
 include scripts/views.mk
 include scripts/timing.mk
 include flow/antenna_channel/checks.mk
@@ -150,7 +151,7 @@ check: check-model check-function check-flow check-project check-equiv
 check-model:
 	python3 -m pytest -q model/tests
 
-check-function: check-replay test-check-replay xprop-bsr_top test-xprop-fails
+check-function: check-replay check-clock-gen test-check-replay xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
 	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
 
@@ -221,7 +222,7 @@ signoff:
 	signoff run signoff/bsr_top.toml || status=1; \
 	for target in check-channels check-reset-assertion check-signal-layers-bsr_top scan-antenna_channel scan-bsr_top \
 	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist test-xprop-netlist-fails check-replay \
-	              clock-tree-bsr_top flat-timing-bsr_top equiv-antenna_channel equiv-bsr_top; do \
+	              check-clock-gen clock-tree-bsr_top flat-timing-bsr_top equiv-antenna_channel equiv-bsr_top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \
 	exit $$status
