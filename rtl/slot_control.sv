@@ -90,7 +90,11 @@ module slot_control
   assign bit_count_now   = bit_count[index];
   assign shift_now       = shift[index];
   assign correlation_now = correlation[index];
-  assign pending_now     = record_pending[index];
+
+  // The record builder flags a finished slot two cycles after its last bit,
+  // and a slot that ends on its replay's last sample is idle one cycle
+  // before that. Its own finish holds the slot for that cycle.
+  assign pending_now = record_pending[index] || (finish_valid && (finish_slot == in_slot));
 
   // ---------------------------------------------------------------------------
   // Sample class
