@@ -22,30 +22,82 @@ module clock_gen
 );
 
   // ---------------------------------------------------------------------------
+  // Stop request
+  // ---------------------------------------------------------------------------
+
+  // The synchronizer's reset asserts between clk_core edges, so it is
+  // sampled once more on clk_core. The divider and the phase register then
+  // see a core reset at the same edge.
+  logic run_request;
+
+  sync_2ff u_stop_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (rst_sync_n),
+    .q     (run_request)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run and halt sequence
+  // ---------------------------------------------------------------------------
+
+  // run_core falls on a core reset. The divider and the phase then finish
+  // their period and hold at 0, so the divided clocks stop high. hold_n
+  // asserts the domain resets five edges after run_core falls, a clk_core
+  // period after the last divided edge, so no divided edge reaches a
+  // register or memory while its inputs clear. run_core rises again only
+  // once hold_n is asserted, and hold_n releases after four edges of
+  // running. The counter and the phase start together at that release.
+  logic       run_core;
+  logic [3:0] stop_wait;
+  logic       hold_n;
+
+  always_ff @(posedge clk_core) begin
+    if (!run_request)
+      run_core <= 1'b0;
+    else if (!hold_n)
+      run_core <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    stop_wait <= {stop_wait[2:0], !run_core};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (&stop_wait)
+      hold_n <= 1'b0;
+    else if (stop_wait == 4'd0)
+      hold_n <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
   // Divider
   // ---------------------------------------------------------------------------
 
-  // The counter is cleared synchronously and the decode flops have no reset,
-  // so the divided clocks change only at ref_clk edges and never give a
-  // short pulse when the reset is asserted.
+  // The divider is clocked at the root, ahead of clk_core, so run follows
+  // run_core through its reset pin: it falls with run_core and rises at the
+  // next edge. The counter clears only from 3 or holds at 0, and the decode
+  // flops have no reset, so every phase of the divided clocks is whole.
   logic       run;
   logic [1:0] count;
   logic       div2_q;
   logic       div4_q;
   logic       tx_q;
 
-  always_ff @(posedge ref_clk or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge ref_clk or negedge run_core) begin
+    if (!run_core)
       run <= 1'b0;
     else
       run <= 1'b1;
   end
 
-  always_ff @(posedge ref_clk) begin
-    if (!run)
+  always_ff @(posedge ref_clk or negedge hold_n) begin
+    if (!hold_n)
       count <= 2'd0;
-    else
+    else if (run || (count == 2'd1) || (count == 2'd2))
       count <= count + 2'd1;
+    else
+      count <= 2'd0;
   end
 
   always_ff @(posedge ref_clk) begin
@@ -106,21 +158,15 @@ module clock_gen
   // the divider is clocked ahead of clk_core by the delay cell. It is sent one
   // cycle early, because each partition registers it once more and must see 0
   // in the cycle that starts at a clk_div4 rising edge.
-  logic       run_core;
   logic [1:0] phase;
 
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
-      run_core <= 1'b0;
-    else
-      run_core <= 1'b1;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_core or negedge hold_n) begin
+    if (!hold_n)
       phase <= 2'd0;
-    else if (run_core)
+    else if (run_core || (phase == 2'd1) || (phase == 2'd2))
       phase <= phase + 2'd1;
+    else
+      phase <= 2'd0;
   end
 
   assign core_phase = phase;
@@ -129,46 +175,48 @@ module clock_gen
   // Domain resets
   // ---------------------------------------------------------------------------
 
-  // One clk_core register releases all three resets. It is set on the edge
-  // that starts the last clk_core cycle of a clk_div4 period, and each reset
-  // flop samples it at the next edge, which all three clocks share. A divided
-  // domain therefore never sees the release in the same edge it is made.
+  // One clk_core register releases all three resets, 16 clk_core cycles
+  // after hold_n. It is set on the edge that starts the last clk_core cycle
+  // of a clk_div4 period, and each reset flop samples it at the next edge,
+  // which all three clocks share. A divided domain therefore never sees the
+  // release in the same edge it is made. A core reset that has reached
+  // run_request stops the release, and hold_n clears the count later.
   logic [3:0] wait_count;
   logic       release_q;
   logic       rst_core_q;
   logic       rst_div2_q;
   logic       rst_div4_q;
 
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_core or negedge hold_n) begin
+    if (!hold_n)
       wait_count <= 4'd0;
-    else if (run_core && (wait_count != 4'd15))
+    else if (wait_count != 4'd15)
       wait_count <= wait_count + 4'd1;
   end
 
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_core or negedge hold_n) begin
+    if (!hold_n)
       release_q <= 1'b0;
-    else if ((wait_count == 4'd15) && (phase == 2'd3))
+    else if ((wait_count == 4'd15) && (phase == 2'd3) && run_request && run_core)
       release_q <= 1'b1;
   end
 
-  always_ff @(posedge clk_core or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_core or negedge hold_n) begin
+    if (!hold_n)
       rst_core_q <= 1'b0;
     else
       rst_core_q <= release_q;
   end
 
-  always_ff @(posedge clk_div2 or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_div2 or negedge hold_n) begin
+    if (!hold_n)
       rst_div2_q <= 1'b0;
     else
       rst_div2_q <= release_q;
   end
 
-  always_ff @(posedge clk_div4 or negedge rst_sync_n) begin
-    if (!rst_sync_n)
+  always_ff @(posedge clk_div4 or negedge hold_n) begin
+    if (!hold_n)
       rst_div4_q <= 1'b0;
     else
       rst_div4_q <= release_q;

@@ -132,12 +132,13 @@ test-xprop-netlist-fails: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_CHANNEL_NETL
 	grep -q '^FAIL: scan_out\[[0-9]\] unknown' $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log
 	grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/bsr_top_netlist_fault/sim.log | head -4
 
-# With the reset synchronizer's flops unreset, the divided clocks stay
-# unknown after the power-up reset, and the bench must name them.
+# With the reset synchronizer's flops unreset, the generator's halt never
+# asserts, the domain resets stay unknown after the power-up reset, and the
+# bench must name them.
 test-xprop-fails: $(CELL_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv
 	python3 tests/faults/reset_fault.py --source rtl/reset_sync.sv --out $(CHECK_BUILD)/xprop/fault/reset_sync.sv
 	$(call xprop_files,rtl/reset_sync.sv=$(CHECK_BUILD)/xprop/fault/reset_sync.sv,$(CHECK_BUILD)/xprop/fault/files.f)
 	! $(call run_sim,$(CHECK_BUILD)/xprop/fault/files.f,xprop_tb,$(CHECK_BUILD)/xprop/fault/sim.log)
 	grep -q '^Four-state: FAIL' $(CHECK_BUILD)/xprop/fault/sim.log
-	grep -q '^FAIL: clk_div2 unknown' $(CHECK_BUILD)/xprop/fault/sim.log
+	grep -q '^FAIL: rst_div2_n unknown' $(CHECK_BUILD)/xprop/fault/sim.log
 	grep -E '^(FAIL|Four-state)' $(CHECK_BUILD)/xprop/fault/sim.log | head -8
