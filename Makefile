@@ -121,22 +121,35 @@ sta_script = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(
 
 .PHONY: check-reset-assertion test-check-reset-assertion
 
+# The partitions are read flat from their synthesized netlist, so that the
+# core reset is judged at their SRAMs
+RESET_CHECK_LIBS := $(filter-out $(PARTITION_VIEWS)/%,$(TOP_SLOW_LIBS)) \
+                    $(foreach name,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+RESET_CHECK_LEFS := $(filter-out $(PARTITION_LEF),$(TOP_LEFS)) \
+                    $(foreach name,$(CHANNEL_SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+
+# $(call reset_check,NETLIST,REPORT,LOG)
+reset_check = NETLIST=$(1) CHANNEL_NETLIST=$(CHANNEL_NETLIST) TOP=bsr_top SDC=sdc/bsr_top_func.sdc \
+  LEFS="$(RESET_CHECK_LEFS)" LIBS="$(RESET_CHECK_LIBS)" REPORT=$(2) \
+  $(call sta_script,scripts/check_reset_assertion.tcl,$(3))
+
 # The ADC and host reset pads clear no register of a running domain
-# between its edges
-check-reset-assertion: $(TOP_NETLIST)
-	NETLIST=$(TOP_NETLIST) TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
-	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(TOP_BUILD)/synth/reset_assertion.rpt \
-	  $(call sta_script,scripts/check_reset_assertion.tcl,$(TOP_BUILD)/synth/reset_assertion.log)
+# between its edges, and the core reset pad reaches no SRAM through
+# asynchronous clears
+check-reset-assertion: $(TOP_NETLIST) $(CHANNEL_NETLIST)
+	$(call reset_check,$(TOP_NETLIST),$(TOP_BUILD)/synth/reset_assertion.rpt,$(TOP_BUILD)/synth/reset_assertion.log)
 
 # The check must fail on a netlist whose FIFO reader takes the ADC reset
-# directly
-test-check-reset-assertion: $(TOP_NETLIST)
+# directly, and on one whose clk_div2 domain reset takes the core reset's
+# synchronizer directly
+test-check-reset-assertion: $(TOP_NETLIST) $(CHANNEL_NETLIST)
 	mkdir -p $(BUILD)/fault_reset
 	python3 tests/faults/reset_to_reader.py $(TOP_NETLIST) $(BUILD)/fault_reset/netlist.v
-	! ( NETLIST=$(BUILD)/fault_reset/netlist.v TOP=bsr_top SDC=sdc/bsr_top_func.sdc LEFS="$(TOP_LEFS)" \
-	  LIBS="$(TOP_SLOW_LIBS)" REPORT=$(BUILD)/fault_reset/reset_assertion.rpt \
-	  $(call sta_script,scripts/check_reset_assertion.tcl,$(BUILD)/fault_reset/reset_assertion.log) )
+	! ( $(call reset_check,$(BUILD)/fault_reset/netlist.v,$(BUILD)/fault_reset/reset_assertion.rpt,$(BUILD)/fault_reset/reset_assertion.log) )
 	grep -q 'FAIL adc_rst_n clears' $(BUILD)/fault_reset/reset_assertion.rpt
+	python3 tests/faults/reset_to_memory.py $(TOP_NETLIST) $(BUILD)/fault_reset/memory_netlist.v
+	! ( $(call reset_check,$(BUILD)/fault_reset/memory_netlist.v,$(BUILD)/fault_reset/memory.rpt,$(BUILD)/fault_reset/memory.log) )
+	grep -q 'FAIL core_rst_n reaches [0-9]* SRAM pins' $(BUILD)/fault_reset/memory.rpt
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -151,7 +164,7 @@ check: check-model check-function check-flow check-project check-equiv
 check-model:
 	python3 -m pytest -q model/tests
 
-check-function: check-replay check-clock-gen test-check-replay xprop-bsr_top test-xprop-fails
+check-function: check-replay check-clock-gen test-check-replay test-check-clock-gen xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
 	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
 
