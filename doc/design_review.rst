@@ -109,11 +109,15 @@ exist yet is marked as open.
                                                                     builder.                                      0.40 ns, the twelve pins within 0.056 ns.
    DR-18   serious    Generator flops at the root. The counter and  ``core_phase`` comes from the ``phase``       make clock-tree-bsr_top counts the
                       divider flops are clocked at about 1.55 ns,   register on clk_core behind its mux, not      generator's registers (clk_core top
-                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. The divider's reset         registers from 0.49 ns) and its pairs: phase
-                      ``core_phase`` into a partition register is   staging at the root is not built.             to the partitions 0.32 ns, met; reset pairs
-                      a 2.05 ns pair, the counter's reset from a                                                  listed for information; flat hold at the
-                      main-tree synchronizer a 1.5 ns pair.                                                       fast corner passes (make flat-timing-
-                                                                                                                  bsr_top). The reset staging stays open.
+                      the rest of clk_core at 3.0 to 3.5 ns;        from the counter. A core reset stops the      registers from 0.49 ns) and its pairs: phase
+                      ``core_phase`` into a partition register is   divided clocks at the end of their period     to the partitions 0.32 ns, met; reset pairs
+                      a 2.05 ns pair, the counter's reset from a    and asserts the domain resets one clk_core    listed for information; flat hold at the
+                      main-tree synchronizer a 1.5 ns pair.         period after the last divided edge (plan      fast corner passes (make
+                                                                    section 3.2). The divider's own reset is not  flat-timing-bsr_top). make check-clock-gen
+                                                                    synchronized at the root.                     measures every clock phase and the order of
+                                                                                                                  the stop and the resets' assertion; make
+                                                                                                                  check-reset-assertion shows that core_rst_n
+                                                                                                                  reaches no SRAM through asynchronous clears.
    DR-19   minor      Pad row and ring inset. The west row is       Partition height follows the built ring and   runs/chip_reshape.rst: the partition at
                       3,540 um with the 10 um I/O fillers, and a    pad row; the ring at the smallest inset that  1236 x 835 um under the west pad row routes
                       bond pad touching the seal ring is not        the kit's DRC passes.                         and passes the routed checks, die 10.18 mm2,

@@ -316,12 +316,17 @@ must clear with at least four edges.
                                                                                       read side
    ==========  =======================================  ============================  =====================================
 
-While core_rst_n is asserted the divider counter is held at 0, and
-clk_div2, clk_div4 and tx_clk stop high without a short pulse. After the
-release the counter starts first. ``rst_core_n``, ``rst_div2_n`` and
-``rst_div4_n`` are released together 16 clk_core cycles later, at an edge
-that all three clocks share, so all four partitions leave reset on the same
-edge. The partitions receive these three resets as timed inputs.
+When core_rst_n falls the divider finishes its period, so clk_div2, clk_div4
+and tx_clk end on a whole phase and stop high. ``rst_core_n``,
+``rst_div2_n`` and ``rst_div4_n`` are asserted one clk_core period after the
+last divided edge, 7 to 8 clk_core cycles after the pad, while the divided
+clocks stand still, so no SRAM or register of a divided domain takes an edge
+while its inputs clear. The calibration entries survive a core reset, and an
+access that the reset interrupts leaves every other entry as it was. After
+the release the counter starts first, and the three domain resets are
+released together at an edge that all three clocks share, 26 to 27 clk_core
+cycles after the pad, so all four partitions leave reset on the same edge.
+The partitions receive these three resets as timed inputs.
 
 An ADC lane leaves reset at the second rising edge of adc_clk after
 adc_rst_n is released and starts on the next frame pin. The host receiver
@@ -336,8 +341,10 @@ synchronizers and no hold check. In test mode each reset net passes a
 directly and the shift mode holds them high. The static check
 ``make check-reset-assertion`` shows that no ADC or host reset pad clears a
 register of a running clk_core, clk_div2 or clk_div4 domain between its
-edges, and it passes on the third routed chip
-(runs/chip_third_route.rst section 5). The minimum lengths, each reset
+edges, and that core_rst_n reaches no SRAM pin of the partitions through
+asynchronous clears alone. ``make check-clock-gen`` simulates the
+generator through core resets at every phase and measures each clock phase
+and the order of the clocks' stop and the resets' assertion. The minimum lengths, each reset
 alone in traffic and an access in the first cycle after each release are
 covered by the testbench runs ``min_resets``, ``core_reset``,
 ``adc_reset`` and ``host_reset`` (design review DR-2, DR-3 and DR-14).
@@ -718,7 +725,9 @@ The following items were not checked or stay open outside that table.
   runs/partition_gate_taps.rst).
 - The separate west clock branch to the ADC FIFO (design review DR-9) is
   not built, since the top tree of clk_div4 meets the limit. The divider's
-  reset staging at the clock root (design review DR-18) is not built.
+  own reset is not synchronized at the clock root (design review DR-18). The
+  root's ``run`` flop follows ``run_core`` through its reset pin, and that
+  assertion reaches the counter within the clk_core cycle untimed.
 - The 16 mA output pad would halve the peak switching current on the east
   edge and stays a candidate change until a simultaneous switching analysis
   is run.

@@ -179,7 +179,8 @@ The partition also holds three SRAMs (two 256x32 and one 512x64) of
    scan_clk    ref_clk pad, shift mode only         40.0         every register
    ==========  ===================================  ===========  ===================================================
 
-The generator holds a 2-bit counter ``count`` on clk_core, reset synchronously.
+The generator holds a 2-bit counter ``count`` on clk_core, which stops only
+at the end of its period (section 3.2).
 Three flops on clk_core decode it. clk_div2 is high while ``count[0]`` was 0,
 clk_div4 is high while ``count`` was 0 or 1, and tx_clk is high while ``count``
 was 3 or 0. All three rise on clk_core edges. Each of the four clocks then
@@ -192,7 +193,7 @@ at the slow corner, so that the three clocks leave the generator together.
 period is current. Inside a partition it holds 0 in the clk_core cycle that
 starts at a clk_div4 rising edge, then 1, 2 and 3. Each partition registers
 the port once on clk_core, so the generator's register runs one cycle ahead
-(it holds 3 in that cycle).
+(it holds 1 in that cycle).
 
 Paths among clk_core, clk_div2 and clk_div4 are all timed, with no false path
 or clock group between them. Only adc_clk and host_clk cross through
@@ -240,16 +241,30 @@ least four edges. 24 ref_clk cycles are 4.7 host_clk cycles and 7.5 adc_clk
 cycles. 8 adc_clk cycles are 6.4 clk_div4 cycles. 8 host_clk cycles are 20.5
 clk_div2 cycles.
 
-``core_rst_n`` clears the divider counter synchronously on clk_core, so the
-divided clocks change only at clk_core edges and never give a short pulse.
-While it is asserted the counter is held at 0 and the divided clocks stop
-high. On release the counter starts first. ``rst_core_n``,
-``rst_div2_n`` and ``rst_div4_n`` are released together 16 clk_core cycles
-later. One clk_core register is set at the edge that starts phase 3, and the
-reset flop of each of the three domains takes it at the next edge, which is a
-rising edge of all three clocks. So every
-divided domain sees at least four clock edges in reset and all four partitions
-leave reset on the same edge. The partitions receive these three resets as
+A core reset is staged in the clock generator, so that no divided clock
+edge reaches a register or SRAM while its inputs clear. The synchronized
+reset is sampled once more on clk_core, and ``run_core`` falls at the next
+edge. The divider counter and the phase register then finish their period
+and hold at 0, so clk_div2, clk_div4 and tx_clk end on a whole phase and stop
+high. Five clk_core edges after ``run_core`` falls, one clk_core period after
+the last divided edge, ``hold_n`` asserts ``rst_core_n``, ``rst_div2_n`` and
+``rst_div4_n`` while the divided clocks stand still. Once ``run_core`` has
+fallen the sequence runs to its end, however short the pad's pulse, so the
+domain resets assert 7 to 8 clk_core cycles after the pad falls. The pad is
+seen two clk_core edges after it falls. A release that is due within those
+two cycles still takes place, and the sequence then stops the clocks and
+asserts the domain resets again.
+
+On release ``run_core`` rises once the synchronized reset is high and
+``hold_n`` is asserted. ``hold_n`` releases after four clk_core edges of
+running, and the counter and the phase start together at that release.
+``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` are released together 16
+clk_core cycles later. One clk_core register is set at the edge that starts
+phase 3, and the reset flop of each of the three domains takes it at the
+next edge, which is a rising edge of all three clocks. So every divided
+domain sees at least four clock edges in reset and all four partitions
+leave reset on the same edge, 26 to 27 clk_core cycles after the pad is
+released. The partitions receive these three resets as
 timed inputs. The combiner takes ``rst_div2_n`` through one register of its
 own, which asserts at once and releases one clk_div2 cycle later, so the
 reset's fan-out starts inside the combiner's region. Its inputs hold their
@@ -269,8 +284,9 @@ presents nothing valid until both sides are out of reset. The ADC write side
 discards samples while its pointer is held. The host decoder drops a packet
 that either reset cuts short. No ADC or host reset pad reaches an
 asynchronous pin of a clk_core, clk_div2 or clk_div4 register except through
-a register of that clock, which a static check of the synthesized netlist
-shows.
+a register of that clock, and the core reset pad reaches no SRAM pin through
+asynchronous clears alone. A static check of the synthesized netlists shows
+both.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is served normally.
