@@ -100,7 +100,8 @@
       "+test=core_reset +adc_phase_ps=17200 +host_phase_ps=33700",
       "+test=adc_reset +adc_phase_ps=19500 +host_phase_ps=36100",
       "+test=min_resets +adc_phase_ps=21800 +host_phase_ps=2700",
-      "+test=antennas +adc_phase_ps=24100 +host_phase_ps=11900"
+      "+test=antennas +adc_phase_ps=24100 +host_phase_ps=11900",
+      "+test=replay_end +adc_phase_ps=1400 +host_phase_ps=19500"
     ]
   },
   "spec": "doc/plan.rst",

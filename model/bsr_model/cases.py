@@ -11,8 +11,8 @@ from .combiner import TopSetup, decode_slot, energy
 from .memories import CAL_CHANNELS, pack_entry
 from .loops import Loops, run_partition_loops
 from .partition import ChannelSetup, Seed, decimation_phase, run_partition
-from .stimulus import (REPLY_LEAD, Reply, random_gains, reply_start, shape, slot_frequency,
-                       synthesize)
+from .stimulus import (REPLY_LEAD, Reply, random_gains, reply_levels, reply_start, shape,
+                       slot_frequency, synthesize)
 
 SLOTS = 8
 LANES = (SLOTS + 3) // 4
@@ -1096,5 +1096,89 @@ def case_antennas():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Reply decided on its replay's last sample
+# ---------------------------------------------------------------------------
+
+def follow_on(length, reply, samples):
+    """Unmodulated carrier that holds the reply's last level after it ends."""
+    extra = [np.zeros(length, dtype=complex) for _ in range(4)]
+    omega = 2 * np.pi * slot_frequency(reply.slot) / 2**24
+    start = reply_start(reply, SLOTS) + 8 * reply.setup.reply_length
+    levels = shape([reply_levels(reply)[-1]] * samples)
+    span = np.arange(start, start + len(levels))
+    for antenna in range(4):
+        extra[antenna][span] = (reply.amplitude * reply.gains[antenna] * levels
+                                * np.exp(1j * omega * span))
+    return extra
+
+
+def case_replay_end():
+    case = Case("replay_end", 22)
+    top = TopSetup(det_en=1, weight_shift=3, reply_bits=1, preamble=0x0FF0)
+    setups = base_setups()
+
+    # Slots 0, 1 and 3 reply two samples ahead of slot 2, so their three
+    # replays are queued ahead of its own. Slot 2's replay then reads the
+    # reply's last sample in the cycle before the slot's next write, so the
+    # last bit is decided on pre_last and the next live sample follows one
+    # clk_div2 cycle later. The follow-on carrier keeps that sample above
+    # DET_THRESHOLD.
+    late = make_reply(case, 2, 44, top, 80)
+    replies = [make_reply(case, s, 42, top, 80) for s in (0, 1, 3)] + [late]
+    carrier = 12
+    after = late.first + top.reply_length
+    length = 8 * (after + carrier + 24)
+    plan_exact(case, length, replies, setups, top, leak=6.0,
+               extra=follow_on(length, late, carrier))
+    outputs = slot_outputs(case.streams, setups)
+
+    # DET_THRESHOLD between the quiet level and the first samples of the
+    # replies and of the carrier
+    busy = {s: set() for s in range(SLOTS)}
+    for reply in replies:
+        busy[reply.slot].update(range(reply.first - 1, reply.first + top.reply_length + 3))
+    busy[late.slot].update(range(after, after + carrier + 3))
+    quiet = max(energy(outputs[s], k) for s in range(SLOTS)
+                for k in range(24, len(outputs[s][0].vi)) if k not in busy[s])
+    lead = max(energy(outputs[r.slot], r.first - 1) for r in replies)
+    first = min([energy(outputs[r.slot], r.first) for r in replies]
+                + [energy(outputs[late.slot], after)])
+    low = max(quiet, lead)
+    if first < 1.3 * low:
+        raise RuntimeError(f"replay_end: no detection margin: quiet {quiet} lead {lead} first {first}")
+    top.det_threshold = int((low * first) ** 0.5)
+
+    # The model starts its next detection on the sample after the reply,
+    # the chip only once the record is queued, so the two start at different
+    # samples of the carrier. Every window that starts on or after the
+    # carrier must fail VALID_THRESHOLD, so that neither gives a record.
+    probe = dataclasses.replace(top, valid_threshold=0)
+    found = decode_all(outputs, [(0, probe)])
+    planned = {(r.slot, r.first) for r in replies}
+    weakest = min(sum(r.magnitude) for r in found if (r.slot, r.detect) in planned)
+    pattern = [1 if (top.preamble >> k) & 1 else -1 for k in range(16)]
+    strongest = 1
+    for start in range(after, len(outputs[late.slot][0].vi) - 15):
+        total = 0
+        for out in outputs[late.slot]:
+            total += abs(sum(p * int(out.bi[start + k]) for k, p in enumerate(pattern)))
+            total += abs(sum(p * int(out.bq[start + k]) for k, p in enumerate(pattern)))
+        strongest = max(strongest, total)
+    if weakest < 2 * strongest:
+        raise RuntimeError(f"replay_end: carrier windows reach {strongest}, replies {weakest}")
+    top.valid_threshold = int((weakest * strongest) ** 0.5)
+    records = decode_all(outputs, [(0, top)])
+    check_replies(records, replies, case.name)
+
+    configure(case, top, setups)
+    case.command("stream")
+    start_time_after_start(case)
+    final_checks(case, len(records))
+    add_exact(case, records)
+    return case
+
+
 RUNS = (case_workload, case_round, case_replay, case_calibration, case_modes, case_readback,
-        case_host_reset, case_core_reset, case_adc_reset, case_min_resets, case_antennas)
+        case_host_reset, case_core_reset, case_adc_reset, case_min_resets, case_antennas,
+        case_replay_end)
