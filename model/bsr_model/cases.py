@@ -772,9 +772,22 @@ def register_checks(case):
     case.read(P_IQ, 0x400)
 
 
+def frequency_checks(case):
+    """Every bit of every frequency word at both levels, in every partition."""
+    for pattern in (0, 0xFFFFFF):
+        for slot in range(SLOTS):
+            case.write(BROADCAST + freq_address(slot), slot_frequency(slot) ^ pattern)
+        for antenna in range(4):
+            for slot in range(SLOTS):
+                case.read(partition_base(antenna) + freq_address(slot), slot_frequency(slot) ^ pattern)
+    for slot in range(SLOTS):
+        case.write(BROADCAST + freq_address(slot), 0)
+
+
 def case_readback():
     case = Case("readback", 16)
     register_checks(case)
+    frequency_checks(case)
     for kind in range(4):
         case.command("bad_packet", kind)
         case.read(T_STATUS, 4, 0x7)
