@@ -185,8 +185,9 @@ The north edge holds 14 pads.
 -----------
 
 The chip takes three clocks at its pads. ref_clk is the reference of the
-clk_core family and also the scan clock. adc_clk and host_clk are
-asynchronous to it and to each other. No duty cycle or jitter limit is set
+clk_core family and also the scan clock. adc_clk is derived from the board
+reference of ref_clk at any phase (interface, section 1), and host_clk is
+asynchronous to both. No duty cycle or jitter limit is set
 beyond the clock uncertainty (0.25 ns for setup, 0.05 ns for hold) and the
 5% derate on cells and wires.
 
@@ -325,8 +326,9 @@ edge. The partitions receive these three resets as timed inputs.
 
 An ADC lane leaves reset at the second rising edge of adc_clk after
 adc_rst_n is released and starts on the next frame pin. The host receiver
-takes a packet that starts two host_clk cycles after the later release of
-host_rst_n and core_rst_n. During an ADC or host reset the read side of the
+takes a packet whose first nibble is sampled 88 ns or more after the later
+release of host_rst_n and core_rst_n (interface, section 5). During an ADC
+or host reset the read side of the
 FIFO keeps its clock and stops at a clock edge. A core reset clears both
 sides of both FIFOs at once.
 

@@ -17,7 +17,7 @@ own pad. Antenna ``a`` uses ``adc_data[8a+7:8a]`` and ``adc_frame[a]``.
    ==================  ===  =====  ========  ==========================================================
    pin                 dir  width  edge      function
    ==================  ===  =====  ========  ==========================================================
-   adc_clk             in   1      west      ADC clock, 40 MHz, asynchronous to ref_clk
+   adc_clk             in   1      west      ADC clock, 40 MHz, from the board reference of ref_clk
    adc_frame           in   4      west      frame start of each antenna, high in the first cycle of five
    adc_data            in   32     west      ADC data, DDR, 8 pins per antenna (antenna 0 at the north)
    host_clk            in   1      east      host clock, 25 MHz, asynchronous
@@ -35,6 +35,11 @@ own pad. Antenna ``a`` uses ``adc_data[8a+7:8a]`` and ``adc_frame[a]``.
    scan_en             in   1      south     scan shift enable
    scan_in             in   10     north     scan chain inputs
    ==================  ===  =====  ========  ==========================================================
+
+adc_clk gives five cycles in every 16 ref_clk cycles, at any phase to ref_clk.
+Should it run slow, the FIFO reader stops on an empty FIFO and restarts
+without losing a sample. adc_clk and host_clk may stop while their reset pad
+is asserted.
 
 ADC inputs are valid 1.5 to 6.0 ns after each adc_clk edge. Host inputs are
 valid 3 to 18 ns after the rising edge of host_clk. Host outputs change on the
@@ -123,7 +128,8 @@ above ``SLOTS``, is ignored.
 ======================
 
 The partition registers are on clk_div2 and are reached through ``cfg_*``.
-Reset values apply after ``rst_div2_n``. A register write takes effect within
+Reset values apply after ``rst_div2_n``. Bits outside the listed fields read 0,
+and writes to them are ignored. A register write takes effect within
 four clk_div2 cycles of its acceptance. Samples already in the data path at
 that time may use either the old or the new value, and that order is free.
 
@@ -208,14 +214,15 @@ packets.
    ======  ========  ==================================================================  ==================
    opcode  name      nibbles after the opcode                                            length
    ======  ========  ==================================================================  ==================
-   0xA     RESPONSE  address (4), data (16)                                              21
+   0xA     RESPONSE  address of the READ (4), data (16)                                  21
    0xC     RECORD    slot (1), time stamp (6), bits (N/4), then for antennas 0 to 3:     8 + N/4 + 24
                      phase (2), magnitude (4)
    ======  ========  ==================================================================  ==================
 
 ``N`` is REPLY_BITS. The first decoded bit is the most significant bit of the
 first bits nibble. A waiting RESPONSE goes before a waiting RECORD. Every READ
-gets exactly one RESPONSE.
+gets exactly one RESPONSE, and the RESPONSE to a broadcast READ carries its
+address 0x4xxx.
 
 4.3 Address map
 ---------------
@@ -240,6 +247,7 @@ A broadcast write is complete when all four partitions have accepted it.
 -----------------
 
 The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 .. table:: Top register map
 
@@ -254,12 +262,19 @@ The top registers are on clk_div2. Reset values apply after ``core_rst_n``.
    0x8004   PREAMBLE         rw    0x1D2B    [15:0] preamble pattern, bit k for sample k
    0x8010   STATUS           rc    0         [0] align_error, [2] bad_packet (bit 1 reads 0);
                                              sticky, a write clears both
-   0x8011   START_TIME       ro    0         [23:0] time base at the FIFO reader's first read
-   0x8012   TIME             ro    0         [23:0] time base, clk_div4 cycles since reset
-   0x8013   SAMPLES          ro    0         [31:0] live slot samples taken by the combiner
-   0x8014   RECORDS          ro    0         [15:0] records queued
+   0x8011   START_TIME       ro    0         [23:0] time base at the FIFO reader's latest start
+                                             (after a reset, or after it found the FIFO empty)
+   0x8012   TIME             ro    0         [23:0] time base, clk_div4 cycles since rst_div4_n
+                                             was released, wrapping
+   0x8013   SAMPLES          ro    0         [31:0] live slot samples taken by the combiner since
+                                             reset, one per slot output in any state, wrapping
+   0x8014   RECORDS          ro    0         [15:0] records put in the record queue since reset,
+                                             wrapping
    0x8015   INFO             ro    note 1    [3:0] SLOTS
    =======  ===============  ====  ========  ===============================================================
+
+det_en gates only the start of a detection, so a reply already in ACQUIRE,
+REPLAY or LIVE completes after det_en is cleared.
 
 The record queue holds four records. A finished record waits in the combiner
 until the queue has room, so no record is lost.
@@ -302,9 +317,17 @@ a word of 0. The table gives the clk_div2 cycles from a partition's
                 partition; the FIFOs hold nothing valid
    adc_rst_n    the ADC lanes discard their pins; the FIFO reader presents nothing and restarts at a
                 fill of 3 after the reset
-   host_rst_n   inbound nibbles are discarded and a packet cut short is dropped; outbound traffic goes
-                on
+   host_rst_n   inbound nibbles are discarded and a packet that is not yet whole is dropped; outbound
+                traffic goes on
    ===========  ====================================================================================
+
+A packet is taken if its first nibble is sampled 88 ns or more after the later
+release of host_rst_n and core_rst_n (two host_clk periods and the pad's
+7.8 ns to its synchronizer). host_rst_n drops only a packet that is not yet
+whole. A whole command completes, a broadcast WRITE in all four partitions.
+A WRITE whose last nibble came fewer than 10 host_clk cycles before
+host_rst_n falls may be lost whole. Whether a packet cut short by any reset
+sets STATUS bad_packet is free.
 
 In shift mode the chip pins ``scan_in`` and ``scan_out`` carry ten chains, and
 the functional outputs hold no meaning.

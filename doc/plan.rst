@@ -43,7 +43,9 @@ clocking and the floorplan.
 ``SLOTS`` is the number of exciter slots that each antenna channel serves. It
 is a constant of the package ``bsr_pkg`` and is set once for the chip, so the
 partition is instantiated without a parameter override. The RTL elaborates and
-keeps full throughput for every value from 4 to 12. One mixer lane serves four
+keeps full throughput for every value from 4 to 12, except the preamble replay
+at 9 to 12 slots, which holds for at most five slots detecting together
+(section 4.5). One mixer lane serves four
 slots, so a partition has ``LANES = ceil(SLOTS/4)`` lanes. Slot ``s`` is served
 by lane ``l = s div 4`` at position ``p = s mod 4``.
 
@@ -230,8 +232,9 @@ Each pad is synchronized at the top once for every clock that it resets, by a
 ``reset_sync`` with asynchronous assertion and a two-stage synchronous release.
 The host receiver and the inbound FIFO's write side are reset by either
 ``host_rst_n`` or ``core_rst_n``, taken together at the pads into one
-synchronizer on host_clk, so a packet that starts two host_clk cycles after the
-later release is taken. The FIFO's read side and the decoder wait for
+synchronizer on host_clk, so a packet is taken if its first nibble is sampled
+88 ns or more after the later release (two host_clk periods and the pad's
+7.8 ns to the synchronizer). The FIFO's read side and the decoder wait for
 ``rst_div2_n`` as well. In test mode every reset net passes a ``reset_mux`` (one
 kit multiplexer) that selects the pad, so the pad path leaves timing when
 ``test_mode`` is held low.
@@ -267,7 +270,12 @@ sees the pointer jump, and it is released with the pad. A core reset clears
 both sides at once, since it resets the read domain too. The read side
 presents nothing valid until both sides are out of reset. The ADC write side
 discards samples while its pointer is held. The host decoder drops a packet
-that either reset cuts short. No ADC or host reset pad reaches an
+that either reset cuts short. host_rst_n drops only a packet that is not yet
+whole, since a whole command waits in the decoder on ``rst_div2_n`` alone, and
+a broadcast WRITE then completes in all four partitions. A WRITE whose last
+nibble came fewer than 10 host_clk cycles before host_rst_n falls may be lost
+whole. Whether a packet cut short by any reset sets STATUS bad_packet is free.
+No ADC or host reset pad reaches an
 asynchronous pin of a clk_core, clk_div2 or clk_div4 register except through
 a register of that clock, which a static check of the synthesized netlist
 shows.
@@ -342,6 +350,8 @@ Positions with ``4 l + p >= SLOTS`` are idle.
    lstep       2 x 8    tracker's leakage step, signed
    seed        32       phase seed (12) and leakage seed (2 x 10) with a load request
    ==========  =======  =================================================================
+
+phi, leak, the CIC integrators and delays, fcorr and lstep are 0 after reset.
 
 For each valid sample of slot ``s``:
 
@@ -419,7 +429,8 @@ that the lanes read.
    preamble sample ``b``                          ``sat10(v >>> 6)``, I and Q, written to the buffer
    phase error ``e``                              ``vq`` if ``vi >= 0``, else ``-vq``
    integrator                                     ``f = sat20(f + (e >>> ki))`` when tracking is on
-   frequency correction ``fcorr``                 ``sat16((f >>> 4) + (e >>> kp))``, 0 when off
+   frequency correction ``fcorr``                 ``sat16((f >>> 4) + (e >>> kp))`` from the ``f``
+                                                  that this output has just updated, 0 when off
    leakage step ``lstep``                         ``sat8(z >>> lshift)``, I and Q, 0 when off
    =============================================  ====================================================
 
@@ -430,6 +441,13 @@ leakage estimate on every sample of the slot, so the canceller integrates the
 residual that the decimator sees. The loop from the tracker back into the lane
 runs through the correction register, which a lane reads in stage 1 of the
 slot's position, so the lane's four-stage loop never waits on clk_div2.
+
+A correction computed from the output that dumps at partition sample ``n`` is
+used in the state update of the first sample that the lanes take four or more
+clk_div4 cycles after sample ``n``, and of every later sample. In a stream
+without a stop this is sample ``n + 4``, and after a stop it can be an earlier
+one. With track_en or leak_en clear the slot's correction reads 0 from its
+next output, and ``f`` keeps its value.
 
 A hop loads the seeds of one slot. A write to the HOP register names the slot
 and the channel. The tracker reads the entry from the calibration memory, loads
@@ -525,8 +543,8 @@ keeps the fill between 2 and 6 at any adc_clk phase.
 
 The FIFO read data goes to the four partitions through two clk_div4 register
 stages, the same for every antenna. The top also keeps a 24-bit count of
-clk_div4 cycles since reset (the time base) and records its value when the
-FIFO reader starts (START_TIME register).
+clk_div4 cycles since reset (the time base) and records its value each time
+the FIFO reader starts (START_TIME register).
 
 5.3 Combiner
 ------------
@@ -557,6 +575,10 @@ it takes the weights ``w_a = sat10(C_a >>> WEIGHT_SHIFT)``, stamps the reply
 with the time base of the clk_div2 cycle in which the first ACQUIRE sample
 entered the combiner, and sends ``pre_req`` for the slot to all four
 partitions in the same cycle. Otherwise the slot returns to IDLE.
+The stamp exceeds START_TIME + ``n`` by 8 at lane positions 0 and 1 and by 9
+at positions 2 and 3, where ``n`` is the index, among the reads since the
+reader's latest start, of the sample that completes the reply's first ACQUIRE
+output.
 
 Replayed samples arrive oldest first from the preamble's first sample. The
 combiner keeps the order of its own requests, so it knows the slot of each
@@ -589,10 +611,16 @@ no new detection. If the last bit is decided during the
 replay, the rest of the replay is ignored and the slot returns to IDLE after
 ``pre_last``.
 
+DET_THRESHOLD and det_en apply to each live sample in IDLE, PREAMBLE to each
+ACQUIRE sample as it arrives, and VALID_THRESHOLD and weight_shift at the
+decision after the sixteenth ACQUIRE sample. A reply that is open when the
+miller or chip field or REPLY_BITS is written is decoded under both settings,
+so its bits and the sample at which it ends are free.
+
 The combiner checks on every input cycle that the four partitions agree on
 ``slot_valid`` and ``slot_id``, and on ``pre_valid`` and ``pre_last``. A
 disagreement sets the sticky ALIGN_ERROR bit of the STATUS register. It also
-counts the live slot samples that it processes (SAMPLE_COUNT register).
+counts the live slot samples that it processes (SAMPLES register).
 
 5.4 Host link
 -------------
@@ -825,7 +853,10 @@ reaches 67 samples.
 
 A tag record of 64 bits is 48 nibbles, 1.5 us on the outbound link. A reply of
 64 bits at ``R = 1`` and FM0 lasts 128 samples, 32 us, so eight slots give at
-most one record every 4 us.
+most one record every 4 us. The link carries at most one record of ``N`` bits
+every ``8 + N/4 + 25`` clk_div4 cycles, the packet and its idle cycle. Records
+that come faster fill the record queue and then wait in the combiner, and
+their slots detect no new reply meanwhile.
 
 A READ's response leaves up to three clk_div2 cycles (24 ns) later than with
 a register for each partition, since the readback of channel 0 passes the
@@ -846,4 +877,6 @@ delivers at most 8 nibbles in that time, so the 16 entries of the inbound
 FIFO never fill. A host that streams READs breaks the first rule: responses
 of 21 nibbles at 32 MHz (656 ns each) then fall behind requests of 5 nibbles
 (200 ns), the decoder stalls on the waiting response, and nibbles that find
-the FIFO full are lost and show as bad packets (STATUS bit 2).
+the FIFO full are lost and show as bad packets (STATUS bit 2). A lost nibble
+can be the last of a packet, and the decoder then drops the next packet with
+it.
