@@ -880,3 +880,57 @@ of 21 nibbles at 32 MHz (656 ns each) then fall behind requests of 5 nibbles
 the FIFO full are lost and show as bad packets (STATUS bit 2). A lost nibble
 can be the last of a packet, and the decoder then drops the next packet with
 it.
+
+10.5 Carrier offset and leakage
+-------------------------------
+
+The range of the two loops comes from the reference model, at the reset
+shifts of CTRL (ki 6, kp 2, lshift 8) with track_en and leak_en set
+(CTRL = 0x8263), since the reset value 0x8260 leaves both loops off. Each run
+feeds one antenna of slot 2 with the exciter's tone at the slot's FREQ word
+plus an offset, from sample 0 and at a random phase, with noise of 1 LSB rms
+on I and on Q, for 8192 outputs (2.048 ms). Every point is run with four
+seeds, and a correction is used four samples after its output (section 4.4).
+Offsets are in FREQ units (1.907 Hz), and the level is the tone's amplitude
+in ADC LSB. The criteria are the following.
+
+* The leakage is cancelled when ``|vi| + |vq|`` of the slot output stays below
+  1024 from output 256 (64 us) to the end of every run. 1024 is a quarter of
+  the reset DET_THRESHOLD, so the residues of four antennas together cannot
+  start a detection. A tone below about 45 LSB stays below it uncancelled.
+* An offset is pulled in when ``fcorr``, averaged over 64 outputs, stays
+  within 64 units (122 Hz) of the offset over the last 1024 outputs of every
+  run.
+
+The table gives, for each level, the largest offset up to which every run is
+cancelled, on the grid 0, 125, 250, 375, 500, 750, 1000, 1500, 2000, 3000,
+4000, 6000 and 8000, and the largest error of ``fcorr`` at offset 0 after
+output 256.
+
+.. table:: Loop range at the reset shifts
+
+   ===========  ========================  ===============================
+   level (LSB)  largest offset cancelled  largest fcorr error at offset 0
+   ===========  ========================  ===============================
+   64           4000 (7.63 kHz)           625 (1.19 kHz)
+   128          2000 (3.81 kHz)           589 (1.12 kHz)
+   192          1000 (1.91 kHz)           704 (1.34 kHz)
+   256          1000 (1.91 kHz)           682 (1.30 kHz)
+   320          750 (1.43 kHz)            659 (1.26 kHz)
+   384          500 (0.95 kHz)            698 (1.33 kHz)
+   448          none                      712 (1.36 kHz)
+   480          none                      708 (1.35 kHz)
+   ===========  ========================  ===============================
+
+The canceller, not the tracker, takes out the exciter's offset at these
+shifts. Its estimate turns with the tone, and the residue grows with the
+product of offset and level. It cancels leakage up to 384 LSB at offset 0.
+The tracker pulls in no offset, not even 0. Because ``lstep`` rounds toward
+minus infinity, the canceller leaves its residue between 0 and
+``2^lshift - 1`` in ``z`` on I and on Q, which the phase detector reads as a
+positive phase error, so ``fcorr`` walks by up to 712 units (1.36 kHz) within
+2 ms. From 448 LSB this walk alone moves the tone far enough off the NCO for
+the residue to cross the limit at offset 0.
+
+The figures are printed by ``python3 model/pull_in.py``, run from the
+repository root in about a minute.
