@@ -70,6 +70,25 @@ module clock_gen
       hold_n <= 1'b1;
   end
 
+  // hold_n and run_core are scan flops, so in test mode the registers that
+  // they reset take the pad instead, and shifted data never clears them.
+  logic hold_rst_n;
+  logic run_rst_n;
+
+  reset_mux u_hold_bypass (
+    .rst_func_n (hold_n),
+    .rst_test_n (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_n      (hold_rst_n)
+  );
+
+  reset_mux u_run_bypass (
+    .rst_func_n (run_core),
+    .rst_test_n (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_n      (run_rst_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Divider
   // ---------------------------------------------------------------------------
@@ -84,15 +103,15 @@ module clock_gen
   logic       div4_q;
   logic       tx_q;
 
-  always_ff @(posedge ref_clk or negedge run_core) begin
-    if (!run_core)
+  always_ff @(posedge ref_clk or negedge run_rst_n) begin
+    if (!run_rst_n)
       run <= 1'b0;
     else
       run <= 1'b1;
   end
 
-  always_ff @(posedge ref_clk or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge ref_clk or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       count <= 2'd0;
     else if (run || (count == 2'd1) || (count == 2'd2))
       count <= count + 2'd1;
@@ -160,8 +179,8 @@ module clock_gen
   // in the cycle that starts at a clk_div4 rising edge.
   logic [1:0] phase;
 
-  always_ff @(posedge clk_core or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_core or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       phase <= 2'd0;
     else if (run_core || (phase == 2'd1) || (phase == 2'd2))
       phase <= phase + 2'd1;
@@ -187,36 +206,36 @@ module clock_gen
   logic       rst_div2_q;
   logic       rst_div4_q;
 
-  always_ff @(posedge clk_core or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_core or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       wait_count <= 4'd0;
     else if (wait_count != 4'd15)
       wait_count <= wait_count + 4'd1;
   end
 
-  always_ff @(posedge clk_core or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_core or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       release_q <= 1'b0;
     else if ((wait_count == 4'd15) && (phase == 2'd3) && run_request && run_core)
       release_q <= 1'b1;
   end
 
-  always_ff @(posedge clk_core or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_core or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       rst_core_q <= 1'b0;
     else
       rst_core_q <= release_q;
   end
 
-  always_ff @(posedge clk_div2 or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_div2 or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       rst_div2_q <= 1'b0;
     else
       rst_div2_q <= release_q;
   end
 
-  always_ff @(posedge clk_div4 or negedge hold_n) begin
-    if (!hold_n)
+  always_ff @(posedge clk_div4 or negedge hold_rst_n) begin
+    if (!hold_rst_n)
       rst_div4_q <= 1'b0;
     else
       rst_div4_q <= release_q;

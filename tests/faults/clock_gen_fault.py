@@ -17,7 +17,7 @@ FAULTS = {
         ("else if (run || (count == 2'd1) || (count == 2'd2))", "else if (run)"),
     ],
     "order": [
-        ("always_ff @(posedge clk_div2 or negedge hold_n) begin\n    if (!hold_n)\n      rst_div2_q <= 1'b0;",
+        ("always_ff @(posedge clk_div2 or negedge hold_rst_n) begin\n    if (!hold_rst_n)\n      rst_div2_q <= 1'b0;",
          "always_ff @(posedge clk_div2 or negedge run_core) begin\n    if (!run_core)\n      rst_div2_q <= 1'b0;"),
     ],
 }
