@@ -31,7 +31,7 @@ own pad. Antenna ``a`` uses ``adc_data[8a+7:8a]`` and ``adc_frame[a]``.
    core_rst_n          in   1      south     core reset, active low
    adc_rst_n           in   1      south     ADC reset, active low
    host_rst_n          in   1      south     host reset, active low
-   test_mode           in   1      south     scan mode, changes only while all resets are asserted
+   test_mode           in   1      south     scan mode, changes only under reset (section 5)
    scan_en             in   1      south     scan shift enable
    scan_in             in   10     north     scan chain inputs
    ==================  ===  =====  ========  ==========================================================
@@ -313,8 +313,9 @@ a word of 0. The table gives the clk_div2 cycles from a partition's
    ===========  ====================================================================================
    reset        behaviour at the ports
    ===========  ====================================================================================
-   core_rst_n   ``host_tx_valid`` low, no packet in progress is finished; ``cfg_ready`` low at every
-                partition; the FIFOs hold nothing valid
+   core_rst_n   from 8 clk_core cycles after the pad falls: ``host_tx_valid`` low, no packet in
+                progress is finished; ``cfg_ready`` low at every partition; the FIFOs hold nothing
+                valid; tx_clk high after a whole last phase
    adc_rst_n    the ADC lanes discard their pins; the FIFO reader presents nothing and restarts at a
                 fill of 3 after the reset
    host_rst_n   inbound nibbles are discarded and a packet that is not yet whole is dropped; outbound
@@ -328,6 +329,10 @@ whole. A whole command completes, a broadcast WRITE in all four partitions.
 A WRITE whose last nibble came fewer than 10 host_clk cycles before
 host_rst_n falls may be lost whole. Whether a packet cut short by any reset
 sets STATUS bad_packet is free.
+
+``test_mode`` changes only while all three reset pads are asserted and at
+least 10 ref_clk cycles after ``core_rst_n`` fell, when the divided clocks
+have stopped and the domain resets are asserted.
 
 In shift mode the chip pins ``scan_in`` and ``scan_out`` carry ten chains, and
 the functional outputs hold no meaning.

@@ -253,7 +253,11 @@ high. Five clk_core edges after ``run_core`` falls, one clk_core period after
 the last divided edge, ``hold_n`` asserts ``rst_core_n``, ``rst_div2_n`` and
 ``rst_div4_n`` while the divided clocks stand still. Once ``run_core`` has
 fallen the sequence runs to its end, however short the pad's pulse, so the
-domain resets assert 7 to 8 clk_core cycles after the pad falls. The pad is
+domain resets assert 7 to 8 clk_core cycles after the pad falls. In test
+mode the registers that ``hold_n`` and ``run_core`` reset take the pad
+instead, as every reset net does. At power-up the sequence needs ref_clk,
+so the minimum assertion counts from the first ref_clk edge, and the domain
+resets and the ports are undefined for the first 9 ref_clk cycles. The pad is
 seen two clk_core edges after it falls. A release that is due within those
 two cycles still takes place, and the sequence then stops the clocks and
 asserts the domain resets again.
@@ -261,10 +265,11 @@ asserts the domain resets again.
 On release ``run_core`` rises once the synchronized reset is high and
 ``hold_n`` is asserted. ``hold_n`` releases after four clk_core edges of
 running, and the counter and the phase start together at that release.
-``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` are released together 16
-clk_core cycles later. One clk_core register is set at the edge that starts
-phase 3, and the reset flop of each of the three domains takes it at the
-next edge, which is a rising edge of all three clocks. So every divided
+One clk_core register is set 16 clk_core edges later, at the edge that
+starts phase 3, and the reset flop of each of the three domains takes it at
+the next edge, which is a rising edge of all three clocks, so
+``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` are released together at
+the 17th edge after ``hold_n``. So every divided
 domain sees at least four clock edges in reset and all four partitions
 leave reset on the same edge, 26 to 27 clk_core cycles after the pad is
 released. The partitions receive these three resets as
@@ -662,7 +667,9 @@ changes about 7.8 ns after the tx_clk edge at the pins.
 
 There are two modes: ``func``, and ``shift`` (scan shift at 25 MHz on ref_clk
 with ``test_mode`` high, the dividers and both outside clocks bypassed by the
-clock muxes). ``test_mode`` changes only while all three resets are asserted.
+clock muxes). ``test_mode`` changes only while all three reset pads are
+asserted and at least 10 ref_clk cycles after ``core_rst_n`` fell, once the
+generator has stopped the divided clocks and asserted the domain resets.
 With ``test_mode`` high every reset net is driven from its pad instead of its
 synchronizer, so shifted data never resets a register, and every SRAM has
 ``A_MEN`` low. With ``test_mode`` high and ``scan_en`` low the registers take

@@ -590,9 +590,10 @@ module bsr_top_tb;
   // Counted on the falling edge, so that it is steady at every rising edge
   always @(negedge ref_clk) ref_cycles++;
 
-  // test_mode changes only while all three reset pads are asserted. Entering
-  // releases the pads together, and the reset nets then follow them. Leaving
-  // keeps them asserted for the reset command that follows.
+  // test_mode changes only while all three domain resets are asserted, which
+  // the generator does 7 to 8 ref_clk cycles after the core reset pad falls.
+  // Entering releases the pads together, and the reset nets then follow
+  // them. Leaving keeps them asserted for the reset command that follows.
   task automatic set_test_mode(input logic enable);
     @(negedge ref_clk);
     core_rst_n          = 1'b0;
@@ -601,7 +602,7 @@ module bsr_top_tb;
     adc_hold            = 1'b1;
     start_time_valid    = 1'b0;
     records_since_reset = 0;
-    repeat (8) @(negedge ref_clk);
+    repeat (12) @(negedge ref_clk);
     test_mode = enable;
     repeat (8) @(negedge ref_clk);
     if (enable) begin

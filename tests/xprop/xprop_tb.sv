@@ -375,7 +375,7 @@ module xprop_tb;
     // Into shift mode under reset, shift, and out again under reset
     assert_resets();
     phase = "test_mode rise under reset";
-    repeat (4) @(negedge ref_clk);
+    repeat (12) @(negedge ref_clk);
     test_mode = 1'b1;
     scan_en   = 1'b1;
     ref_half  = REF_HALF_SHIFT;
@@ -397,7 +397,7 @@ module xprop_tb;
 
     assert_resets();
     phase = "test_mode fall under reset";
-    repeat (4) @(negedge ref_clk);
+    repeat (12) @(negedge ref_clk);
     test_mode = 1'b0;
     scan_en   = 1'b0;
     scan_in   = '0;
