@@ -15,8 +15,8 @@ fails, its severity, the fix, and the test or run that covers it. Findings
 DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
 second reading of the plan and by the replay testbench, DR-17 to DR-19 in
 the review of the plan revised from the measured chip, and DR-20 and DR-21
-in the review of its flat partition outline. A check that does not
-exist yet is marked as open.
+in the review of its flat partition outline, and DR-22 to DR-24 in the RTL
+of the laid-out chip. A check that does not exist yet is marked as open.
 
 .. table:: Review findings
 
@@ -138,4 +138,73 @@ exist yet is marked as open.
                       64.27%, and the column is 48 um shorter than  its width from 64%.                           (routed partition and placed chip, channels
                       the pad row.                                                                                and margins within 50 um) on the layout of
                                                                                                                   runs/chip_flat_partition.rst.
+   DR-22   serious    A reply whose last bit is decided on its      The slot's own finish holds it in the cycle   Testbench run replay_end (slots 0, 1 and 3
+                      replay's last sample sends the slot to IDLE   before the record builder flags it (plan      queue their replays ahead of slot 2's, whose
+                      at once, while the record builder flags the   section 5.3), so a finished slot starts no    last bit falls on pre_last; record compared
+                      slot pending two cycles later. A live sample  detection until its record is handed over.    whole). It fails on the former RTL with the
+                      one clk_div2 cycle after pre_last with its                                                  stamp and magnitudes above.
+                      energy above DET_THRESHOLD restarts the
+                      slot, and the record takes the new
+                      acquisition's stamp and partial correlation
+                      (magnitudes 28 44 44 72 against 228 356 301
+                      378).
+   DR-23   serious    A core reset asserted while the divider       The counter and the phase register finish     make check-clock-gen: core resets at every
+                      counter is 1 or 2 clears it at the next       their period and hold at 0, so the divided    ref_clk cycle of a clk_div4 period and four
+                      edge, so tx_clk or clk_div4 ends on a low     clocks end on whole phases and stop high      offsets in the cycle, every phase of
+                      phase of one ref_clk period (7.8 ns for 15.6  (plan section 3.2).                           clk_div2, clk_div4 and tx_clk measured; it
+                      ns), in a quarter of all core resets each.                                                  failed on 20 short phases with the former
+                                                                                                                  RTL. make test-check-clock-gen plants the
+                                                                                                                  counter cleared at once.
+   DR-24   serious    A core reset during a calibration access:     The domain resets assert one clk_core period  make check-reset-assertion: core_rst_n
+                      run fell at once but clk_div2 gave one more   after the last divided edge, while the        reaches no SRAM pin through asynchronous
+                      edge 0 to 2 ref_clk periods later, while      divided clocks stand still (plan section      clears alone (1,128 pins of the twelve SRAMs
+                      rst_div2_n was already clearing the memory's  3.2), so no SRAM takes an edge while its      with the former RTL); make
+                      request and sequencer registers. During the   controls clear.                               test-check-reset-assertion plants the former
+                      second access of a position-1 entry the mask                                                wiring. make check-clock-gen: no divided
+                      can move to the 42 bits of position 0, and                                                  edge within a ref_clk period before or after
+                      the neighbouring entry is overwritten.                                                      a domain reset falls (125 failures with the
+                                                                                                                  former RTL).
+   ======  =========  ============================================  ============================================  ============================================
+
+
+2. Review of the core reset staging
+===================================
+
+The core reset sequence of plan section 3.2, which stops the divided clocks
+before the domain resets assert (DR-23 and DR-24), was reviewed in the same
+way by working cases through the plan and the clock generator's RTL:
+the pad falling at each clk_core cycle of a clk_div4 period and on either
+side of the root's and the tree's edges, pulses shorter than the
+synchronizers, a second reset during each stage of the release, power-up
+from random state, both mode changes, and the paths between the clock root
+and the clk_core tree. The findings are listed below.
+
+.. table:: Review findings of the core reset staging
+
+   ======  =========  ============================================  ============================================  ============================================
+   id      severity   failing case                                  fix                                           covering test or run
+   ======  =========  ============================================  ============================================  ============================================
+   DR-25   serious    hold_n and run_core are scan flops without a  Reset muxes give those registers the core     make scan-bsr_top on the routed chip (every
+                      reset, and in test mode they reset ten scan   reset pad in test mode, as every other reset  chain shifts); the generator bench in shift
+                      flops of the generator. Shifted zeros clear   net has.                                      mode.
+                      those flops: 44 of 80 bits of a model of the
+                      segment came out wrong, and a chain can lock
+                      at 0.
+   DR-26   minor      test_mode changed 4 ref_clk cycles after the  test_mode changes only 10 ref_clk cycles or   make xprop-bsr_top and the chip testbench's
+                      pads fell, inside the 7 to 8 cycles before    more after core_rst_n falls (plan section 6,  modes run with the 12-cycle wait; the
+                      the domain resets assert: leaving shift mode  interface section 5); the benches wait 12.    generator bench across both mode changes.
+                      released the domain resets for up to 43 ns,
+                      and entering it switched the clock muxes
+                      while the divided clocks finished their
+                      period (a 3.9 ns clk_div2 phase).
+   DR-27   minor      At power-up with every register random, the   None in the RTL. The minimum core reset       make xprop-bsr_top and xprop-bsr_top-netlist
+                      domain resets are undefined until 8 clk_core  counts from the first ref_clk edge, and the   check the outputs from the end of the
+                      edges after ref_clk starts with the pad low   ports are undefined for its first 9 cycles    power-up reset.
+                      (1,811 of 4,000 random starts released a      (plan section 3.2).
+                      domain reset for up to 66 ns).
+   DR-28   minor      The interface stated host_tx_valid low for    Interface section 5 and plan section 3.2      make check-clock-gen prints the release and
+                      the whole core reset, while 1 to 2 tx_clk     restated.                                     assertion latencies.
+                      edges still come after the pad falls; the
+                      plan gave 16 cycles from hold_n to the
+                      release, which comes at the 17th edge.
    ======  =========  ============================================  ============================================  ============================================
