@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// clock_gen_tb.sv : clock generator phases around core resets
+// clock_gen_tb.sv : clock generator phases around resets and mode changes
 // ---------------------------------------------------------------------------
 
 `timescale 1ns / 10fs
@@ -36,6 +36,22 @@ module clock_gen_tb;
 
   localparam int  RANDOM_PULSES = 6;
   localparam int  RANDOM_SEED   = 11;
+
+  // Mode runs: test_mode changes this many ref_clk rising edges after the
+  // pad falls, at the same offset after the edge as the pad
+  localparam int  MODE_RUNS = 4;
+  localparam int  MODE_WAITS   [MODE_RUNS] = '{12, 12, 10, 10};
+  localparam real MODE_OFFSETS [MODE_RUNS] = '{0.5, 7.0, 0.5, 7.0};
+  localparam int  MODE_CHANGES = 2 * MODE_RUNS;
+
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam int  SHIFT_CYCLES = 300;
+  localparam int  SETTLE_EDGES = 4;
+
+  // Shortest phase allowed around a mode change, the shorter ref_clk half
+  // period
+  localparam real MIN_MODE_PHASE = ((PERIOD < SHIFT_PERIOD) ? PERIOD : SHIFT_PERIOD) / 2.0;
+
   localparam real TIMEOUT_NS    = 200000.0;
   localparam int  PRINT_LIMIT   = 400;
 
@@ -44,7 +60,9 @@ module clock_gen_tb;
   // ---------------------------------------------------------------------------
 
   logic       ref_clk    = 1'b0;
+  real        ref_half   = PERIOD / 2.0;
   logic       core_rst_n = 1'b0;
+  logic       test_mode  = 1'b0;
   logic       rst_core_sync_n;
   logic       clk_core;
   logic       clk_div2;
@@ -55,18 +73,18 @@ module clock_gen_tb;
   logic       rst_div2_n;
   logic       rst_div4_n;
 
-  always #(PERIOD / 2.0) ref_clk = !ref_clk;
+  always #(ref_half) ref_clk = !ref_clk;
 
   reset_sync u_reset_core (
     .clk       (clk_core),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_in_n  (core_rst_n),
     .rst_n     (rst_core_sync_n)
   );
 
   clock_gen u_clock_gen (
     .ref_clk    (ref_clk),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .rst_pad_n  (core_rst_n),
     .rst_sync_n (rst_core_sync_n),
     .clk_core   (clk_core),
@@ -124,18 +142,47 @@ module clock_gen_tb;
 
   int    phase_seen    [4][4];
   int    phase_powerup [4][4];
+  real   last_latency = -1.0;
+  int    last_edges   [3];
+
+  // Mode changes
+  bit    mode_run         = 1'b0;
+  int    mode_change      = -1;
+  real   mode_changed_at  = -NEVER;
+  logic  ref_at_change;
+  bit    held             [3];
+  real   asserted_at      [3] = '{-1.0, -1.0, -1.0};
+  real   change_after_pad [MODE_CHANGES];
+  real   change_asserted  [MODE_CHANGES];
+  logic  change_ref       [MODE_CHANGES];
+  int    change_edges     [MODE_CHANGES];
+  real   change_piece     [MODE_CHANGES] = '{default: NEVER};
+  int    test_samples     = 0;
+
+  string out_name         [4] = '{"clk_core", "clk_div2", "clk_div4", "tx_clk"};
+  logic  out_level        [4] = '{1'bx, 1'bx, 1'bx, 1'bx};
+  real   out_changed_at   [4] = '{-1.0, -1.0, -1.0, -1.0};
+  bit    out_touched      [4];
+  int    out_switch_edges [4];
+  real   mode_high        [4] = '{NEVER, NEVER, NEVER, NEVER};
+  real   mode_low         [4] = '{NEVER, NEVER, NEVER, NEVER};
+  int    pieces           [4];
+  real   shortest_piece   [4] = '{NEVER, NEVER, NEVER, NEVER};
+  int    mode_short       [4];
 
   // ---------------------------------------------------------------------------
   // Failures
   // ---------------------------------------------------------------------------
 
   typedef enum int {
-    PHASE, STOP, FALL, RELEASE, EDGES, CORE_PHASE, UNKNOWN, ASSERTED, SEQUENCE, WATCHDOG, KINDS
+    PHASE, STOP, FALL, RELEASE, EDGES, CORE_PHASE, UNKNOWN, ASSERTED, SEQUENCE,
+    HELD, MODE, TEST_MODE, MODE_PHASE, WATCHDOG, KINDS
   } kind_t;
 
   string kind_name [KINDS] = '{"clock phase", "stopped high", "reset fall", "release",
                                "edges in reset", "core_phase", "known outputs",
-                               "asserted at release", "sequence", "watchdog"};
+                               "asserted at release", "sequence", "held in reset",
+                               "mode change", "test mode", "mode phase", "watchdog"};
   int    failures  [KINDS];
   int    printed = 0;
 
@@ -183,9 +230,10 @@ module clock_gen_tb;
   // Pad
   // ---------------------------------------------------------------------------
 
+  // A mode run checks the stop at its own change of test_mode
   task automatic check_stopped(int id);
     #(STOP_CYCLES * PERIOD);
-    if (pulse == id && core_rst_n === 1'b0) begin
+    if (pulse == id && core_rst_n === 1'b0 && !mode_run) begin
       stops_checked++;
       for (int c = 0; c < 3; c++)
         if (clocks[c] !== 1'b1)
@@ -215,19 +263,22 @@ module clock_gen_tb;
   end
 
   // Every assertion of the bench lasts at least the minimum, so all three
-  // domain resets must be asserted when the pad is released
+  // domain resets must be asserted when the pad is released. In test mode
+  // they follow the pad instead.
   always @(posedge core_rst_n) begin
     pad_rose_at = $realtime;
     stop_from   = NEVER;
     for (int r = 0; r < 3; r++) begin
       edges_in_reset[r] = 0;
-      if (resets[r] !== 1'b0)
+      held[r] = 1'b0;
+      if (resets[r] !== 1'b0 && test_mode === 1'b0)
         fail(ASSERTED, reset_name[r], $sformatf("is %b when the pad is released after %.4f ns",
                                                 resets[r], $realtime - pad_fell_at));
     end
-    fork
-      watch_release(pulse);
-    join_none
+    if (test_mode === 1'b0)
+      fork
+        watch_release(pulse);
+      join_none
   end
 
   function automatic real last_ref_rise();
@@ -238,14 +289,15 @@ module clock_gen_tb;
   // Clock phases
   // ---------------------------------------------------------------------------
 
-  // A phase is measured only between two edges of known values
+  // A phase is measured only between two edges of known values. A phase
+  // that reaches into test mode is left to the mode monitor.
   task automatic clock_changed(int c, logic value);
     real now;
     real length;
     now = $realtime;
 
     if ((value === 1'b0 && clock_level[c] === 1'b1) || (value === 1'b1 && clock_level[c] === 1'b0)) begin
-      if (changed_at[c] >= 0.0) begin
+      if (changed_at[c] >= 0.0 && test_mode === 1'b0 && changed_at[c] > mode_changed_at) begin
         length = now - changed_at[c];
         if (clock_level[c] === 1'b1)
           shortest_high[c] = min_real(shortest_high[c], length);
@@ -258,7 +310,7 @@ module clock_gen_tb;
         end
       end
 
-      if (core_rst_n === 1'b0 && now >= stop_from) begin
+      if (core_rst_n === 1'b0 && now >= stop_from && test_mode === 1'b0 && now != mode_changed_at) begin
         stopped_edges[c]++;
         fail(STOP, clock_name[c], $sformatf("%s edge %.4f ns into the core reset",
                                             value ? "rising" : "falling", now - pad_fell_at));
@@ -289,6 +341,25 @@ module clock_gen_tb;
     real gap;
     int  nearest;
     now = $realtime;
+
+    // Once low under the pad, a domain reset stays low until the pad's
+    // release, across every change of test_mode
+    if (value === 1'b1 && core_rst_n === 1'b0 && held[r])
+      fail(HELD, reset_name[r], $sformatf("rises %.4f ns after the pad fell, before its release",
+                                          now - pad_fell_at));
+    if (value === 1'b0 && reset_level[r] !== 1'b0)
+      asserted_at[r] = now;
+    if (value === 1'b0 && core_rst_n === 1'b0)
+      held[r] = 1'b1;
+
+    // The functional checks below skip test mode, where the reset follows
+    // the pad
+    if (test_mode !== 1'b0 || now == mode_changed_at) begin
+      if (test_mode === 1'b1 && now != mode_changed_at && value !== core_rst_n)
+        fail(TEST_MODE, reset_name[r], $sformatf("changes to %b in test mode with the pad at %b", value, core_rst_n));
+      reset_level[r] = value;
+      return;
+    end
 
     if (value === 1'b0 && reset_level[r] === 1'b1) begin
       falls[r]++;
@@ -338,7 +409,7 @@ module clock_gen_tb;
 
     // The release edge counts, since the domain's registers still see the
     // reset asserted at it
-    if (c < 2 && core_rst_n === 1'b1 && pad_rose_at >= 0.0) begin
+    if (c < 2 && core_rst_n === 1'b1 && pad_rose_at >= 0.0 && test_mode === 1'b0) begin
       r = c + 1;
       if (reset_level[r] === 1'b0 || (reset_level[r] === 1'b1 && released_at[r] == now))
         edges_in_reset[r]++;
@@ -352,6 +423,7 @@ module clock_gen_tb;
     if (core_rst_n !== 1'b1)
       fail(RELEASE, "core_rst_n", "domain reset released while the pad is asserted");
     if (pad_rose_at >= 0.0 && first > pad_rose_at) begin
+      last_latency = (first - pad_rose_at) / PERIOD;
       release_latency_min = min_real(release_latency_min, (first - pad_rose_at) / PERIOD);
       release_latency_max = max_real(release_latency_max, (first - pad_rose_at) / PERIOD);
     end
@@ -366,6 +438,7 @@ module clock_gen_tb;
           fail(RELEASE, reset_name[r], $sformatf("released %.4f ns from the last %s rising edge",
                                                  released_at[r] - rose_at[c], clock_name[c]));
       if (r > 0) begin
+        last_edges[r] = edges_in_reset[r];
         if (fewest_edges[r] < 0 || edges_in_reset[r] < fewest_edges[r])
           fewest_edges[r] = edges_in_reset[r];
         if (edges_in_reset[r] < MIN_EDGES_IN_RESET)
@@ -388,7 +461,7 @@ module clock_gen_tb;
   always @(negedge ref_clk) begin
     real since;
     int  cycle;
-    if (core_rst_n === 1'b1 && resets === 3'b111) begin
+    if (core_rst_n === 1'b1 && resets === 3'b111 && test_mode === 1'b0) begin
       since = $realtime - rose_at[1];
       cycle = (rose_at[1] < 0.0) ? 4 : int'($floor(since / PERIOD));
       if (cycle > 3)
@@ -427,6 +500,134 @@ module clock_gen_tb;
     check_known();
 
   // ---------------------------------------------------------------------------
+  // Mode changes
+  // ---------------------------------------------------------------------------
+
+  // Every clock_mux is a plain multiplexer, and test_mode changes while the
+  // divided clocks stand high. An output therefore makes an edge at the
+  // change only while ref_clk is low, and the low phase on the other side of
+  // that edge is a piece of a ref_clk low phase. That piece is the one phase
+  // allowed to be short. Every other phase that reaches into test mode, and
+  // every clk_core phase, lasts at least the shorter ref_clk half period.
+  task automatic output_changed(int c, logic value);
+    real now;
+    real length;
+    bit  piece;
+    now = $realtime;
+
+    if (test_mode === 1'b1 && now != mode_changed_at && value !== ref_clk)
+      fail(TEST_MODE, out_name[c], $sformatf("changes to %b in test mode with ref_clk at %b", value, ref_clk));
+
+    if (now == mode_changed_at) begin
+      out_switch_edges[c]++;
+      change_edges[mode_change]++;
+      if (out_switch_edges[c] > 1)
+        fail(MODE_PHASE, out_name[c], "makes more than one edge at a change of test_mode");
+    end
+
+    if ((value === 1'b0 && out_level[c] === 1'b1) || (value === 1'b1 && out_level[c] === 1'b0)) begin
+      if (out_changed_at[c] >= 0.0 && (c == 0 || out_touched[c])) begin
+        length   = now - out_changed_at[c];
+        piece = out_level[c] === 1'b0 && ref_at_change === 1'b0 &&
+                   (out_changed_at[c] == mode_changed_at || now == mode_changed_at);
+        if (piece) begin
+          pieces[c]++;
+          shortest_piece[c] = min_real(shortest_piece[c], length);
+          change_piece[mode_change] = min_real(change_piece[mode_change], length);
+        end else begin
+          if (mode_run && out_level[c] === 1'b1)
+            mode_high[c] = min_real(mode_high[c], length);
+          else if (mode_run)
+            mode_low[c] = min_real(mode_low[c], length);
+          if (short_of(length, MIN_MODE_PHASE)) begin
+            mode_short[c]++;
+            fail(MODE_PHASE, out_name[c], $sformatf("%s phase %.4f ns, shorter than %.4f ns",
+                                                    (out_level[c] === 1'b1) ? "high" : "low", length, MIN_MODE_PHASE));
+          end
+        end
+      end
+      out_changed_at[c] = now;
+      out_touched[c]    = test_mode === 1'b1 || now == mode_changed_at;
+    end else if ($isunknown(value)) begin
+      out_changed_at[c] = -1.0;
+    end
+
+    out_level[c] = value;
+  endtask
+
+  always @(clk_core) output_changed(0, clk_core);
+  always @(clk_div2) output_changed(1, clk_div2);
+  always @(clk_div4) output_changed(2, clk_div4);
+  always @(tx_clk)   output_changed(3, tx_clk);
+
+  // In test mode every clock is ref_clk and every domain reset is the pad.
+  // The phase register is cleared by the pad too.
+  task automatic sample_test_mode();
+    #(TOLERANCE);
+    if (test_mode !== 1'b1 || $realtime - mode_changed_at < 2.0 * TOLERANCE)
+      return;
+    test_samples++;
+    if ({clk_core, clocks} !== {4{ref_clk}})
+      fail(TEST_MODE, "clocks", $sformatf("clk_core %b, clk_div2 %b, clk_div4 %b, tx_clk %b with ref_clk at %b",
+                                          clk_core, clk_div2, clk_div4, tx_clk, ref_clk));
+    if (resets !== {3{core_rst_n}})
+      fail(TEST_MODE, "resets", $sformatf("%b with the pad at %b", resets, core_rst_n));
+    if (core_rst_n === 1'b0 && core_phase !== 2'd0)
+      fail(TEST_MODE, "core_phase", $sformatf("%0d while the pad is asserted in test mode", core_phase));
+  endtask
+
+  always @(ref_clk, core_rst_n)
+    fork
+      sample_test_mode();
+    join_none
+
+  // test_mode changes with the pad asserted, the domain resets asserted and,
+  // into test mode, the divided clocks stopped high. Coming out, they must
+  // stand high from the change until the generator restarts them.
+  task automatic change_mode(logic value);
+    real now;
+    real last_fall;
+    now = $realtime;
+    mode_change++;
+
+    if (core_rst_n !== 1'b0)
+      fail(MODE, "core_rst_n", "released when test_mode changes");
+    if (resets !== 3'b000)
+      fail(MODE, "resets", $sformatf("%b when test_mode changes %.4f ns after the pad", resets, now - pad_fell_at));
+    if (value === 1'b1 && clocks !== 3'b111)
+      fail(MODE, "clocks", $sformatf("clk_div2 %b, clk_div4 %b, tx_clk %b when test_mode rises",
+                                     clk_div2, clk_div4, tx_clk));
+
+    last_fall = max_real(asserted_at[0], max_real(asserted_at[1], asserted_at[2]));
+    change_after_pad[mode_change] = now - pad_fell_at;
+    change_asserted[mode_change]  = (resets === 3'b000) ? now - last_fall : -1.0;
+    change_ref[mode_change]       = ref_clk;
+
+    mode_changed_at = now;
+    ref_at_change   = ref_clk;
+    for (int c = 0; c < 4; c++) begin
+      out_touched[c]      = 1'b1;
+      out_switch_edges[c] = 0;
+    end
+
+    // Edges in test mode are no restart, so the reset fall check ends here
+    for (int r = 0; r < 3; r++)
+      for (int c = 0; c < 3; c++)
+        rise_pending[r][c] = 1'b0;
+    if (value === 1'b0)
+      stop_from = min_real(stop_from, now);
+
+    test_mode = value;
+
+    if (value === 1'b0) begin
+      #(TOLERANCE);
+      if (clocks !== 3'b111)
+        fail(STOP, "clocks", $sformatf("clk_div2 %b, clk_div4 %b, tx_clk %b just after test_mode falls",
+                                       clk_div2, clk_div4, tx_clk));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
 
@@ -434,6 +635,9 @@ module clock_gen_tb;
   int random_failures = 0;
   int again_failures  = 0;
   int directed_pulses = 0;
+  int  run_failures [MODE_RUNS];
+  real run_latency  [MODE_RUNS] = '{default: -1.0};
+  int  run_edges    [MODE_RUNS][3];
 
   // Wait for the domain resets, then let the generator run
   task automatic run_out();
@@ -484,6 +688,44 @@ module clock_gen_tb;
         disable fork;
       end
     join
+  endtask
+
+  // Into test mode and back, as a scan test runs: the pad asserted, the
+  // change, shift at the slow ref_clk with the pad released, the pad
+  // asserted again at the functional ref_clk, the change back, and a
+  // restart. Both changes are exactly WAIT_EDGES cycles after the pad.
+  task automatic run_test_mode(int run);
+    int  wait_edges;
+    real offset;
+    wait_edges = MODE_WAITS[run];
+    offset     = MODE_OFFSETS[run];
+
+    @(posedge ref_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    repeat (wait_edges) @(posedge ref_clk);
+    #(offset);
+    change_mode(1'b1);
+    ref_half = SHIFT_PERIOD / 2.0;
+    repeat (MIN_RESET - wait_edges) @(posedge ref_clk);
+    #(offset);
+    core_rst_n = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge ref_clk);
+
+    ref_half = PERIOD / 2.0;
+    repeat (SETTLE_EDGES) @(posedge ref_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    repeat (wait_edges) @(posedge ref_clk);
+    #(offset);
+    change_mode(1'b0);
+    repeat (MIN_RESET - wait_edges) @(posedge ref_clk);
+    #(offset);
+    last_latency = -1.0;
+    core_rst_n = 1'b1;
+    run_out();
+    run_latency[run] = last_latency;
+    run_edges[run]   = last_edges;
   endtask
 
   initial begin
@@ -540,6 +782,15 @@ module clock_gen_tb;
     run_out();
     again_failures = failure_total() - start_failures;
 
+    // Into test mode and back
+    mode_run = 1'b1;
+    for (int run = 0; run < MODE_RUNS; run++) begin
+      start_failures = failure_total();
+      run_test_mode(run);
+      run_failures[run] = failure_total() - start_failures;
+    end
+    mode_run = 1'b0;
+
     finish_bench();
   end
 
@@ -574,13 +825,13 @@ module clock_gen_tb;
     string expected;
     total = failure_total();
 
-    $display("clock_gen results");
+    $display("clock_gen results at %.1f ns of %.1f ns allowed", $realtime, TIMEOUT_NS);
     $display("  clock     nominal phase  shortest high  shortest low  short phases  edges while stopped");
     for (int c = 0; c < 3; c++)
       $display("  %s  %10.4f ns  %10s ns  %9s ns  %12d  %19d", left(clock_name[c], 8), nominal[c],
                figure(shortest_high[c]), figure(shortest_low[c]), short_phases[c], stopped_edges[c]);
-    $display("  stops checked %0d, pad assertions %0d (power-up, %0d directed, %0d random, 3 during a release)",
-             stops_checked, pulse, directed_pulses, RANDOM_PULSES);
+    $display("  stops checked %0d, pad assertions %0d (power-up, %0d directed, %0d random, 3 during a release, %0d in mode runs)",
+             stops_checked, pulse, directed_pulses, RANDOM_PULSES, 2 * MODE_RUNS);
     $display("");
     $display("  reset       falls  last rise before the fall (ns)      first rise after the fall (ns)");
     $display("                     clk_div2   clk_div4   tx_clk        clk_div2   clk_div4   tx_clk");
@@ -614,6 +865,28 @@ module clock_gen_tb;
                case_failures[0][cycle][3], case_failures[1][cycle][0], case_failures[1][cycle][1],
                case_failures[1][cycle][2], case_failures[1][cycle][3]);
     $display("  random assertions %0d, assertions during a release %0d", random_failures, again_failures);
+    $display("");
+    $display("  mode runs, ref_clk period %.4f ns in shift and %.4f ns otherwise, shortest phase allowed %.5f ns",
+             SHIFT_PERIOD, PERIOD, MIN_MODE_PHASE);
+    $display("  run  change edges  offset (ns)  restart after the pad (cycles)  edges in reset div2/div4  failures");
+    for (int run = 0; run < MODE_RUNS; run++)
+      $display("  %3d  %12d  %11.1f  %30s  %20d/%0d  %8d", run + 1, MODE_WAITS[run], MODE_OFFSETS[run],
+               (run_latency[run] < 0.0) ? "none" : $sformatf("%.2f", run_latency[run]),
+               run_edges[run][1], run_edges[run][2], run_failures[run]);
+    $display("");
+    $display("  run  test_mode  after the pad  resets asserted for  ref_clk  output edges  piece of a ref_clk");
+    $display("                  (ns)           (ns)                          at the change  low phase (ns)");
+    for (int change = 0; change <= mode_change && change < MODE_CHANGES; change++)
+      $display("  %3d  %s  %13.4f  %19s  %7s  %13d  %18s", change / 2 + 1, left((change % 2 == 0) ? "rises" : "falls", 9),
+               change_after_pad[change],
+               (change_asserted[change] < 0.0) ? "not asserted" : $sformatf("%.4f", change_asserted[change]),
+               (change_ref[change] === 1'b1) ? "high" : "low", change_edges[change], figure(change_piece[change]));
+    $display("");
+    $display("  clock     shortest high  shortest low  pieces  shortest piece  short phases  (phases reaching into test mode)");
+    for (int c = 0; c < 4; c++)
+      $display("  %s  %10s ns  %9s ns  %6d  %11s ns  %12d", left(out_name[c], 8), figure(mode_high[c]),
+               figure(mode_low[c]), pieces[c], figure(shortest_piece[c]), mode_short[c]);
+    $display("  test mode samples %0d", test_samples);
     $display("");
     $display("  check                failures");
     for (int kind = 0; kind < KINDS; kind++)

@@ -6,7 +6,9 @@
   period  the counter clears at once on a core reset, so a divided clock
           can end on a short phase;
   order   the clk_div2 domain reset asserts with run_core, while the divided
-          clocks still run.
+          clocks still run;
+  bypass  the hold_n reset mux ignores test_mode, so in test mode the
+          generator's own registers wait for hold_n instead of the pad.
 make check-clock-gen must fail on each."""
 import argparse
 import os
@@ -19,6 +21,10 @@ FAULTS = {
     "order": [
         ("always_ff @(posedge clk_div2 or negedge hold_rst_n) begin\n    if (!hold_rst_n)\n      rst_div2_q <= 1'b0;",
          "always_ff @(posedge clk_div2 or negedge run_core) begin\n    if (!run_core)\n      rst_div2_q <= 1'b0;"),
+    ],
+    "bypass": [
+        ("reset_mux u_hold_bypass (\n    .rst_func_n (hold_n),\n    .rst_test_n (rst_pad_n),\n    .test_mode  (test_mode),",
+         "reset_mux u_hold_bypass (\n    .rst_func_n (hold_n),\n    .rst_test_n (rst_pad_n),\n    .test_mode  (1'b0),"),
     ],
 }
 
