@@ -345,8 +345,9 @@ directly and the shift mode holds them high. The static check
 register of a running clk_core, clk_div2 or clk_div4 domain between its
 edges, and that core_rst_n reaches no SRAM pin of the partitions through
 asynchronous clears alone. ``make check-clock-gen`` simulates the
-generator through core resets at every phase and measures each clock phase
-and the order of the clocks' stop and the resets' assertion. The minimum lengths, each reset
+generator through core resets at every phase and through both mode
+changes, and measures each clock phase and the order of the clocks' stop and
+the resets' assertion. The minimum lengths, each reset
 alone in traffic and an access in the first cycle after each release are
 covered by the testbench runs ``min_resets``, ``core_reset``,
 ``adc_reset`` and ``host_reset`` (design review DR-2, DR-3 and DR-14).
