@@ -68,8 +68,9 @@ set max_rounds  6
 
 # One round of edits at one mode and corner, in a session of its own.
 # ECO_ROUND names the round, ECO_MODE and ECO_CORNER its scene, ECO_FIX the
-# kinds of violation to mend, ECO_PINS the file of clock pin names and
-# ECO_ELECTRICAL the file of pins over an electrical limit at that scene.
+# kinds of violation to mend, ECO_PINS the file of clock pin names,
+# ECO_ELECTRICAL the file of pins over an electrical limit at that scene and
+# ECO_OPENS the file of drivers whose nets the extraction leaves part open.
 proc pin_spread {arrivals} {
   expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}
 }
@@ -356,6 +357,26 @@ proc run_round {} {
       stage_error "round $round removed $name, whose nets this stage would not route again"
     }
   }
+
+  # A net that the extraction joins to only some of its loads is routed
+  # again as it stands
+  if {"opens" in $fix} {
+    set stream [open $::env(ECO_OPENS)]
+    set drivers [read $stream]
+    close $stream
+    foreach pin $drivers {
+      set instance [$block findInst [file dirname $pin]]
+      if {$instance eq "NULL"} {
+        stage_error "extraction open at $pin: no such instance"
+      }
+      set net [[$instance findITerm [file tail $pin]] getNet]
+      if {$net eq "NULL"} {
+        stage_error "extraction open at $pin: the pin has no net"
+      }
+      dict set nets $net 1
+      lappend ::changes [list rerouted $pin [$net getName] "net open in the extraction"]
+    }
+  }
   puts "Round $round: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
   # Placement of the changed cells alone
@@ -509,6 +530,9 @@ proc violations {figures mode corner} {
       lappend kinds electrical
     }
   }
+  if {[llength [dict get $item open_drivers]] > 0} {
+    lappend kinds opens
+  }
   set spread [spread_of $figures $mode $corner]
   if {$mode eq "func" && $corner in $::pin_corners && $spread ne "" && $spread > $::pin_limit} {
     lappend kinds pins
@@ -529,6 +553,12 @@ proc electrical_count {figures} {
     }
   }
   return $count
+}
+
+# Drivers whose nets the extraction leaves part open. Every mode and corner
+# reads the same extraction.
+proc open_count {figures} {
+  llength [dict get $figures func,[lindex $::corners 0] open_drivers]
 }
 
 # Worst excess over the limits of one database: negative slack at any mode
@@ -597,6 +627,10 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   puts $stream [lsort -unique [concat [dict get $item max_slew] [dict get $item max_capacitance] \
                                        [dict get $item max_fanout]]]
   close $stream
+  set opens_file $work/round_${round}_opens.txt
+  set stream [open $opens_file w]
+  puts $stream [dict get $item open_drivers]
+  close $stream
 
   set out $work/round_$round.odb
   set result $work/round_$round.txt
@@ -605,7 +639,8 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   session [file normalize [info script]] $work/round_$round.log \
     [list ECO_ROUND $round ECO_MODE $mode ECO_CORNER $corner ECO_FIX $fix ECO_IN $current \
           ECO_SPEF $work/${current_tag}_${corner}.spef \
-          ECO_OUT $out ECO_RESULT $result ECO_PINS $pins_file ECO_ELECTRICAL $electrical_file]
+          ECO_OUT $out ECO_RESULT $result ECO_PINS $pins_file ECO_ELECTRICAL $electrical_file \
+          ECO_OPENS $opens_file]
   if {![file isfile $out] || ![file isfile $result]} {
     stage_error "round $round wrote no database"
   }
@@ -619,11 +654,14 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
 
   # A round that mends one corner can spoil another. One that leaves the
   # worst excess higher, or leaves it as it was with no fewer pins over an
-  # electrical limit, is dropped, and the stage ends with the last one.
+  # electrical limit and no fewer extraction opens, is dropped, and the
+  # stage ends with the last one.
   set excess_after  [worst_excess $measured]
   set excess_before [worst_excess $figures]
   set fewer_pins    [expr {[electrical_count $measured] < [electrical_count $figures]}]
-  if {$excess_after > $excess_before + 1e-6 || ($excess_after > $excess_before - 1e-6 && !$fewer_pins)} {
+  set fewer_opens   [expr {[open_count $measured] < [open_count $figures]}]
+  if {$excess_after > $excess_before + 1e-6 ||
+      ($excess_after > $excess_before - 1e-6 && !$fewer_pins && !$fewer_opens)} {
     puts [format "Round %d dropped: worst excess %.3f ns against %.3f ns before it" \
             $round [worst_excess $measured] [worst_excess $figures]]
     lappend dropped [list $round $mode $corner $fix [worst_excess $measured] [worst_excess $figures]]
@@ -675,6 +713,8 @@ emit "ECO database        $::env(OUT_ODB)"
 emit "Constraints         $sdc(func) (func), $sdc(shift) (shift)"
 emit "Parasitics          $::env(RULES), cut resistances of $::env(TECH_LEF), capacitance x1.12 slow, x0.88 fast"
 emit [format "Run time            %.1f min" $minutes]
+emit "Extraction opens    [open_count $before] before: [join [dict get $before func,[lindex $corners 0] open_drivers] {, }]"
+emit "                    [open_count $after] after: [join [dict get $after func,[lindex $corners 0] open_drivers] {, }]"
 emit ""
 if {![llength $rounds] && ![llength $remaining]} {
   emit "No mode or corner has a violation, so the routed database is written unchanged."

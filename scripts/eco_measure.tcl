@@ -99,6 +99,40 @@ foreach {key command} {max_slew max_slew_violation_count max_capacitance max_cap
 }
 
 # ---------------------------------------------------------------------------
+# Extraction opens
+# ---------------------------------------------------------------------------
+
+# A driver whose net the extraction joins to only some of its loads. The
+# router's wire is whole, but sign-off reads such a net as partly open.
+with_output_to_variable text {
+  report_parasitic_annotation -report_unannotated
+}
+set section ""
+set open_drivers {}
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    set expected($kind) $count
+    continue
+  }
+  if {$section eq "partially unannotated"} {
+    lappend open_drivers $line
+  }
+}
+if {![info exists expected(partially\ unannotated)]} {
+  input_error "annotation report not understood: no count of partially unannotated drivers"
+}
+if {[llength $open_drivers] != $expected(partially\ unannotated)} {
+  input_error "annotation report lists [llength $open_drivers] partially unannotated drivers against\
+               a count of $expected(partially\ unannotated)"
+}
+dict set figures open_drivers $open_drivers
+
+# ---------------------------------------------------------------------------
 # Partition clock pins
 # ---------------------------------------------------------------------------
 
@@ -131,7 +165,7 @@ dict set figures pins $pins
 set stream [open $::env(RESULT) w]
 puts $stream $figures
 close $stream
-puts [format "%s %s: setup %.3f ns, hold %.3f ns, %d limit violations, %d partition clock pins" \
+puts [format "%s %s: setup %.3f ns, hold %.3f ns, %d limit violations, %d extraction opens, %d partition clock pins" \
         $::env(MODE) $::env(CORNER) [dict get $figures setup_wns] [dict get $figures hold_wns] \
         [expr {[llength [dict get $figures max_slew]] + [llength [dict get $figures max_capacitance]] \
-               + [llength [dict get $figures max_fanout]]}] [dict size $pins]]
+               + [llength [dict get $figures max_fanout]]}] [llength $open_drivers] [dict size $pins]]
