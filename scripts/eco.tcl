@@ -14,7 +14,7 @@ proc stage_error {message} {
   exit 1
 }
 
-foreach name {LEVEL ODB SDC_FUNC SDC_SHIFT LIBS_slow LIBS_fast RULES TECH_LEF OUT_ODB REPORT
+foreach name {LEVEL ODB SDC_FUNC SDC_SHIFT LIBS_slow LIBS_fast RULES TECH_LEF LEFS OUT_ODB REPORT
               FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     input_error "$name is not given"
@@ -31,7 +31,7 @@ set sdc(shift)  $::env(SDC_SHIFT)
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 set hold_margin  [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 
-foreach path [concat $::env(ODB) $sdc(func) $sdc(shift) $::env(RULES) $::env(TECH_LEF) \
+foreach path [concat $::env(ODB) $sdc(func) $sdc(shift) $::env(RULES) $::env(TECH_LEF) $::env(LEFS) \
                 {*}[lmap corner $corners {set ::env(LIBS_$corner)}]] {
   if {![file isfile $path] || [file size $path] == 0} {
     input_error "cannot read $path"
@@ -43,10 +43,13 @@ file mkdir $work
 set script_dir     [file dirname [file normalize [info script]]]
 set measure_script [file join $script_dir eco_measure.tcl]
 set extract_script [file join $script_dir extract_spef.tcl]
+set def_script     [file join $script_dir write_def.tcl]
 
-# Parasitics as sign-off takes them: one extraction with the technology
-# LEF's cut resistances, its capacitance scaled by 1.12 at the slow corner
-# and by 0.88 at the fast one
+# Parasitics as sign-off takes them: one extraction of the level's DEF with
+# the technology LEF's cut resistances, its capacitance scaled by 1.12 at
+# the slow corner and by 0.88 at the fast one. The extraction reads the DEF,
+# as sign-off does, because a wire read back from it can extract otherwise
+# than the database's own.
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Partition clock pins are balanced in functional mode at these corners
@@ -469,7 +472,8 @@ proc session {script log variables} {
 proc measure {odb tag} {
   global work
   set nominal $work/${tag}.spef
-  session $::extract_script $work/${tag}_extract.log [list ODB $odb SPEF $nominal]
+  session $::def_script $work/${tag}_def.log [list ODB $odb DEF $work/${tag}.def]
+  session $::extract_script $work/${tag}_extract.log [list DEF $work/${tag}.def LEFS $::env(LEFS) SPEF $nominal]
   foreach corner $::corners {
     set factor [dict get $::rc_scale $corner]
     set status [catch {exec python3 [file join $::script_dir scale_spef.py] --factor $factor \

@@ -2,7 +2,15 @@
 # extract_spef.tcl : parasitics of a routed level at nominal wires
 # ---------------------------------------------------------------------------
 
-read_db $::env(ODB)
+# The level's DEF with its LEFs, as sign-off reads it, or else its database
+if {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+} else {
+  read_db $::env(ODB)
+}
 
 # Cut resistances of the technology LEF
 # The flow's final database keeps the via values that the platform's RC

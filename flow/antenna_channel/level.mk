@@ -145,6 +145,7 @@ $(CHANNEL_RESULTS)/5_4_eco.odb: $(CHANNEL_RESULTS)/5_route.def scripts/eco.tcl s
                                 scripts/extract_spef.tcl scripts/scale_spef.py $(CHANNEL_SDC) sdc/antenna_channel_shift.sdc
 	mkdir -p $(CHANNEL_BUILD)/eco
 	LEVEL=antenna_channel ODB=$(CHANNEL_RESULTS)/5_route.odb OUT_ODB=$@ REPORT=$(CHANNEL_BUILD)/eco/eco.rpt \
+	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES)" \
 	  SDC_FUNC=$(CHANNEL_SDC) SDC_SHIFT=sdc/antenna_channel_shift.sdc \
 	  LIBS_slow="$(CHANNEL_SLOW_LIBS)" LIBS_typ="$(CHANNEL_TYP_LIBS)" LIBS_fast="$(CHANNEL_FAST_LIBS)" \
 	  $(call eco_settings,$(CHANNEL_CONFIG)) \

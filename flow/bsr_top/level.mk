@@ -212,7 +212,7 @@ eco-bsr_top: $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.def $(PARTITION_LIBS) scripts/eco.tcl scripts/eco_measure.tcl \
                             scripts/extract_spef.tcl scripts/scale_spef.py $(TOP_SDC) sdc/bsr_top_shift.sdc
 	mkdir -p $(TOP_BUILD)/eco
-	LEVEL=bsr_top ODB=$(TOP_RESULTS)/5_route.odb OUT_ODB=$@ REPORT=$(TOP_BUILD)/eco/eco.rpt \
+	LEVEL=bsr_top ODB=$(TOP_RESULTS)/5_route.odb OUT_ODB=$@ REPORT=$(TOP_BUILD)/eco/eco.rpt LEFS="$(TOP_LEFS)" \
 	  SDC_FUNC=$(TOP_SDC) SDC_SHIFT=sdc/bsr_top_shift.sdc \
 	  LIBS_slow="$(TOP_SLOW_LIBS)" LIBS_typ="$(TOP_TYP_LIBS)" LIBS_fast="$(TOP_FAST_LIBS)" \
 	  $(call eco_settings,$(TOP_CONFIG)) \
