@@ -7,7 +7,8 @@ import os
 
 import numpy as np
 
-from .combiner import TopSetup, decode_slot, energy
+from .combiner import TopSetup, decode_slot, energy, subcarrier
+from .fixed import sat
 from .memories import CAL_CHANNELS, pack_entry
 from .loops import Loops, run_partition_loops
 from .partition import ChannelSetup, Seed, decimation_phase, run_partition
@@ -665,6 +666,31 @@ def test_mode_phase(case):
     case.read(T_PREAMBLE, TOP_RESET[T_PREAMBLE])
 
 
+HELD_SLOT, HELD_ANTENNA = 0, 1
+
+
+def bits_with_shift(outputs, record, setup, shift, first):
+    """Bits of a record with its weights taken at another shift from output first on."""
+    own = [(sat(c_i >> setup.weight_shift, 10), sat(c_q >> setup.weight_shift, 10))
+           for c_i, c_q in record.correlation]
+    other = [(sat(c_i >> shift, 10), sat(c_q >> shift, 10)) for c_i, c_q in record.correlation]
+    chip_length = 1 << setup.chip
+    half = (1 << setup.miller) * chip_length
+    position = record.detect + 16
+    bits = []
+    for _ in record.bits:
+        sums = [0, 0]
+        for j in range(2 * half):
+            weights = other if position + j >= first else own
+            y = sum(w_i * int(out.bi[position + j]) + w_q * int(out.bq[position + j])
+                    for (w_i, w_q), out in zip(weights, outputs))
+            sums[j // half] += subcarrier(j, setup.miller, chip_length) * y
+        flag = (sums[0] < 0) != (sums[1] < 0)
+        bits.append(int(flag) if setup.miller else int(not flag))
+        position += 2 * half
+    return bits
+
+
 def case_modes():
     case = Case("modes", 15)
     test_mode_phase(case)
@@ -692,18 +718,44 @@ def case_modes():
             replies.append(make_reply(case, slot, first, top, 80))
             first += top.reply_length + 40
         start = first + 40
+
+    # Two replies open together under different weight shifts. The held
+    # reply reaches one antenna in the first quadrant, so a shift of 12 would
+    # leave it no weight there. It is on slot 0 and the other on slot 7,
+    # whose live sample enters the combiner just ahead of slot 0's.
+    held_setup = TopSetup(det_en=1, miller=0, chip=1, reply_bits=16, weight_shift=3)
+    coarse_setup = dataclasses.replace(held_setup, weight_shift=12)
+    held = carried(case, HELD_SLOT, start + 30, held_setup, 80, HELD_ANTENNA, angle=0.0)
+    change = held.first + 28
+    other = make_reply(case, 7, change + 30, coarse_setup, 80)
+    segments += [(start, held_setup), (change, coarse_setup)]
+    replies += [held, other]
+    start = other.first + coarse_setup.reply_length + 40
+
     length = 8 * (start + 10)
     leak = 16.0
     tone_phase = plan_exact(case, length, replies, setups, segments[0][1], leak=leak)
     channels = {s: (5 * s + 1) % CAL_CHANNELS for s in range(SLOTS)}
-    entries = hop_seeds(case, tone_phase, setups, leak, channels)
-    _, records = finish_exact(case, replies, setups, segments[0][1], segments)
+    turns = slot_frequency(HELD_SLOT) / 2**24 - 0.125
+    chosen = {(HELD_ANTENNA, HELD_SLOT): (int(round(turns * 4096)) % 4096, 768)}
+    entries = hop_seeds(case, tone_phase, setups, leak, channels, chosen)
+    outputs, records = finish_exact(case, replies, setups, segments[0][1], segments)
+    held_record = [r for r in records if r.slot == held.slot and r.detect == held.first][0]
+    shared = bits_with_shift(outputs[held.slot], held_record, held_setup,
+                             coarse_setup.weight_shift, other.first + 16)
+    changed = sum(a != b for a, b in zip(shared, held_record.bits))
+    if changed < 8:
+        raise RuntimeError(f"modes: the held reply decodes alike at both shifts ({changed} bits)")
     configure(case, segments[0][1], setups, entries, channels)
     case.command("stream")
     start_time_after_start(case)
     for start, top in segments[1:]:
         case.command("wait_index", 8 * start)
-        write_top(case, top)
+        if top is coarse_setup:
+            case.write(T_CTRL, top.ctrl)
+            case.read(T_CTRL, top.ctrl, 0xFFFF)
+        else:
+            write_top(case, top)
     final_checks(case, len(records))
     add_exact(case, records)
     return case
