@@ -906,6 +906,26 @@ def reconfigure(case, top, setups):
     write_top(case, top)
 
 
+# TIME that the READ below returned on the RTL at the clock phases of all
+# twelve runs. The host link's latency is not specified, so the value is
+# measured. A domain release three clk_div4 cycles early or late leaves the
+# window.
+RELEASE_WAIT_NS = 1035
+RELEASE_TIME = 37
+
+
+def release_time(case):
+    """TIME read a fixed time after the core reset pad's release.
+
+    The reset starts on the host_clk edge that ends the previous READ, and the
+    pad is released 181 to 189 ns later. After the wait the READ's first
+    nibble then always goes out 1240 ns after that edge, at any clock phase.
+    """
+    case.reset(RESET_CORE)
+    case.command("wait_ns", 0, 0, RELEASE_WAIT_NS)
+    case.read_range(T_TIME, RELEASE_TIME - 1, RELEASE_TIME + 1)
+
+
 def case_core_reset():
     case = Case("core_reset", 18)
     top = TopSetup(det_en=1, weight_shift=3, reply_bits=1, chip=2, preamble=0x0FF0)
@@ -935,6 +955,7 @@ def case_core_reset():
         epochs.append((8 * index + 40, 8 * (index + 180), late[e], True))
     case.command("wait_ns", 0, 0, 2000)
     case.read(T_STATUS, 0, 0x7)
+    release_time(case)
     add_exact(case, early)
     robust_run(case, None, epochs, top, setups, len(early))
     return case
