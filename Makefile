@@ -32,12 +32,14 @@ endef
 # $(call flow_setting,CONFIG,NAME)
 flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(1))
 
-# The ECO measures on the extraction that sign-off makes, and places and
-# routes with the level's own flow settings. A level may give the ECO a
+# The ECO measures on the extraction that sign-off makes, from the level's
+# DEF on OpenROAD as sign-off runs it, and places and routes with the
+# level's own flow settings. A level may give the ECO a
 # hold margin of its own (ECO_HOLD_SLACK_MARGIN), since the flow's margin
 # allows for estimated parasitics that the ECO no longer reads.
 # $(call eco_settings,CONFIG)
 eco_settings = RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  EXTRACT_TOOL=$(OPENROAD) \
   FILL_CELLS="$(call flow_setting,$(1),FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,$(1),MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call flow_setting,$(1),MAX_ROUTING_LAYER) \

@@ -14,7 +14,7 @@ proc stage_error {message} {
   exit 1
 }
 
-foreach name {LEVEL ODB SDC_FUNC SDC_SHIFT LIBS_slow LIBS_fast RULES TECH_LEF LEFS OUT_ODB REPORT
+foreach name {LEVEL ODB SDC_FUNC SDC_SHIFT LIBS_slow LIBS_fast RULES TECH_LEF LEFS EXTRACT_TOOL OUT_ODB REPORT
               FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     input_error "$name is not given"
@@ -47,9 +47,9 @@ set def_script     [file join $script_dir write_def.tcl]
 
 # Parasitics as sign-off takes them: one extraction of the level's DEF with
 # the technology LEF's cut resistances, its capacitance scaled by 1.12 at
-# the slow corner and by 0.88 at the fast one. The extraction reads the DEF,
-# as sign-off does, because a wire read back from it can extract otherwise
-# than the database's own.
+# the slow corner and by 0.88 at the fast one. The extraction reads the DEF
+# on EXTRACT_TOOL, as sign-off does, because a wire read back there can
+# extract otherwise than in the layout tool's own database.
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Partition clock pins are balanced in functional mode at these corners
@@ -441,9 +441,12 @@ if {[info exists ::env(ECO_ROUND)]} {
 
 set threads [ord::thread_count]
 
-# One script on the layout tool in a session of its own, with the given
-# variables added to the environment
-proc session {script log variables} {
+# One script on the layout tool, or on another, in a session of its own,
+# with the given variables added to the environment
+proc session {script log variables {tool ""}} {
+  if {$tool eq ""} {
+    set tool [info nameofexecutable]
+  }
   set saved {}
   dict for {name value} $variables {
     if {[info exists ::env($name)]} {
@@ -451,7 +454,7 @@ proc session {script log variables} {
     }
     set ::env($name) $value
   }
-  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $script >& $log}]
+  set failed [catch {exec $tool -no_init -no_splash -threads $::threads -exit $script >& $log}]
   dict for {name value} $variables {
     if {[dict exists $saved $name]} {
       set ::env($name) [dict get $saved $name]
@@ -473,7 +476,8 @@ proc measure {odb tag} {
   global work
   set nominal $work/${tag}.spef
   session $::def_script $work/${tag}_def.log [list ODB $odb DEF $work/${tag}.def]
-  session $::extract_script $work/${tag}_extract.log [list DEF $work/${tag}.def LEFS $::env(LEFS) SPEF $nominal]
+  session $::extract_script $work/${tag}_extract.log [list DEF $work/${tag}.def LEFS $::env(LEFS) SPEF $nominal] \
+    $::env(EXTRACT_TOOL)
   foreach corner $::corners {
     set factor [dict get $::rc_scale $corner]
     set status [catch {exec python3 [file join $::script_dir scale_spef.py] --factor $factor \
