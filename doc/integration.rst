@@ -659,8 +659,11 @@ capacitance times 1.12 and the fast corner times 0.88, as sign-off scales
 it. On a few nets of the partition the views' SPEF lies within 1.5% of
 sign-off's own for nets above 20 fF and within 17% under 2 fF, and the
 chip's total capacitance within 0.2%. The same files feed the partition's
-timing views that the top reads, the project's clock tree check, flat
-timing and the closing ECO. The extraction runs without the pad Liberty
+timing views that the top reads, the project's clock tree check and flat
+timing. The closing ECO extracts the level's DEF on OpenROAD instead, as
+sign-off does, because a routed chip had one net that OpenROAD split in two
+from the DEF and the layout tool joined whole (runs/chip_reset_staging.rst
+section 5). The extraction runs without the pad Liberty
 loaded, since with it the layout tool adds the pad cells' pin metal (about
 1.5 pF) to every pad net.
 
