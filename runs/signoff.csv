@@ -2,31 +2,31 @@ name,figure,value
 antenna_channel,bench_latency_max_cycles,9
 antenna_channel,bench_sample_rate_pct,100
 antenna_channel,bench_slot_rate_pct,100
-antenna_channel,cell_area_um2,421719
+antenna_channel,cell_area_um2,419589
 antenna_channel,core_area_um2,1.01924e+06
 antenna_channel,die_area_um2,1.0366e+06
 antenna_channel,excepted_endpoints,0
 antenna_channel,exceptions,4
-antenna_channel,hold_slack_ns,0.093959
+antenna_channel,hold_slack_ns,0.054235
 antenna_channel,period_ns,7.8125
-antenna_channel,power_mw,23.8561
-antenna_channel,setup_slack_ns,0.787419
+antenna_channel,power_mw,23.8328
+antenna_channel,setup_slack_ns,0.787393
 antenna_channel,synth_cells,21395
 antenna_channel,timed_endpoints,20292
-antenna_channel,wire_length_um,1.11674e+06
+antenna_channel,wire_length_um,1.11274e+06
 bsr_top,bench_latency_max_cycles,9
 bsr_top,bench_sample_rate_pct,100
 bsr_top,bench_slot_rate_pct,100
-bsr_top,cell_area_um2,704795
-bsr_top,core_area_um2,5.56124e+06
-bsr_top,die_area_um2,9.36951e+06
-bsr_top,excepted_endpoints,310
+bsr_top,cell_area_um2,705255
+bsr_top,core_area_um2,5.56461e+06
+bsr_top,die_area_um2,9.37351e+06
+bsr_top,excepted_endpoints,314
 bsr_top,exceptions,9
-bsr_top,hold_slack_ns,0.16542
+bsr_top,hold_slack_ns,0.07045
 bsr_top,max_delays_ns,7.8
 bsr_top,period_ns,7.8125
-bsr_top,power_mw,125.629
-bsr_top,setup_slack_ns,0.268418
-bsr_top,synth_cells,32687
-bsr_top,timed_endpoints,28922
-bsr_top,wire_length_um,3.35546e+06
+bsr_top,power_mw,125.366
+bsr_top,setup_slack_ns,0.523558
+bsr_top,synth_cells,32726
+bsr_top,timed_endpoints,28950
+bsr_top,wire_length_um,3.48353e+06
