@@ -42,3 +42,8 @@ chip_gate_taps,2026-12-25,bsr_top,sign-off groups,0.268,0.000,0.165,,,40442,7047
 chip_gate_taps,2026-12-25,bsr_top,release run,0.268,0.000,0.165,1,0,40442,704795,make signoff from a clean checkout of 5de1f95 in 3932 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); DRC and LVS passed; every project check passed; release 1.3
 chip_gate_taps,2026-12-25,bsr_top,closing ECO without margins,0.760,0.000,0.131,,0,,,test of the bounded electrical repair in a working tree of its own with the top's repair margins taken out: 3 slew and 3 load pins at the slow corner mended in one round with 10 buffers and one resize; clock tree check met; not a release layout
 chip_gate_taps,2026-12-25,bsr_top,release run,0.268,0.000,0.165,1,0,40442,704795,make signoff from a clean checkout of 456a343 (bounded ECO electrical repair) in 4913 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone; DRC and LVS passed; every project check passed; release 1.3
+chip_reset_staging,2026-12-25,bsr_top,sign-off groups,0.170,0.000,0.052,,,,,first chip with the staged core reset: parasitics failed at every corner on net3979 (whole route that OpenROAD's extraction of the DEF splits in two); every other group but drc and lvs passed; not a release layout
+chip_reset_staging,2026-12-25,antenna_channel,sign-off,0.787,0.000,0.054,,0,,419589,release 1.4 partition: closing ECO extracting the DEF on OpenROAD mended a shift hold miss of -0.005 ns at the fast corner (170 cells added and 48 resized); SIGNOFF PASS (29 checks) with --record
+chip_reset_staging,2026-12-25,bsr_top,closing ECO,0.522,0.000,0.049,4,0,,,release 1.4 chip: no violation and no extraction open before the ECO; no round ran; die 2250.24 x 4165.56 um
+chip_reset_staging,2026-12-25,bsr_top,clock tree check,0.596,0.000,0.073,,,,,release 1.4 chip: clock tree check met at every corner; partition trees 1.235 to 1.480 ns slow; latest top register 3.460 ns; twelve pins 0.064 ns; flat timing setup and hold as given
+chip_reset_staging,2026-12-25,bsr_top,sign-off,0.524,0.000,0.070,4,0,40682,705260,release 1.4 chip in the working tree with --record: 29 passed including DRC and LVS; open on the die area goal alone (9.37 mm2); 125.4 mW; IR drop 1.04%
