@@ -266,7 +266,44 @@ chip's RTL, the partition and the chip's netlist, the replay bench
 (``replay: 14346 passed, 0 failed``), the clock generator bench, the clock
 tree check, flat timing and both equivalence proofs (``EQUIVALENT``).
 
-7. Not checked and weaknesses
+7. Release run
+==============
+
+``make signoff`` from a clean checkout of commit ``3a06ce3``, which holds
+this record's design and recorded figures, ran in 4,582 s and exited with
+0. It rebuilt both levels to GDS with the layouts of this record (both
+record groups passed against the recorded figures, and the chip's routed
+picture came out byte for byte the same as runs/bsr_top_reset_staging.png).
+Sign-off's summary lines (the goal's reason, cut here, is the pending row
+of signoff/pending):
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 323 s          (partition)
+   PASS  drc          3 of 3 items passed, 689 s            (partition)
+   PASS  record       17 of 17 items passed, 0 s            (partition)
+   SIGNOFF PASS antenna_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  lvs          24 of 24 items passed, 2046 s
+   PASS  drc          3 of 3 items passed, 2089 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 9.3735e+06 (at most 7e+06) [open: 9.37 mm2 (2250.24 x 4165.56 um, ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN bsr_top (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+Every project check of the same run passed: ``check_channels: 0 of 14
+failed``, ``RESET ASSERTION PASS``, the signal layers, ``Scan shift: PASS``
+for the partition's 2 chains (3,291 flops) and the chip's 10 chains
+(19,296 flops), ``Four-state: PASS`` for the chip's RTL, the partition and
+the chip's netlist with the planted fault's run failing, ``replay: 14346
+passed, 0 failed``, the clock generator bench, the clock tree check
+(``0 missed`` at each corner), flat timing with the figures of section 6,
+and ``EQUIVALENT`` for both levels. The lock group is not applicable in a
+clean checkout outside the working folder; run in the working tree,
+``signoff run --only lock`` passed at both levels. The continuous
+integration command (``.ci/run`` with an empty HOME) passed on a clean
+clone of ``1a33d54``, which holds the same design, in 1,746 s.
+
+8. Not checked and weaknesses
 =============================
 
 - A core reset that falls in the two clk_core cycles before a release is

@@ -47,3 +47,4 @@ chip_reset_staging,2026-12-25,antenna_channel,sign-off,0.787,0.000,0.054,,0,,419
 chip_reset_staging,2026-12-25,bsr_top,closing ECO,0.522,0.000,0.049,4,0,,,release 1.4 chip: no violation and no extraction open before the ECO; no round ran; die 2250.24 x 4165.56 um
 chip_reset_staging,2026-12-25,bsr_top,clock tree check,0.596,0.000,0.073,,,,,release 1.4 chip: clock tree check met at every corner; partition trees 1.235 to 1.480 ns slow; latest top register 3.460 ns; twelve pins 0.064 ns; flat timing setup and hold as given
 chip_reset_staging,2026-12-25,bsr_top,sign-off,0.524,0.000,0.070,4,0,40682,705260,release 1.4 chip in the working tree with --record: 29 passed including DRC and LVS; open on the die area goal alone (9.37 mm2); 125.4 mW; IR drop 1.04%
+chip_reset_staging,2026-12-25,bsr_top,release run,0.524,0.000,0.070,4,0,40682,705260,make signoff from a clean checkout of 3a06ce3 in 4582 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); DRC and LVS passed; every project check passed; release 1.4
