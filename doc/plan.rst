@@ -384,7 +384,8 @@ For each valid sample of slot ``s``:
 2. ``mi = ci * cos + cq * sin`` and ``mq = cq * cos - ci * sin``, then
    ``yi = mi >>> 11`` and ``yq = mq >>> 11``.
 3. ``oi = sat14(yi - (leak_i >>> 4))``, ``oq`` alike. ``(oi, oq)`` goes to the
-   decimator with the slot's position.
+   decimator with the slot's position and with the subtracted estimate
+   ``(leak_i >>> 4, leak_q >>> 4)``.
 4. State update. If a seed load is pending for the slot, ``phi = phase_seed << 12``
    and ``leak = leak_seed << 4`` (sign-extended), and the load is acknowledged.
    Otherwise ``phi = phi + freq + fcorr`` (24 bits, wrapping, ``fcorr``
@@ -410,7 +411,9 @@ a differential delay of 1. Per position and per component:
 
 The integrators add the sample first, and the dump uses the updated ``a2``.
 The filter's gain is 64, so ``z`` is 16 times the mixer output in the pass
-band. Its group delay is 7 input samples.
+band. Its group delay is 7 input samples. The output also carries the leakage
+estimate ``lz = leak >>> 4`` (13 bits, I and Q) that the lane subtracted from
+the dump sample.
 
 Each slot dumps on its own phase of the 8-sample period, when the sample count
 ``n`` of the sample just integrated equals the slot's phase.
@@ -448,7 +451,9 @@ that the lanes read.
    scaled sample ``v``                            ``sat16((z * g) >>> 9)``, I and Q
    slot output                                    ``v`` on ``slot_i``, ``slot_q`` with ``slot_id = s``
    preamble sample ``b``                          ``sat10(v >>> 6)``, I and Q, written to the buffer
-   phase error ``e``                              ``vq`` if ``vi >= 0``, else ``-vq``
+   carrier ``c``                                  ``z + 16 lz``, I and Q (18 bits)
+   detected carrier ``d``                         ``sat16((cq * g) >>> 9)``
+   phase error ``e``                              ``d`` if ``ci >= 0``, else ``-d``
    integrator                                     ``f = sat20(f + (e >>> ki))`` when tracking is on
    frequency correction ``fcorr``                 ``sat16((f >>> 4) + (e >>> kp))`` from the ``f``
                                                   that this output has just updated, 0 when off
@@ -456,8 +461,11 @@ that the lanes read.
    =============================================  ====================================================
 
 The shifts ``ki``, ``kp`` and ``lshift`` and the enables come from the CTRL
-register. The correction register of slot ``s`` is written once per output of
-the slot. The lanes add ``fcorr`` to the phase step and ``lstep`` to the
+register. The phase detector reads the carrier ``c`` as it was before the lane
+subtracted the leakage estimate, because the canceller drives ``z`` towards 0
+and would leave the tracker no carrier to lock to. The canceller reads ``z``,
+the residue it cancels. The correction register of slot ``s`` is written once
+per output of the slot. The lanes add ``fcorr`` to the phase step and ``lstep`` to the
 leakage estimate on every sample of the slot, so the canceller integrates the
 residual that the decimator sees. The loop from the tracker back into the lane
 runs through the correction register, which a lane reads in stage 1 of the

@@ -83,7 +83,7 @@ def run(offset, level):
             ci, cq = condition(*exciter(offset, level, seed))
             output = track_slot(ci, cq, setup, SLOT, loops)
             energy = np.abs(output.vi) + np.abs(output.vq)
-            error = np.convolve(correction(output) - offset, np.ones(AVERAGE) / AVERAGE, "valid")
+            error = np.convolve(output.fcorr - offset, np.ones(AVERAGE) / AVERAGE, "valid")
             cancelled &= bool(energy[SETTLE:].max() < ENERGY_LIMIT)
             pulled_in &= bool(np.abs(error[-HOLD:]).max() <= FREQUENCY_ERROR)
             worst = max(worst, float(np.abs(error[SETTLE:]).max()))

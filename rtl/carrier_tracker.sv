@@ -13,6 +13,8 @@ module carrier_tracker
   input  logic [LANES-1:0][1:0]  dec_position,
   input  logic [LANES-1:0][15:0] dec_i,
   input  logic [LANES-1:0][15:0] dec_q,
+  input  logic [LANES-1:0][12:0] dec_leak_i,
+  input  logic [LANES-1:0][12:0] dec_leak_q,
 
   input  logic                   track_en,
   input  logic                   leak_en,
@@ -50,17 +52,23 @@ module carrier_tracker
   logic [3:0]  capture_slot;
   logic [15:0] capture_i;
   logic [15:0] capture_q;
+  logic [12:0] capture_leak_i;
+  logic [12:0] capture_leak_q;
 
   always_comb begin
-    capture_valid = 1'b0;
-    capture_slot  = '0;
-    capture_i     = '0;
-    capture_q     = '0;
+    capture_valid  = 1'b0;
+    capture_slot   = '0;
+    capture_i      = '0;
+    capture_q      = '0;
+    capture_leak_i = '0;
+    capture_leak_q = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      capture_valid = capture_valid | dec_valid[lane];
-      capture_slot  = capture_slot | ({4{dec_valid[lane]}} & 4'(4 * lane + int'(dec_position[lane])));
-      capture_i     = capture_i | ({16{dec_valid[lane]}} & dec_i[lane]);
-      capture_q     = capture_q | ({16{dec_valid[lane]}} & dec_q[lane]);
+      capture_valid  = capture_valid | dec_valid[lane];
+      capture_slot   = capture_slot | ({4{dec_valid[lane]}} & 4'(4 * lane + int'(dec_position[lane])));
+      capture_i      = capture_i | ({16{dec_valid[lane]}} & dec_i[lane]);
+      capture_q      = capture_q | ({16{dec_valid[lane]}} & dec_q[lane]);
+      capture_leak_i = capture_leak_i | ({13{dec_valid[lane]}} & dec_leak_i[lane]);
+      capture_leak_q = capture_leak_q | ({13{dec_valid[lane]}} & dec_leak_q[lane]);
     end
   end
 
@@ -68,18 +76,24 @@ module carrier_tracker
   logic [3:0]         z_slot;
   logic signed [15:0] z_i;
   logic signed [15:0] z_q;
+  logic signed [12:0] z_leak_i;
+  logic signed [12:0] z_leak_q;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
-      z_valid <= 1'b0;
-      z_slot  <= '0;
-      z_i     <= '0;
-      z_q     <= '0;
+      z_valid  <= 1'b0;
+      z_slot   <= '0;
+      z_i      <= '0;
+      z_q      <= '0;
+      z_leak_i <= '0;
+      z_leak_q <= '0;
     end else begin
-      z_valid <= capture_valid;
-      z_slot  <= capture_slot;
-      z_i     <= capture_i;
-      z_q     <= capture_q;
+      z_valid  <= capture_valid;
+      z_slot   <= capture_slot;
+      z_i      <= capture_i;
+      z_q      <= capture_q;
+      z_leak_i <= capture_leak_i;
+      z_leak_q <= capture_leak_q;
     end
   end
 
@@ -107,6 +121,20 @@ module carrier_tracker
   assign shifted_i  = z_i >>> lshift;
   assign shifted_q  = z_q >>> lshift;
 
+  // The phase detector reads the carrier as it was before the lane subtracted
+  // the leakage estimate: z holds 16 times the mixer output and the estimate
+  // has 4 fraction bits, so the estimate of the dump sample adds back at
+  // bit 4. The canceller reads z itself, the residue it drives to zero.
+  logic signed [17:0] carrier_i;
+  logic signed [17:0] carrier_q;
+  logic signed [28:0] product_carrier_q;
+  logic signed [15:0] detected_q;
+
+  assign carrier_i         = 18'(z_i) + (18'(z_leak_i) <<< 4);
+  assign carrier_q         = 18'(z_q) + (18'(z_leak_q) <<< 4);
+  assign product_carrier_q = carrier_q * $signed({1'b0, slot_gain});
+  assign detected_q        = 16'(clamp(32'(product_carrier_q >>> 9), 16));
+
   // Preamble sample, written to the buffer at the edge that loads v
   assign write_valid  = z_valid;
   assign write_slot   = z_slot;
@@ -118,22 +146,28 @@ module carrier_tracker
   logic signed [15:0] v_q;
   logic [7:0]         v_lstep_i;
   logic [7:0]         v_lstep_q;
+  logic               v_carrier_negative;
+  logic signed [15:0] v_detected_q;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
-      v_valid   <= 1'b0;
-      v_slot    <= '0;
-      v_i       <= '0;
-      v_q       <= '0;
-      v_lstep_i <= '0;
-      v_lstep_q <= '0;
+      v_valid            <= 1'b0;
+      v_slot             <= '0;
+      v_i                <= '0;
+      v_q                <= '0;
+      v_lstep_i          <= '0;
+      v_lstep_q          <= '0;
+      v_carrier_negative <= 1'b0;
+      v_detected_q       <= '0;
     end else begin
-      v_valid   <= z_valid;
-      v_slot    <= z_slot;
-      v_i       <= scaled_i;
-      v_q       <= scaled_q;
-      v_lstep_i <= 8'(clamp(32'(shifted_i), 8));
-      v_lstep_q <= 8'(clamp(32'(shifted_q), 8));
+      v_valid            <= z_valid;
+      v_slot             <= z_slot;
+      v_i                <= scaled_i;
+      v_q                <= scaled_q;
+      v_lstep_i          <= 8'(clamp(32'(shifted_i), 8));
+      v_lstep_q          <= 8'(clamp(32'(shifted_q), 8));
+      v_carrier_negative <= carrier_i[17];
+      v_detected_q       <= detected_q;
     end
   end
 
@@ -148,7 +182,7 @@ module carrier_tracker
 
   logic signed [16:0] error;
 
-  assign error = v_i[15] ? -17'(v_q) : 17'(v_q);
+  assign error = v_carrier_negative ? -17'(v_detected_q) : 17'(v_detected_q);
 
   logic               w_valid;
   logic [3:0]         w_slot;

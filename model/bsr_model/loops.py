@@ -45,6 +45,7 @@ def track_slot(ci, cq, setup, slot, loops):
     comb_i = comb_q = 0
 
     vi, vq, bi, bq, complete = [], [], [], [], []
+    fcorr_out = []
     for n in range(len(ci)):
         if pending is not None and n >= pending[0]:
             _, fcorr, step_i, step_q = pending
@@ -54,8 +55,9 @@ def track_slot(ci, cq, setup, slot, loops):
         theta = phi >> 14
         mi = int(ci[n]) * COSINE[theta] + int(cq[n]) * SINE[theta]
         mq = int(cq[n]) * COSINE[theta] - int(ci[n]) * SINE[theta]
-        oi = sat((mi >> 11) - (leak_i >> 4), 14)
-        oq = sat((mq >> 11) - (leak_q >> 4), 14)
+        used_i, used_q = leak_i >> 4, leak_q >> 4
+        oi = sat((mi >> 11) - used_i, 14)
+        oq = sat((mq >> 11) - used_q, 14)
 
         # Lane state update
         if n == 0 and seed is not None:
@@ -89,15 +91,21 @@ def track_slot(ci, cq, setup, slot, loops):
         bq.append(sat(scaled_q >> 6, 10))
         complete.append(n)
         if n >= loops.start:
-            error = scaled_q if scaled_i >= 0 else -scaled_q
+            # The phase detector reads the carrier before the leakage subtraction
+            carrier_i = zi + (used_i << 4)
+            carrier_q = zq + (used_q << 4)
+            detected_q = sat((carrier_q * gain) >> 9, 16)
+            error = detected_q if carrier_i >= 0 else -detected_q
             integrator = sat(integrator + (error >> loops.ki), 20)
             correction = sat((integrator >> 4) + (error >> loops.kp), 16)
+            fcorr_out.append(correction)
             pending = (n + loops.delay, correction, sat(zi >> loops.lshift, 8),
                        sat(zq >> loops.lshift, 8))
         else:
             pending = (n + loops.delay, 0, 0, 0)
+            fcorr_out.append(0)
 
-    columns = (vi, vq, bi, bq, complete)
+    columns = (vi, vq, bi, bq, complete, fcorr_out)
     return SlotOutput(*(np.asarray(values, dtype=np.int64) for values in columns))
 
 

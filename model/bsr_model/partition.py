@@ -69,6 +69,7 @@ class SlotOutput:
     bi: np.ndarray
     bq: np.ndarray
     complete: np.ndarray      # sample index that completes each output
+    fcorr: np.ndarray = None  # correction computed from each output (loop runs only)
 
 
 # ---------------------------------------------------------------------------
