@@ -163,8 +163,27 @@ test-check-reset-assertion: $(TOP_NETLIST) $(CHANNEL_NETLIST)
 # layouts, then the proofs
 check: check-model check-function check-flow check-project check-equiv
 
-check-model:
+check-model: check-pull-in test-check-pull-in
 	python3 -m pytest -q model/tests
+
+# The loop sweep against the ranges that the specification states, and the
+# same sweep on a model whose phase detector reads the cancelled output
+PULL_IN_JOBS ?= 4
+
+.PHONY: check-pull-in test-check-pull-in
+check-pull-in:
+	python3 model/pull_in.py --check --jobs $(PULL_IN_JOBS)
+
+test-check-pull-in:
+	@mkdir -p $(BUILD)/pull_in
+	@python3 tests/faults/loops_fault.py --model model --out $(BUILD)/pull_in/model
+	@if python3 $(BUILD)/pull_in/model/pull_in.py --check --levels 256 --jobs $(PULL_IN_JOBS) \
+	    --specification doc/plan.rst > $(BUILD)/pull_in/fault.log 2>&1; then \
+	  echo "test-check-pull-in: the sweep passed with the detector on the cancelled output"; exit 1; fi
+	@grep -q 'not pulled in' $(BUILD)/pull_in/fault.log || \
+	  { echo "test-check-pull-in: the fault was not reported as a pull-in failure"; exit 1; }
+	@echo "test-check-pull-in: the detector on the cancelled output fails the sweep," \
+	  "$$(tail -1 $(BUILD)/pull_in/fault.log)"
 
 check-function: check-replay check-clock-gen test-check-replay test-check-clock-gen xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function

@@ -933,35 +933,37 @@ in ADC LSB. The criteria are the following.
   within 64 units (122 Hz) of the offset over the last 1024 outputs of every
   run.
 
-The table gives, for each level, the largest offset up to which every run is
-cancelled, on the grid 0, 125, 250, 375, 500, 750, 1000, 1500, 2000, 3000,
-4000, 6000 and 8000, and the largest error of ``fcorr`` at offset 0 after
-output 256.
+The table gives, for each level, the offsets of each sign up to which every
+run meets each criterion, on the grid 0, 125, 250, 375, 500, 750, 1000, 1500,
+2000, 3000, 4000, 6000 and 8000 units, and the largest error of ``fcorr`` at
+offset 0 after output 256, which the tracker's acquisition sets.
 
 .. table:: Loop range at the reset shifts
 
-   ===========  ========================  ===============================
-   level (LSB)  largest offset cancelled  largest fcorr error at offset 0
-   ===========  ========================  ===============================
-   64           4000 (7.63 kHz)           625 (1.19 kHz)
-   128          2000 (3.81 kHz)           589 (1.12 kHz)
-   192          1000 (1.91 kHz)           704 (1.34 kHz)
-   256          1000 (1.91 kHz)           682 (1.30 kHz)
-   320          750 (1.43 kHz)            659 (1.26 kHz)
-   384          500 (0.95 kHz)            698 (1.33 kHz)
-   448          none                      712 (1.36 kHz)
-   480          none                      708 (1.35 kHz)
-   ===========  ========================  ===============================
+   ===========  =================  =================  ===============================
+   level (LSB)  offsets cancelled  offsets pulled in  largest fcorr error at offset 0
+   ===========  =================  =================  ===============================
+   64           -6000 to +4000     -500 to +500       677 (1.29 kHz)
+   128          -2000 to +2000     -2000 to +1500     945 (1.80 kHz)
+   192          -2000 to +1500     -3000 to +3000     1167 (2.23 kHz)
+   256          -1000 to +2000     -4000 to +4000     1272 (2.43 kHz)
+   320          -1500 to +1000     -6000 to +4000     1271 (2.42 kHz)
+   384          -2000 to +750      -6000 to +6000     1202 (2.29 kHz)
+   448          -375 to +0         -8000 to +8000     1094 (2.09 kHz)
+   480          none               -8000 to +8000     1031 (1.97 kHz)
+   ===========  =================  =================  ===============================
 
-The canceller, not the tracker, takes out the exciter's offset at these
-shifts. Its estimate turns with the tone, and the residue grows with the
-product of offset and level. It cancels leakage up to 384 LSB at offset 0.
-The tracker pulls in no offset, not even 0. Because ``lstep`` rounds toward
-minus infinity, the canceller leaves its residue between 0 and
-``2^lshift - 1`` in ``z`` on I and on Q, which the phase detector reads as a
-positive phase error, so ``fcorr`` walks by up to 712 units (1.36 kHz) within
-2 ms. From 448 LSB this walk alone moves the tone far enough off the NCO for
-the residue to cross the limit at offset 0.
+The tracker pulls in the exciter's carrier at every level, over a range that
+grows with the level, because the detector's gain is proportional to the
+carrier it reads. Once the carrier is pulled in, the canceller's estimate stands
+still and its residue stays small. The residue grows with the product of the
+tracker's remaining error and the level, so at high levels the frequency
+swings of acquisition leave residues above the limit. From 448 LSB the
+leakage is not cancelled within 64 us even at offset 0, and the canceller's
+seed from the calibration memory must then bring the estimate close
+beforehand.
 
 The figures are printed by ``python3 model/pull_in.py``, run from the
-repository root in about a minute.
+repository root in about a minute on four processes. With ``--check`` the
+script fails unless every offset within each range of this table meets its
+criterion in every run (``make check-pull-in``).

@@ -2,14 +2,17 @@
 # ---------------------------------------------------------------------------
 # pull_in.py : carrier offset and leakage sweep of the loops
 # ---------------------------------------------------------------------------
+import argparse
 import os
+import re
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 
-from bsr_model.fixed import sat  # noqa: E402
 from bsr_model.loops import Loops, track_slot  # noqa: E402
 from bsr_model.partition import ChannelSetup, condition  # noqa: E402
 from bsr_model.stimulus import slot_frequency  # noqa: E402
@@ -37,7 +40,10 @@ HOLD = 1024
 
 HERTZ_PER_UNIT = 32e6 / 2**24
 LEVELS = (64, 128, 192, 256, 320, 384, 448, 480)
-OFFSETS = (0, 125, 250, 375, 500, 750, 1000, 1500, 2000, 3000, 4000, 6000, 8000)
+GRID = (125, 250, 375, 500, 750, 1000, 1500, 2000, 3000, 4000, 6000, 8000)
+
+SPECIFICATION = os.path.join(os.path.dirname(HERE), "doc", "plan.rst")
+TABLE_TITLE = "Loop range at the reset shifts"
 
 
 # ---------------------------------------------------------------------------
@@ -56,77 +62,146 @@ def exciter(offset, level, seed):
     return xi, xq
 
 
-def correction(output):
-    """fcorr after each output, from the tracker's formulas."""
-    integrator = 0
-    values = []
-    for vi, vq in zip(output.vi, output.vq):
-        error = int(vq) if vi >= 0 else -int(vq)
-        integrator = sat(integrator + (error >> KI), 20)
-        values.append(sat((integrator >> 4) + (error >> KP), 16))
-    return np.asarray(values)
-
-
-results = {}
-
-
-def run(offset, level):
+def run(point):
     """Cancelled, pulled in and the largest frequency error after SETTLE, over the seeds."""
-    key = (offset, level)
-    if key not in results:
-        setup = ChannelSetup()
-        setup.freq = [slot_frequency(slot) for slot in range(12)]
-        loops = Loops(start=0, delay=DELAY, ki=KI, kp=KP, lshift=LSHIFT)
-        cancelled = pulled_in = True
-        worst = 0.0
-        for seed in SEEDS:
-            ci, cq = condition(*exciter(offset, level, seed))
-            output = track_slot(ci, cq, setup, SLOT, loops)
-            energy = np.abs(output.vi) + np.abs(output.vq)
-            error = np.convolve(output.fcorr - offset, np.ones(AVERAGE) / AVERAGE, "valid")
-            cancelled &= bool(energy[SETTLE:].max() < ENERGY_LIMIT)
-            pulled_in &= bool(np.abs(error[-HOLD:]).max() <= FREQUENCY_ERROR)
-            worst = max(worst, float(np.abs(error[SETTLE:]).max()))
-        results[key] = (cancelled, pulled_in, worst)
-    return results[key]
+    offset, level = point
+    setup = ChannelSetup()
+    setup.freq = [slot_frequency(slot) for slot in range(12)]
+    loops = Loops(start=0, delay=DELAY, ki=KI, kp=KP, lshift=LSHIFT)
+    cancelled = pulled_in = True
+    worst = 0.0
+    for seed in SEEDS:
+        ci, cq = condition(*exciter(offset, level, seed))
+        output = track_slot(ci, cq, setup, SLOT, loops)
+        energy = np.abs(output.vi) + np.abs(output.vq)
+        error = np.convolve(output.fcorr - offset, np.ones(AVERAGE) / AVERAGE, "valid")
+        cancelled &= bool(energy[SETTLE:].max() < ENERGY_LIMIT)
+        pulled_in &= bool(np.abs(error[-HOLD:]).max() <= FREQUENCY_ERROR)
+        worst = max(worst, float(np.abs(error[SETTLE:]).max()))
+    return point, (cancelled, pulled_in, worst)
 
 
-def largest(values, passes):
-    """Largest value up to which every value passes, or None."""
-    found = None
-    for value in values:
-        if not passes(value):
+def largest(offsets, passes):
+    """Largest offset up to which every offset passes, 0 if only 0 does, None if not even 0."""
+    if not passes(0):
+        return None
+    found = 0
+    for offset in offsets:
+        if not passes(offset):
             break
-        found = value
+        found = offset
     return found
 
 
-def offset_text(offset):
-    if offset is None:
+def span_text(low, high):
+    if low is None or high is None:
         return "none"
-    return f"{offset} ({offset * HERTZ_PER_UNIT / 1e3:.2f} kHz)"
+    return f"-{low} to +{high}"
+
+
+def hertz_text(offset):
+    return f"{offset * HERTZ_PER_UNIT / 1e3:.2f} kHz"
+
+
+# ---------------------------------------------------------------------------
+# Specification table
+# ---------------------------------------------------------------------------
+
+def stated_ranges(specification):
+    """Level -> (cancelled, pulled in) spans from the specification's table."""
+    with open(specification) as text:
+        lines = text.read().splitlines()
+    start = next((index for index, line in enumerate(lines) if TABLE_TITLE in line), None)
+    if start is None:
+        raise SystemExit(f"pull_in: no table '{TABLE_TITLE}' in the specification")
+    ranges = {}
+    rules = 0
+    for line in lines[start + 1:]:
+        if re.match(r"^\s*=+(\s+=+)+\s*$", line):
+            rules += 1
+            if rules == 3:
+                break
+            continue
+        if rules < 2 or not line.strip():
+            continue
+        cells = re.split(r"\s{2,}", line.strip())
+        if len(cells) != 4 or not cells[0].isdigit():
+            raise SystemExit(f"pull_in: unparsed table line '{line.strip()}'")
+        ranges[int(cells[0])] = (parse_span(cells[1], line), parse_span(cells[2], line))
+    if sorted(ranges) != sorted(LEVELS):
+        raise SystemExit(f"pull_in: the table gives levels {sorted(ranges)}, the sweep runs {list(LEVELS)}")
+    return ranges
+
+
+def parse_span(cell, line):
+    if cell == "none":
+        return None
+    found = re.match(r"^-(\d+) to \+(\d+)\b", cell)
+    if not found:
+        raise SystemExit(f"pull_in: unparsed range '{cell}' in '{line.strip()}'")
+    return int(found.group(1)), int(found.group(2))
 
 
 # ---------------------------------------------------------------------------
 # Sweep
 # ---------------------------------------------------------------------------
 
-print(f"CTRL 0x{CTRL:04X} (reset shifts ki {KI}, kp {KP}, lshift {LSHIFT}, both loops on), "
-      f"slot {SLOT}, one antenna")
-print(f"exciter tone from sample 0, noise {NOISE} LSB rms per component, {OUTPUTS} outputs "
-      f"({OUTPUTS / 4e3:.3f} ms), seeds {' '.join(str(seed) for seed in SEEDS)}")
-print(f"cancelled: |vi| + |vq| < {ENERGY_LIMIT} at every output from output {SETTLE} on")
-print(f"pulled in: fcorr within {FREQUENCY_ERROR} units of the offset ({AVERAGE}-output mean) "
-      f"over the last {HOLD} outputs")
-print()
-print(f"{'level':>6}  {'largest offset cancelled':>26}  {'largest offset pulled in':>26}  "
-      f"{'largest fcorr error at offset 0':>31}")
-for level in LEVELS:
-    cancel_offset = largest(OFFSETS, lambda offset: run(offset, level)[0])
-    pull_offset = largest(OFFSETS, lambda offset: run(offset, level)[1])
-    print(f"{level:>6}  {offset_text(cancel_offset):>26}  {offset_text(pull_offset):>26}  "
-          f"{offset_text(round(run(0, level)[2])):>31}")
-print()
-print(f"largest leakage cancelled at offset 0: "
-      f"{largest(LEVELS, lambda level: run(0, level)[0])} LSB")
-print("offsets and errors in FREQ units (turns times 2^24 per sample), levels in ADC LSB")
+def main():
+    parser = argparse.ArgumentParser(description="Loop range of the reference model")
+    parser.add_argument("--check", action="store_true",
+                        help="fail unless every range the specification states is met")
+    parser.add_argument("--levels", type=int, nargs="+", default=list(LEVELS))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--specification", default=SPECIFICATION)
+    options = parser.parse_args()
+
+    stated = stated_ranges(options.specification) if options.check else {}
+    offsets = [0] + [sign * offset for offset in GRID for sign in (1, -1)]
+    points = [(offset, level) for level in options.levels for offset in offsets]
+    with Pool(options.jobs) as pool:
+        results = dict(pool.map(run, points))
+
+    print(f"CTRL 0x{CTRL:04X} (reset shifts ki {KI}, kp {KP}, lshift {LSHIFT}, both loops on), "
+          f"slot {SLOT}, one antenna")
+    print(f"exciter tone from sample 0, noise {NOISE} LSB rms per component, {OUTPUTS} outputs "
+          f"({OUTPUTS / 4e3:.3f} ms), seeds {' '.join(str(seed) for seed in SEEDS)}, "
+          f"correction used {DELAY} samples after its output")
+    print(f"cancelled: |vi| + |vq| < {ENERGY_LIMIT} at every output from output {SETTLE} on")
+    print(f"pulled in: fcorr within {FREQUENCY_ERROR} units of the offset ({AVERAGE}-output mean) "
+          f"over the last {HOLD} outputs")
+    print()
+    print(f"{'level':>6}  {'offsets cancelled':>18}  {'offsets pulled in':>18}  "
+          f"{'largest fcorr error at offset 0':>31}")
+
+    failures = []
+    for level in options.levels:
+        spans = []
+        for column in (0, 1):
+            high = largest(GRID, lambda offset: results[(offset, level)][column])
+            low = largest(GRID, lambda offset: results[(-offset, level)][column])
+            spans.append((low, high))
+        worst = round(results[(0, level)][2])
+        print(f"{level:>6}  {span_text(*spans[0]):>18}  {span_text(*spans[1]):>18}  "
+              f"{worst:>16} ({hertz_text(worst)})")
+        if options.check:
+            for column, name in ((0, "cancelled"), (1, "pulled in")):
+                claim = stated[level][column]
+                if claim is None:
+                    continue
+                for offset in [0] + [o for o in GRID if o <= claim[1]] + [-o for o in GRID if o <= claim[0]]:
+                    if not results[(offset, level)][column]:
+                        failures.append(f"level {level}: offset {offset:+d} not {name}, "
+                                        f"the specification states {span_text(*claim)}")
+    print()
+    print("offsets and errors in FREQ units (turns times 2^24 per sample), levels in ADC LSB")
+    if options.check:
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        print(f"pull-in check: {len(failures)} failures against the specification's table "
+              f"over levels {' '.join(str(level) for level in options.levels)}")
+        return 1 if failures else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
