@@ -384,8 +384,9 @@ For each valid sample of slot ``s``:
 2. ``mi = ci * cos + cq * sin`` and ``mq = cq * cos - ci * sin``, then
    ``yi = mi >>> 11`` and ``yq = mq >>> 11``.
 3. ``oi = sat14(yi - (leak_i >>> 4))``, ``oq`` alike. ``(oi, oq)`` goes to the
-   decimator with the slot's position and with the subtracted estimate
-   ``(leak_i >>> 4, leak_q >>> 4)``.
+   decimator with the slot's position. For the slot's dump sample (section
+   4.3) the lane also keeps the subtracted estimate ``lz = leak >>> 4``
+   (13 bits, I and Q), which the tracker reads with the slot's output.
 4. State update. If a seed load is pending for the slot, ``phi = phase_seed << 12``
    and ``leak = leak_seed << 4`` (sign-extended), and the load is acknowledged.
    Otherwise ``phi = phi + freq + fcorr`` (24 bits, wrapping, ``fcorr``
@@ -411,9 +412,7 @@ a differential delay of 1. Per position and per component:
 
 The integrators add the sample first, and the dump uses the updated ``a2``.
 The filter's gain is 64, so ``z`` is 16 times the mixer output in the pass
-band. Its group delay is 7 input samples. The output also carries the leakage
-estimate ``lz = leak >>> 4`` (13 bits, I and Q) that the lane subtracted from
-the dump sample.
+band. Its group delay is 7 input samples.
 
 Each slot dumps on its own phase of the 8-sample period, when the sample count
 ``n`` of the sample just integrated equals the slot's phase.
@@ -452,7 +451,7 @@ that the lanes read.
    slot output                                    ``v`` on ``slot_i``, ``slot_q`` with ``slot_id = s``
    preamble sample ``b``                          ``sat10(v >>> 6)``, I and Q, written to the buffer
    carrier ``c``                                  ``z + 16 lz``, I and Q (18 bits)
-   detected carrier ``d``                         ``sat16((cq * g) >>> 9)``
+   detected carrier ``d``                         ``sat16(cq)``
    phase error ``e``                              ``d`` if ``ci >= 0``, else ``-d``
    integrator                                     ``f = sat20(f + (e >>> ki))`` when tracking is on
    frequency correction ``fcorr``                 ``sat16((f >>> 4) + (e >>> kp))`` from the ``f``

@@ -259,16 +259,14 @@ module antenna_channel
   logic [LANES-1:0][1:0]  dec_position;
   logic [LANES-1:0][15:0] dec_i;
   logic [LANES-1:0][15:0] dec_q;
-  logic [LANES-1:0][12:0] dec_leak_i;
-  logic [LANES-1:0][12:0] dec_leak_q;
+  logic [LANES-1:0][1:0][12:0] dump_leak_i;
+  logic [LANES-1:0][1:0][12:0] dump_leak_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        mix_valid;
     logic [2:0]  mix_index;
     logic [13:0] mix_i;
     logic [13:0] mix_q;
-    logic [12:0] mix_leak_i;
-    logic [12:0] mix_leak_q;
 
     mix_lane #(
       .LANE (lane)
@@ -291,8 +289,8 @@ module antenna_channel
       .out_index        (mix_index),
       .out_i            (mix_i),
       .out_q            (mix_q),
-      .out_leak_i       (mix_leak_i),
-      .out_leak_q       (mix_leak_q)
+      .dump_leak_i      (dump_leak_i[lane]),
+      .dump_leak_q      (dump_leak_q[lane])
     );
 
     decimator u_decimator (
@@ -303,14 +301,10 @@ module antenna_channel
       .in_index     (mix_index),
       .in_i         (mix_i),
       .in_q         (mix_q),
-      .in_leak_i    (mix_leak_i),
-      .in_leak_q    (mix_leak_q),
       .out_valid    (dec_valid[lane]),
       .out_position (dec_position[lane]),
       .out_i        (dec_i[lane]),
-      .out_q        (dec_q[lane]),
-      .out_leak_i   (dec_leak_i[lane]),
-      .out_leak_q   (dec_leak_q[lane])
+      .out_q        (dec_q[lane])
     );
   end
 
@@ -334,8 +328,8 @@ module antenna_channel
     .dec_position     (dec_position),
     .dec_i            (dec_i),
     .dec_q            (dec_q),
-    .dec_leak_i       (dec_leak_i),
-    .dec_leak_q       (dec_leak_q),
+    .dump_leak_i      (dump_leak_i),
+    .dump_leak_q      (dump_leak_q),
     .track_en         (track_en),
     .leak_en          (leak_en),
     .ki               (ki),

@@ -13,8 +13,8 @@ module carrier_tracker
   input  logic [LANES-1:0][1:0]  dec_position,
   input  logic [LANES-1:0][15:0] dec_i,
   input  logic [LANES-1:0][15:0] dec_q,
-  input  logic [LANES-1:0][12:0] dec_leak_i,
-  input  logic [LANES-1:0][12:0] dec_leak_q,
+  input  logic [LANES-1:0][1:0][12:0] dump_leak_i,
+  input  logic [LANES-1:0][1:0][12:0] dump_leak_q,
 
   input  logic                   track_en,
   input  logic                   leak_en,
@@ -67,8 +67,8 @@ module carrier_tracker
       capture_slot   = capture_slot | ({4{dec_valid[lane]}} & 4'(4 * lane + int'(dec_position[lane])));
       capture_i      = capture_i | ({16{dec_valid[lane]}} & dec_i[lane]);
       capture_q      = capture_q | ({16{dec_valid[lane]}} & dec_q[lane]);
-      capture_leak_i = capture_leak_i | ({13{dec_valid[lane]}} & dec_leak_i[lane]);
-      capture_leak_q = capture_leak_q | ({13{dec_valid[lane]}} & dec_leak_q[lane]);
+      capture_leak_i = capture_leak_i | ({13{dec_valid[lane]}} & dump_leak_i[lane][dec_position[lane][0]]);
+      capture_leak_q = capture_leak_q | ({13{dec_valid[lane]}} & dump_leak_q[lane][dec_position[lane][0]]);
     end
   end
 
@@ -122,18 +122,15 @@ module carrier_tracker
   assign shifted_q  = z_q >>> lshift;
 
   // The phase detector reads the carrier as it was before the lane subtracted
-  // the leakage estimate: z holds 16 times the mixer output and the estimate
-  // has 4 fraction bits, so the estimate of the dump sample adds back at
-  // bit 4. The canceller reads z itself, the residue it drives to zero.
+  // the leakage estimate, since the canceller drives z itself to zero. z is
+  // 16 times the mixer output, so the estimate adds back at bit 4.
   logic signed [17:0] carrier_i;
   logic signed [17:0] carrier_q;
-  logic signed [28:0] product_carrier_q;
   logic signed [15:0] detected_q;
 
-  assign carrier_i         = 18'(z_i) + (18'(z_leak_i) <<< 4);
-  assign carrier_q         = 18'(z_q) + (18'(z_leak_q) <<< 4);
-  assign product_carrier_q = carrier_q * $signed({1'b0, slot_gain});
-  assign detected_q        = 16'(clamp(32'(product_carrier_q >>> 9), 16));
+  assign carrier_i  = 18'(z_i) + (18'(z_leak_i) <<< 4);
+  assign carrier_q  = 18'(z_q) + (18'(z_leak_q) <<< 4);
+  assign detected_q = 16'(clamp(32'(carrier_q), 16));
 
   // Preamble sample, written to the buffer at the edge that loads v
   assign write_valid  = z_valid;

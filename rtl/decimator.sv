@@ -11,15 +11,11 @@ module decimator (
   input  logic [2:0]  in_index,
   input  logic [13:0] in_i,
   input  logic [13:0] in_q,
-  input  logic [12:0] in_leak_i,
-  input  logic [12:0] in_leak_q,
 
   output logic        out_valid,
   output logic [1:0]  out_position,
   output logic [15:0] out_i,
-  output logic [15:0] out_q,
-  output logic [12:0] out_leak_i,
-  output logic [12:0] out_leak_q
+  output logic [15:0] out_q
 );
 
   import bsr_pkg::*;
@@ -89,26 +85,17 @@ module decimator (
     end
   end
 
-  // The leakage estimate of each sample runs beside fresh, so that entry k
-  // of leak holds the estimate of the sample that fresh[k] marks.
-  logic [2:0][12:0] leak_i;
-  logic [2:0][12:0] leak_q;
-
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int entry = 0; entry < 4; entry++)
         ring[entry] <= '0;
-      fresh  <= '0;
-      leak_i <= '0;
-      leak_q <= '0;
+      fresh <= '0;
     end else begin
       ring[0] <= updated;
       ring[1] <= ring[0];
       ring[2] <= ring[1];
       ring[3] <= ring[2];
       fresh   <= {fresh[1:0], in_valid & dump};
-      leak_i  <= {leak_i[1:0], in_leak_i};
-      leak_q  <= {leak_q[1:0], in_leak_q};
     end
   end
 
@@ -132,15 +119,11 @@ module decimator (
       out_position <= '0;
       out_i        <= '0;
       out_q        <= '0;
-      out_leak_i   <= '0;
-      out_leak_q   <= '0;
     end else if (!phase[0]) begin
       out_valid    <= fresh[2] | fresh[1];
       out_position <= {~phase[1], ~fresh[2]};
       out_i        <= 16'(clamp(32'($signed(dumped_i[19:2])), 16));
       out_q        <= 16'(clamp(32'($signed(dumped_q[19:2])), 16));
-      out_leak_i   <= fresh[2] ? leak_i[2] : leak_i[1];
-      out_leak_q   <= fresh[2] ? leak_q[2] : leak_q[1];
     end
   end
 

@@ -26,8 +26,8 @@ module mix_lane #(
   output logic [2:0]       out_index,
   output logic [13:0]      out_i,
   output logic [13:0]      out_q,
-  output logic [12:0]      out_leak_i,
-  output logic [12:0]      out_leak_q
+  output logic [1:0][12:0] dump_leak_i,
+  output logic [1:0][12:0] dump_leak_q
 );
 
   import bsr_pkg::*;
@@ -151,6 +151,21 @@ module mix_lane #(
     endcase
   end
 
+  // Leakage estimate subtracted from the dump sample of each position, for
+  // the tracker's phase detector. Consecutive dumps of a lane alternate in
+  // position parity, so a register per parity holds each estimate for at
+  // least eight cycles, and the tracker captures the output seven or eight
+  // cycles after the dump sample leaves stage 1.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dump_leak_i <= '0;
+      dump_leak_q <= '0;
+    end else if (take && (smp_count == dump_phase)) begin
+      dump_leak_i[phase[0]] <= ring[0].leak_i[16:4];
+      dump_leak_q[phase[0]] <= ring[0].leak_q[16:4];
+    end
+  end
+
   // The conditioned sample is registered once for all lanes, so stage 2 reads
   // it from held_i and held_q.
   logic               stage2_valid;
@@ -213,8 +228,6 @@ module mix_lane #(
   logic signed [19:0] stage3_high_q;
   logic signed [18:0] stage3_low_i;
   logic signed [18:0] stage3_low_q;
-  logic signed [12:0] stage3_leak_i;
-  logic signed [12:0] stage3_leak_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -224,8 +237,6 @@ module mix_lane #(
       stage3_high_q <= '0;
       stage3_low_i  <= '0;
       stage3_low_q  <= '0;
-      stage3_leak_i <= '0;
-      stage3_leak_q <= '0;
     end else begin
       stage3_valid  <= stage2_valid;
       stage3_index  <= stage2_index;
@@ -233,17 +244,12 @@ module mix_lane #(
       stage3_high_q <= high_q;
       stage3_low_i  <= low_i;
       stage3_low_q  <= low_q;
-      stage3_leak_i <= stage2_leak_i;
-      stage3_leak_q <= stage2_leak_q;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Stage 3: final sum and saturation
   // ---------------------------------------------------------------------------
-
-  // The leakage estimate subtracted from the sample goes out with it, so that
-  // the tracker's phase detector can add it back at the dump.
 
   logic signed [25:0] sum_i;
   logic signed [25:0] sum_q;
@@ -253,19 +259,15 @@ module mix_lane #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      out_valid  <= 1'b0;
-      out_index  <= '0;
-      out_i      <= '0;
-      out_q      <= '0;
-      out_leak_i <= '0;
-      out_leak_q <= '0;
+      out_valid <= 1'b0;
+      out_index <= '0;
+      out_i     <= '0;
+      out_q     <= '0;
     end else begin
-      out_valid  <= stage3_valid;
-      out_index  <= stage3_index;
-      out_i      <= 14'(clamp(32'($signed(sum_i[25:11])), 14));
-      out_q      <= 14'(clamp(32'($signed(sum_q[25:11])), 14));
-      out_leak_i <= stage3_leak_i;
-      out_leak_q <= stage3_leak_q;
+      out_valid <= stage3_valid;
+      out_index <= stage3_index;
+      out_i     <= 14'(clamp(32'($signed(sum_i[25:11])), 14));
+      out_q     <= 14'(clamp(32'($signed(sum_q[25:11])), 14));
     end
   end
 

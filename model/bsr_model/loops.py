@@ -94,7 +94,7 @@ def track_slot(ci, cq, setup, slot, loops):
             # The phase detector reads the carrier before the leakage subtraction
             carrier_i = zi + (used_i << 4)
             carrier_q = zq + (used_q << 4)
-            detected_q = sat((carrier_q * gain) >> 9, 16)
+            detected_q = sat(carrier_q, 16)
             error = detected_q if carrier_i >= 0 else -detected_q
             integrator = sat(integrator + (error >> loops.ki), 20)
             correction = sat((integrator >> 4) + (error >> loops.kp), 16)

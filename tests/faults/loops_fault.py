@@ -12,7 +12,7 @@ import sys
 
 CORRECT = """            carrier_i = zi + (used_i << 4)
             carrier_q = zq + (used_q << 4)
-            detected_q = sat((carrier_q * gain) >> 9, 16)
+            detected_q = sat(carrier_q, 16)
             error = detected_q if carrier_i >= 0 else -detected_q
 """
 FAULTY = """            error = scaled_q if scaled_i >= 0 else -scaled_q
