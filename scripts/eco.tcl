@@ -614,16 +614,31 @@ set remaining [all_violations $before]
 # Rounds
 # ---------------------------------------------------------------------------
 
+# A database is better than another when its worst excess is lower, or
+# equal with fewer pins over an electrical limit or fewer extraction opens
+proc better {figures than} {
+  set excess [worst_excess $figures]
+  set other  [worst_excess $than]
+  if {$excess < $other - 1e-6} {
+    return 1
+  }
+  if {$excess > $other + 1e-6} {
+    return 0
+  }
+  expr {[electrical_count $figures] < [electrical_count $than] || [open_count $figures] < [open_count $than]}
+}
+
 # Each round mends the first mode and corner that still has a violation,
 # with that corner alone loaded, and every mode and corner is measured again
 # after it.
 set current $::env(ODB)
 set current_tag before
 set figures $before
-set rounds  {}
-set dropped {}
-while {[llength $remaining] && [llength $rounds] < $max_rounds} {
-  set round [expr {[llength $rounds] + 1}]
+set trail   {}
+set best    [list $::env(ODB) $before 0]
+set idle    0
+while {[llength $remaining] && [llength $trail] < $max_rounds} {
+  set round [expr {[llength $trail] + 1}]
   lassign [lindex $remaining 0] mode corner fix
   set pins_file $work/round_${round}_pins.txt
   set stream [open $pins_file w]
@@ -660,30 +675,42 @@ while {[llength $remaining] && [llength $rounds] < $max_rounds} {
   }
   set measured [measure $out round_$round]
 
-  # A round that mends one corner can spoil another. One that leaves the
-  # worst excess higher, or leaves it as it was with no fewer pins over an
-  # electrical limit and no fewer extraction opens, is dropped, and the
-  # stage ends with the last one.
-  set excess_after  [worst_excess $measured]
-  set excess_before [worst_excess $figures]
-  set fewer_pins    [expr {[electrical_count $measured] < [electrical_count $figures]}]
-  set fewer_opens   [expr {[open_count $measured] < [open_count $figures]}]
-  if {$excess_after > $excess_before + 1e-6 ||
-      ($excess_after > $excess_before - 1e-6 && !$fewer_pins && !$fewer_opens)} {
-    puts [format "Round %d dropped: worst excess %.3f ns against %.3f ns before it" \
-            $round [worst_excess $measured] [worst_excess $figures]]
-    lappend dropped [list $round $mode $corner $fix [worst_excess $measured] [worst_excess $figures]]
-    break
-  }
+  # A round that mends one corner can spoil another, and in shift mode its
+  # edits can move the register nearest the mean clock arrival, from which
+  # the port budgets count, onto another clock pin. A round that is no
+  # better than the best database so far is still followed by one more
+  # round from its own database. The stage keeps the best database it has
+  # seen, and stops after two rounds in a row that gain nothing on it.
+  lappend trail [list $round $mode $corner $fix $outcome [worst_excess $measured]]
   set figures $measured
-  lappend rounds [list $round $mode $corner $fix $outcome]
   set current $out
   set current_tag round_$round
   set remaining [all_violations $figures]
+  if {[better $measured [lindex $best 1]]} {
+    set best [list $out $measured $round]
+    set idle 0
+  } else {
+    puts [format "Round %d gains nothing: worst excess %.3f ns against %.3f ns of the best so far" \
+            $round [worst_excess $measured] [worst_excess [lindex $best 1]]]
+    incr idle
+    if {$idle >= 2} {
+      break
+    }
+  }
   if {![llength [dict get $outcome changes]]} {
     break
   }
 }
+
+# The rounds up to the best database make the result; later ones are dropped
+lassign $best current figures best_round
+set rounds  [lrange $trail 0 [expr {$best_round - 1}]]
+set dropped {}
+foreach item [lrange $trail $best_round end] {
+  lassign $item round mode corner fix outcome excess
+  lappend dropped [list $round $mode $corner $fix $excess [worst_excess $figures]]
+}
+set remaining [all_violations $figures]
 
 if {[llength $remaining]} {
   puts "WARNING: still violated after [llength $rounds] rounds: $remaining"
@@ -735,7 +762,7 @@ if {![llength $rounds] && ![llength $remaining]} {
 foreach item $dropped {
   lassign $item round mode corner fix worse better
   emit [format "Round %d (%s in %s mode at the %s corner) was dropped: it left a worst excess of %.3f ns\
-                against %.3f ns before it." $round [join $fix {, }] $mode $corner $worse $better]
+                against %.3f ns of the database kept." $round [join $fix {, }] $mode $corner $worse $better]
 }
 
 set stages [expr {[llength $rounds] ? {before after} : {before}}]

@@ -9,6 +9,59 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Root fanout
+# ---------------------------------------------------------------------------
+
+# The tree builder can hang every leaf buffer of a small tree on its root
+# (clk_div4's north-west tap once drove 14), over the library's fanout limit
+# of 8, and no later repair touches a clock net. Such a root gets a level of
+# buffers instead, each driving up to eight of its loads in order of x.
+set root_block [ord::get_db_block]
+set root_dbu   [$root_block getDbUnitsPerMicron]
+set root_limit 8
+set root_count 0
+foreach clock {clk_core clk_div2 clk_div4} {
+  foreach q {sw nw se ne} {
+    foreach name [list ${clock}_tap_$q ${clock}_local_$q] {
+      set inst [$root_block findInst $name]
+      if {$inst eq "NULL"} continue
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [$iterm getBBox]
+          lappend loads [list [$box xMin] [$box yMin] [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] <= $root_limit} continue
+      set loads  [lsort -integer -index 0 $loads]
+      set groups [expr {([llength $loads] + $root_limit - 1) / $root_limit}]
+      set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+      for {set k 0} {$k < $groups} {incr k} {
+        set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach load $group {
+          lassign $load lx ly load_inst pin
+          set x [expr {$x + double($lx) / $root_dbu / [llength $group]}]
+          set y [expr {$y + double($ly) / $root_dbu / [llength $group]}]
+          lappend pins [get_pins [$load_inst getName]/$pin]
+        }
+        # The buffer's name gets a number appended, so it is found by prefix
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+          -buffer_name root_split_${root_count}_ -net_name root_split_${root_count}_net
+        set_dont_touch [get_cells root_split_${root_count}_*]
+        incr root_count
+      }
+      puts "Root $name: [llength $loads] loads split over $groups buffers"
+    }
+  }
+}
+if {$root_count} {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
 # Tap balance
 # ---------------------------------------------------------------------------
 

@@ -93,8 +93,17 @@ foreach domain $domain_order {
   }
 }
 
-set total [llength $sequence]
-set chain_length [expr {($total + $chain_count - 1) / $chain_count}]
+# The chip times each partition scan_out pin from the clock of the last flop
+# of its chain, clk_div2 for the first chain and clk_div4 for the second, so
+# the first chain takes every clk_core flop and at least one clk_div2 flop
+# even where that makes it the longer one.
+set total       [llength $sequence]
+set core_count  [llength [dict get $flops clk_core]]
+set first_count [expr {max(($total + 1) / 2, $core_count + 1)}]
+if {$first_count >= $total - [llength [dict get $flops clk_div4]]} {
+  error "the first chain cannot end on a clk_div2 flop: $core_count clk_core flops of $total"
+}
+set bounds [list 0 $first_count $total]
 
 # ---------------------------------------------------------------------------
 # Stitching
@@ -119,7 +128,7 @@ proc place_at_pin {inst bterm core} {
 
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $sequence [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set members [lrange $sequence [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
 
   # Scan input buffer
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
