@@ -410,6 +410,7 @@ module bsr_top_tb;
     logic [127:0] head;
     logic [127:0] body;
     logic [127:0] extra;
+    logic [63:0] ignored;
     string       got;
 
     bits  = 4 * (packet_length - 32);
@@ -435,14 +436,16 @@ module bsr_top_tb;
       return;
     end
     rec_matched[found] = 1'b1;
-    head  = rec_mem[4*found];
-    body  = rec_mem[4*found + 2];
-    extra = rec_mem[4*found + 3];
+    head    = rec_mem[4*found];
+    body    = rec_mem[4*found + 2];
+    extra   = rec_mem[4*found + 3];
+    ignored = rec_mem[4*found + 1][127:64];
     checks++;
 
-    if (int'(head[111:104]) != bits || value != rec_mem[4*found + 1][63:0]) begin
-      fail($sformatf("record %0d bits: expected %0d'h%0h, got %s", found, head[111:104],
-                     rec_mem[4*found + 1][63:0], got));
+    // Bits set in the upper half of the value line are left unchecked
+    if (int'(head[111:104]) != bits || (value & ~ignored) != (rec_mem[4*found + 1][63:0] & ~ignored)) begin
+      fail($sformatf("record %0d bits: expected %0d'h%0h (unchecked %0h), got %s", found, head[111:104],
+                     rec_mem[4*found + 1][63:0], ignored, got));
       return;
     end
 

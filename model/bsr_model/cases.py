@@ -141,10 +141,11 @@ class Case:
                 body |= record.magnitude[a] << (80 - 16 * a)
             lines.append(f"{body:032x}")
             lines.append(f"{0:032x}")
-        for slot, bits, bits_value, rel_low, rel_high, mag_low, mag_high, order in self.robust:
+        for (slot, bits, bits_value, rel_low, rel_high, mag_low, mag_high, order,
+             ignored) in self.robust:
             head = (2 << 120) | (slot << 112) | (bits << 104) | (order << 64)
             lines.append(f"{head:032x}")
-            lines.append(f"{bits_value:032x}")
+            lines.append(f"{(ignored << 64) | bits_value:032x}")
             body = 0
             for a in range(3):
                 body |= (rel_low[a] & 0xFF) << (120 - 8 * a)
@@ -367,7 +368,7 @@ def robust_epoch(case, start, stop, replies, template, top, core_reset, order_ba
         mag_low = [max(0, int(min(v) * 0.95) - 4) for v in mags]
         mag_high = [min(0xFFFF, int(max(v) * 1.4143) + 4) for v in mags]
         case.robust.append((record.slot, len(record.bits), record.bits_value, rel_low, rel_high,
-                            mag_low, mag_high, order_base + index))
+                            mag_low, mag_high, order_base + index, 0))
 
 
 def dc_state(case, index):
@@ -412,8 +413,14 @@ def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=
     to its own bits in each variant, and phases and magnitudes are given as
     ranges over the variants. The strong reply (slot, antenna, first output)
     is distorted on purpose and its image reaches other slots, so the records
-    from then on are the model's, the same in every variant. It must saturate
-    the scaled output, with its antenna's IQ gain at 4095 from about iq_index.
+    from then on are the model's. They must arrive at the same outputs in
+    every variant, and the strong reply's own record with the same bits. It
+    must saturate the scaled output, with its antenna's IQ gain at 4095 from
+    about iq_index.
+
+    The tracker locks to the exciter tone, and the image records are weak
+    enough that one bit can decide differently with the loops' timing. Such
+    a bit is left unchecked, at most half of a record's bits.
     """
     def distorted(record):
         return strong is not None and record.detect >= strong[2] - 1
@@ -446,23 +453,35 @@ def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=
                                    f"{[(r.slot, r.detect, r.bits) for r in late]}")
             if strong is not None:
                 slot, antenna, first = strong
-                own = [(r.slot, r.detect, r.bits) for r in late if distorted(r)]
-                if not own or (variants and own != [(r.slot, r.detect, r.bits) for r in variants[0]
-                                                    if distorted(r)]):
-                    raise RuntimeError(f"{case.name}: strong reply gives {own} in variant "
-                                       f"{start} {delay}")
+                own = [(r.slot, r.detect) for r in late if distorted(r)]
+                strongest = [r.bits for r in late if distorted(r) and r.slot == slot]
+                if variants:
+                    reference = [r for r in variants[0] if distorted(r)]
+                    same = own == [(r.slot, r.detect) for r in reference]
+                    same &= strongest == [r.bits for r in reference if r.slot == slot]
+                else:
+                    same = len(strongest) == 1
+                if not own or not same:
+                    raise RuntimeError(f"{case.name}: strong reply gives "
+                                       f"{[(r.slot, r.detect, r.bits) for r in late if distorted(r)]}"
+                                       f" in variant {start} {delay}")
                 if outputs[slot][antenna].vq[first:first + 8].min() > -32768:
                     raise RuntimeError(f"{case.name}: strong reply does not saturate")
             variants.append(late)
     for index, record in enumerate(variants[0]):
         rel = [[], [], []]
         mags = [[], [], [], []]
+        ignored = 0
         for records in variants:
             other = [r for r in records if r.slot == record.slot and r.detect == record.detect][0]
+            ignored |= other.bits_value ^ record.bits_value
             for a in range(1, 4):
                 rel[a - 1].append((other.phase[a] - other.phase[0]) % 256)
             for a in range(4):
                 mags[a].append(other.magnitude[a])
+        if 2 * bin(ignored).count("1") > len(record.bits):
+            raise RuntimeError(f"{case.name}: image record of slot {record.slot} at "
+                               f"{record.detect} agrees on too few bits ({ignored:x} differ)")
         rel_low, rel_high = [], []
         for values in rel:
             centre = values[0]
@@ -472,7 +491,7 @@ def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=
         mag_low = [max(0, int(min(v) * 0.85) - 8) for v in mags]
         mag_high = [min(0xFFFF, int(max(v) * 1.15) + 8) for v in mags]
         case.robust.append((record.slot, len(record.bits), record.bits_value, rel_low, rel_high,
-                            mag_low, mag_high, index))
+                            mag_low, mag_high, index, ignored))
 
 
 # ---------------------------------------------------------------------------
