@@ -10,7 +10,7 @@ module bsr_top_tb;
   // ---------------------------------------------------------------------------
   localparam int SLOTS_CASES = 8;
   localparam int CMD_DEPTH   = 8192;
-  localparam int STIM_DEPTH  = 32768;
+  localparam int STIM_DEPTH  = 131072;
   localparam int REC_DEPTH   = 2048;
 
   localparam logic [15:0] T_STATUS  = 16'h8010;
@@ -319,6 +319,7 @@ module bsr_top_tb;
   int          latency_min;
   int          latency_slot [16];
   logic        rec_matched [REC_DEPTH];
+  int          rec_phase [REC_DEPTH / 4][4];
 
   initial begin
     monitor_on          = 1'b0;
@@ -399,6 +400,11 @@ module bsr_top_tb;
     return ((value % 256) + 256) % 256;
   endfunction
 
+  // Phase step from one record to another, -128 to 127
+  function automatic int phase_move(input int from, input int to);
+    return circular(to - from + 128) - 128;
+  endfunction
+
   task automatic take_record();
     int          bits;
     int          slot;
@@ -440,6 +446,7 @@ module bsr_top_tb;
     body    = rec_mem[4*found + 2];
     extra   = rec_mem[4*found + 3];
     ignored = rec_mem[4*found + 1][127:64];
+    for (int a = 0; a < 4; a++) rec_phase[found][a] = phase[a];
     checks++;
 
     // Bits set in the upper half of the value line are left unchecked
@@ -455,16 +462,30 @@ module bsr_top_tb;
           fail($sformatf("record %0d antenna %0d: expected phase %0d magnitude %0d, got %s",
                          found, a, body[120 - 8*a +: 8], body[80 - 16*a +: 16], got));
       end
-      if (start_time_valid) begin
-        int latency;
-        latency = int'(24'(stamp - start_time - head[87:64]));
-        if (latency > latency_max) latency_max = latency;
-        if (latency < latency_min) latency_min = latency;
-        if (latency > latency_slot[slot]) latency_slot[slot] = latency;
-        if (latency < 1 || latency > 12)
-          fail($sformatf("record %0d latency %0d clk_div4 cycles (limit 12): stamp %0d START_TIME %0d sample %0d",
-                         found, latency, stamp, start_time, head[87:64]));
+      check_latency(found, slot, stamp, int'(head[87:64]));
+    end else if (head[127:120] == 8'd3) begin
+      check_latency(found, slot, stamp, int'(head[87:64]));
+
+      // Each antenna's phase against its own in the slot's record before
+      if (head[16]) begin
+        int previous;
+        int move [4];
+        previous = int'(head[15:0]);
+        if (!rec_matched[previous]) begin
+          fail($sformatf("record %0d: phase hold has no record %0d to compare with; %s", found,
+                         previous, got));
+        end else begin
+          for (int a = 0; a < 4; a++) begin
+            move[a] = phase_move(rec_phase[previous][a], phase[a]);
+            if (move[a] > int'(head[103:96]) || move[a] < -int'(head[103:96]))
+              fail($sformatf("record %0d antenna %0d: phase hold broken, phase %0d after %0d in record %0d, moved %0d steps (tolerance %0d); %s",
+                             found, a, phase[a], rec_phase[previous][a], previous, move[a], head[103:96], got));
+          end
+          $display("phase hold: record %0d slot %0d moved %0d %0d %0d %0d steps from record %0d (tolerance %0d)",
+                   found, slot, move[0], move[1], move[2], move[3], previous, head[103:96]);
+        end
       end
+      check_magnitudes(found, magnitude, extra, got);
     end else begin
       for (int a = 1; a < 4; a++) begin
         int relative;
@@ -477,15 +498,33 @@ module bsr_top_tb;
           fail($sformatf("record %0d antenna %0d: phase against antenna 0 is %0d, expected %0d to %0d; %s",
                          found, a, relative, low, high, got));
       end
-      for (int a = 0; a < 4; a++) begin
-        int low;
-        int high;
-        low  = int'(extra[112 - 16*a +: 16]);
-        high = int'(extra[48 - 16*a +: 16]);
-        if (magnitude[a] < low || magnitude[a] > high)
-          fail($sformatf("record %0d antenna %0d: magnitude %0d, expected %0d to %0d; %s",
-                         found, a, magnitude[a], low, high, got));
-      end
+      check_magnitudes(found, magnitude, extra, got);
+    end
+  endtask
+
+  task automatic check_latency(input int found, input int slot, input logic [23:0] stamp,
+                               input int sample);
+    int latency;
+    if (!start_time_valid) return;
+    latency = int'(24'(stamp - start_time - 24'(sample)));
+    if (latency > latency_max) latency_max = latency;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_slot[slot]) latency_slot[slot] = latency;
+    if (latency < 1 || latency > 12)
+      fail($sformatf("record %0d latency %0d clk_div4 cycles (limit 12): stamp %0d START_TIME %0d sample %0d",
+                     found, latency, stamp, start_time, sample));
+  endtask
+
+  task automatic check_magnitudes(input int found, input int magnitude [4], input logic [127:0] bands,
+                                  input string got);
+    for (int a = 0; a < 4; a++) begin
+      int low;
+      int high;
+      low  = int'(bands[112 - 16*a +: 16]);
+      high = int'(bands[48 - 16*a +: 16]);
+      if (magnitude[a] < low || magnitude[a] > high)
+        fail($sformatf("record %0d antenna %0d: magnitude %0d, expected %0d to %0d; %s",
+                       found, a, magnitude[a], low, high, got));
     end
   endtask
 

@@ -21,7 +21,7 @@ def main(argv=None):
         case = run()
         case.save(args.out)
         print(f"{case.name:12s} {len(case.commands):5d} commands {case.length:6d} samples "
-              f"{len(case.exact):4d} exact {len(case.robust):3d} robust records")
+              f"{len(case.exact):4d} exact {len(case.robust):3d} robust {len(case.held):3d} held records")
     return 0
 
 
