@@ -112,6 +112,57 @@ proc balance_pins {pins} {
   set middle [expr {$latest - $::pin_aim / 2.0}]
   puts [format "Partition clock pins: %.3f ns apart, latest %.3f ns" [pin_spread $arrivals] $latest]
 
+  # The trunk cells are tried one size weaker and one stronger, one cell at
+  # a time, and the swap that narrows the spread most is kept, while the
+  # pins lie more than the aim apart. A swap keeps the trunk's wires, so it
+  # moves the pins by a few hundredths of a nanosecond, where a delay cell
+  # ahead of a pin or a trunk moves them by 0.1 ns and more.
+  set block [ord::get_db_block]
+  set sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 - sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set trunk_cells {}
+  foreach clock {clk_core clk_div2 clk_div4} {
+    foreach inst [$block getInsts] {
+      if {[string match ${clock}_trunk_* [$inst getName]]} {
+        lappend trunk_cells $inst
+      }
+    }
+  }
+  for {set swap 0} {$swap < 12} {incr swap} {
+    set spread [pin_spread [read_pin_arrivals $pins]]
+    if {$spread <= $::pin_aim} break
+    set best ""
+    foreach inst $trunk_cells {
+      set master [[$inst getMaster] getName]
+      set index  [lsearch -exact $sizes $master]
+      if {$index < 0} continue
+      foreach step {-1 1} {
+        set other [lindex $sizes [expr {$index + $step}]]
+        if {$other eq "" || $other eq "-"} continue
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [$inst getName]] $other
+        set trial [pin_spread [read_pin_arrivals $pins]]
+        replace_cell [get_cells [$inst getName]] $master
+        $inst setDoNotTouch $kept
+        if {$best eq "" || $trial < [lindex $best 2]} {
+          set best [list $inst $other $trial $master]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 2] > $spread - 0.002} break
+    lassign $best inst other trial master
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] $other
+    $inst setDoNotTouch $kept
+    lappend ::changes [list resized [$inst getName] $other [format "from %s, pins %.3f ns apart" $master $trial]]
+    puts [format "  %-24s %s to %s, pins %.3f ns apart" [$inst getName] $master $other $trial]
+  }
+  set arrivals [read_pin_arrivals $pins]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set floor  [expr {$latest - $::pin_aim}]
+  set middle [expr {$latest - $::pin_aim / 2.0}]
+
   # A clock whose pins all lie early gets one cell ahead of its trunk root,
   # where a strong buffer on the trunk adds less than the smallest delay
   # that a cell ahead of a single pin could (0.1 ns and more)
@@ -333,7 +384,9 @@ proc run_round {} {
         lappend ::changes [list added $name $master "by the repair"]
       }
     } elseif {$master_of($name) ne $master} {
-      lappend ::changes [list resized $name $master "from $master_of($name)"]
+      if {[lsearch -index 1 $::changes $name] < 0} {
+        lappend ::changes [list resized $name $master "from $master_of($name)"]
+      }
     } elseif {$place_of($name) ne [list [$instance getLocation] [$instance getOrient]]} {
       lappend ::changes [list moved $name $master ""]
     } else {

@@ -222,10 +222,14 @@ proc ::swap_root {clock master} {
   estimate_parasitics -placement
   return $old
 }
-# After routing, the clk_div2 pins came out 0.04 to 0.06 ns later against
-# the other two than this estimate put them (0.106 ns across the twelve
-# pins, against the limit of 0.1), so the trim counts them that much later.
-set ::pin_bias {clk_core 0.0 clk_div2 0.04 clk_div4 0.0}
+# Routing moves each clock's pins against this estimate by a few hundredths
+# of a nanosecond, differently on each layout: clk_div2 and clk_div4 came
+# out 0.012 and 0.017 ns later against clk_core than estimated on release
+# 1.4's chip, and 0.022 and 0.029 ns earlier on the chip of the mended
+# tracker, where a bias of 0.04 ns on clk_div2 kept the trim from slowing
+# that trunk and left the routed pins 0.14 ns apart. The trim therefore
+# counts every clock as estimated.
+set ::pin_bias {clk_core 0.0 clk_div2 0.0 clk_div4 0.0}
 proc ::pin_means {clocks} {
   lmap clock $clocks {expr {[::mean_of_pins [get_pins u_channel_*/$clock]] + [dict get $::pin_bias $clock]}}
 }
