@@ -15,8 +15,8 @@ fails, its severity, the fix, and the test or run that covers it. Findings
 DR-12 and DR-13 were found during the implementation, DR-14 to DR-16 in a
 second reading of the plan and by the replay testbench, DR-17 to DR-19 in
 the review of the plan revised from the measured chip, and DR-20 and DR-21
-in the review of its flat partition outline, and DR-22 to DR-24 in the RTL
-of the laid-out chip. A check that does not exist yet is marked as open.
+in the review of its flat partition outline, and DR-22 to DR-24 and DR-29 in
+the RTL of the laid-out chip. A check that does not exist yet is marked as open.
 
 .. table:: Review findings
 
@@ -164,6 +164,16 @@ of the laid-out chip. A check that does not exist yet is marked as open.
                       can move to the 42 bits of position 0, and                                                  edge within a ref_clk period before or after
                       the neighbouring entry is overwritten.                                                      a domain reset falls (125 failures with the
                                                                                                                   former RTL).
+   DR-29   serious    Both carrier loops on (CTRL 0x8263): the      The lanes keep the estimate subtracted from   make check-tracking: testbench run tracking
+                      phase detector read the slot output after     each slot's dump sample, and the detector     (slots 1, 4 and 6 at offsets 0, -500 and
+                      the leakage subtraction, which the canceller  reads the carrier ``z + 16 lz`` ahead of the  +250, replies 1024 outputs apart); each
+                      drives to its residue, so the tracker pulled  subtraction (plan sections 4.2 to 4.4). The   antenna's record phase must hold within 12
+                      in no carrier and the record phases drifted   canceller still reads ``z``.                  steps. With the former detector 33 of 36
+                      by up to 132 degrees between replies 256 us                                                 moves broke it, by up to 127 steps; make
+                      apart.                                                                                      test-check-tracking plants it. make
+                                                                                                                  check-pull-in holds the model to the ranges
+                                                                                                                  of plan section 10.5; the former detector
+                                                                                                                  pulled in no offset at 128 and 256 LSB.
    ======  =========  ============================================  ============================================  ============================================
 
 
@@ -208,3 +218,39 @@ and the clk_core tree. The findings are listed below.
                       plan gave 16 cycles from hold_n to the
                       release, which comes at the 17th edge.
    ======  =========  ============================================  ============================================  ============================================
+
+
+3. Review of the mended phase detector
+======================================
+
+The detector of DR-29 was reviewed by working cases through plan sections
+4.2 to 4.4, the lane, decimator and tracker RTL, the partition's scan
+stitching and its floorplan: dumps of adjacent positions at both slot
+ranges, a seed load on a dump sample, stops in the sample stream, the
+carrier at full scale, and the partition's area and chains with the new
+registers. The findings are listed below.
+
+.. table:: Review findings of the mended phase detector
+
+   ======  =========  ============================================  ============================================  ============================================
+   id      severity   failing case                                  fix                                           covering test or run
+   ======  =========  ============================================  ============================================  ============================================
+   DR-30   serious    The first partition chain took the first      The first chain takes every clk_core flop     Sign-off slack check of the routed chip in
+                      half of the scan flops in clock order, and    and at least one clk_div2 flop, even where    functional mode (the record's
+                      the 1,854 clk_core flops are now more than    that makes it the longer one.                 section 2 of
+                      half of 3,646. It ended on a clk_core flop,                                                 runs/chip_tracker_detector.rst).
+                      while the chip times scan_out[2k] from
+                      clk_div2: -0.81 ns of setup at the chip.
+   DR-31   minor      At up to 8 slots positions 0 and 2 of a lane  None. A stop only widens the window, and      make check-tracking: slots 4 and 6 are
+                      dump two samples apart. The estimate is       the positions of a lane dump in alternating   positions 0 and 2 of lane 1, and a
+                      loaded at the end of stage 1, the tracker     parity at both slot ranges.                   register overwritten before its capture
+                      captures the output 7 or 8 cycles later, and                                                would give slot 4 the estimate of slot 6.
+                      the same register is loaded again 9 cycles
+                      later at the earliest: one cycle of margin.
+   DR-32   minor      The estimate registers and the tracker's      None in the RTL. The die area goal of the     Sign-off goals check of the partition
+                      detector add 147 flops and 12,744 um2 of      partition stays open in signoff/pending.      (1,056,590 um2 against 1,037,347).
+                      cells, so the outline at 64% exceeds the
+                      partition's die area goal, which was set
+                      from the cell area at the RTL freeze.
+   ======  =========  ============================================  ============================================  ============================================
+

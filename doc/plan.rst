@@ -116,7 +116,9 @@ The first synthesis replaces the plan's estimate. The top's own logic was
 planned at 27,000 cells and synthesizes to 32,485 (pad ring excluded), so the
 estimate is corrected to the synthesized figure. Most of the difference lies
 in the combiner, whose weight adaptation and record assembly take 21,315
-cells. The partition was planned at 22,000 cells and synthesizes to 21,395.
+cells. The partition was planned at 22,000 cells and synthesizes to 21,853,
+of which 458 came with the tracker's phase detector and the lanes' registers
+of the leakage estimate (section 4.4).
 
 The counts below are from synthesis at ``SLOTS = 8`` (``make synth-bsr_top``
 and ``make synth-antenna_channel``, which write them to the units report of
@@ -144,15 +146,15 @@ cells in the layout (24,882 placed cells per partition).
    ============================  ========  ============
    unit                          cells     area (um2)
    ============================  ========  ============
-   ``g_lane[0..1].u_mix_lane``      9,400       122,499
-   ``g_lane[0..1].u_decimator``     3,415        61,180
-   ``u_tracker``                    2,722        61,138
-   ``u_sample_cond``                1,641        21,384
-   ``u_preamble_buffer``              971        16,456
-   ``u_cal_memory``                   345         6,752
-   ``u_config``                       310        12,677
-   partition top, loose cells       2,591        33,563
-   total                           21,395       335,649
+   ``g_lane[0..1].u_mix_lane``      9,626       128,465
+   ``g_lane[0..1].u_decimator``     3,361        60,786
+   ``u_tracker``                    2,957        64,862
+   ``u_sample_cond``                1,632        21,356
+   ``u_preamble_buffer``              941        16,649
+   ``u_cal_memory``                   341         6,759
+   ``u_config``                       310        12,699
+   partition top, loose cells       2,685        34,061
+   total                           21,853       345,636
    ============================  ========  ============
 
 The partition also holds three SRAMs (two 256x32 and one 512x64) of
