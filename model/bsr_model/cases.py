@@ -311,8 +311,10 @@ def plan_exact(case, length, replies, setups, top, segments=None, leak=6.0, extr
     return tone_phase
 
 
-def finish_exact(case, replies, setups, top, segments=None, limit=None, allow_extra=False):
-    outputs = slot_outputs(case.streams, setups, 0, limit)
+def finish_exact(case, replies, setups, top, segments=None, limit=None, allow_extra=False,
+                 outputs=None):
+    if outputs is None:
+        outputs = slot_outputs(case.streams, setups, 0, limit)
     threshold = choose_thresholds(outputs, replies, top)
     top.det_threshold = threshold
     segments = segments or [(0, top)]
@@ -407,91 +409,132 @@ def dc_state(case, index):
 # ---------------------------------------------------------------------------
 
 TRACK_OFFSET = 700
+TRACK_START = 215
+TRACK_LEVEL = 24.0
 STRONG_SLOT, STRONG_ANTENNA = 2, 1
 
+# The exciter rises over 64 outputs, which the canceller follows closely
+# enough that its onset starts no detection.
+TRACK_RAMP = 512
 
-def exciter_step(length, start, offset, amplitude, seed=5):
-    """Exciter tone off every slot's FREQ word, present from a sample on."""
-    rng = np.random.default_rng(seed)
+# Both loops run from the first sample. In a stream without stops the
+# specification (section 4.4) then fixes every correction's use at four
+# samples after its output, so the records are exact up to the IQ write. That
+# write lands at a sample that the pins do not give, and the records after it
+# are banded over lags of up to 8 us.
+IQ_LAGS = (0, 32, 64, 128, 256)
+
+
+def pattern_turns(antenna, slot):
+    """Carrier angle in the mixed frame of a slot, in turns.
+
+    Neighbouring positions take opposite quadrants, so that their leakage
+    estimates differ in sign on I and on Q in every partition, and odd
+    antennas take the other diagonal.
+    """
+    return 0.125 + 0.25 * (antenna % 2) + 0.5 * (slot % 2)
+
+
+def pattern_phase(turns, slot, phase, offset=0, start=0):
+    """Phase at sample 0 of a tone off a slot's FREQ word that lies at the
+    given angle in the slot's mixed frame at sample start, after the first
+    sample has loaded the phase seed."""
+    omega = 2 * np.pi * slot_frequency(slot) / 2**24
+    return 2 * np.pi * (turns + phase / 4096 - offset * start / 2**24) - omega
+
+
+def pattern_tones(length, phases, level, offset=0, start=0, ramp=0):
+    """Tone off every slot's FREQ word at its pattern angle from a sample on.
+
+    phases holds the slots' phase seeds. The tone rises over ramp samples.
+    """
     extra = [np.zeros(length, dtype=complex) for _ in range(4)]
     span = np.arange(start, length)
+    envelope = np.ones(len(span))
+    envelope[:ramp] = 0.5 - 0.5 * np.cos(np.pi * (np.arange(ramp) + 0.5) / ramp)
     for antenna in range(4):
         for slot in range(SLOTS):
-            omega = 2 * np.pi * (slot_frequency(slot) + offset) / 2**24
-            angle = rng.uniform(0, 2 * np.pi)
-            extra[antenna][span] += amplitude * np.exp(1j * (omega * span + angle))
+            angle = pattern_phase(pattern_turns(antenna, slot), slot, phases[antenna][slot],
+                                  offset, start)
+            step = 2 * np.pi * (slot_frequency(slot) + offset) / 2**24
+            extra[antenna][span] += level * envelope * np.exp(1j * (step * span + angle))
     return extra
 
 
-def tracked_epoch(case, replies, setups, top, loops, exact, write_index, strong=None,
-                  iq_index=None):
-    """Records of replies that arrive with both loops on, in tolerance bands.
+def loop_outputs(streams, setups, loops, antenna_changed=None):
+    """Slot outputs of all partitions, the IQ change on one antenna only."""
+    per_antenna = []
+    for antenna in range(4):
+        timing = loops if antenna == antenna_changed else dataclasses.replace(loops, iq_change=None)
+        per_antenna.append(run_partition_loops(*streams[antenna], setups[antenna], timing))
+    return [[per_antenna[a][s] for a in range(4)] for s in range(SLOTS)]
 
-    The sample at which the CTRL write takes effect and the lanes' delay in
-    using a correction are not known at the pins, so every record must decode
-    to its own bits in each variant, and phases and magnitudes are given as
-    ranges over the variants. The strong reply (slot, antenna, first output)
-    is distorted on purpose and its image reaches other slots, so the records
-    from then on are the model's. They must arrive at the same outputs in
-    every variant, and the strong reply's own record with the same bits. It
-    must saturate the scaled output, with its antenna's IQ gain at 4095 from
-    about iq_index.
 
-    The tracker locks to the exciter tone, and the image records are weak
-    enough that one bit can decide differently with the loops' timing. Such
-    a bit is left unchecked, at most half of a record's bits.
+def first_outputs(outputs, count):
+    """The first count outputs of every slot and antenna."""
+    return [[dataclasses.replace(out, vi=out.vi[:count], vq=out.vq[:count], bi=out.bi[:count],
+                                 bq=out.bq[:count], complete=out.complete[:count],
+                                 fcorr=out.fcorr[:count])
+             for out in slot] for slot in outputs]
+
+
+def tracked_epoch(case, replies, setups, top, loops, strong, iq_index):
+    """Records of replies with both loops on from the first sample.
+
+    Records that end before the IQ write are exact, and they must be the same
+    under every lag of that write. The strong reply (slot, antenna, first
+    output) is distorted on purpose and its image reaches other slots, so the
+    records from then on are the model's. They must arrive at the same outputs
+    under every lag, and the strong reply's own record with the same bits. It
+    must saturate the scaled output, with its antenna's IQ gain at 4095.
+
+    The image records are weak enough that one bit can decide differently
+    with the write's lag. Such a bit is left unchecked, at most half of a
+    record's bits. Phases and magnitudes of the later records are given as
+    ranges over the lags.
     """
     def distorted(record):
-        return strong is not None and record.detect >= strong[2] - 1
+        return record.detect >= strong[2] - 1
 
     planned = sorted((r.slot, r.first, r.bits) for r in replies
-                     if strong is None or (r.slot, r.first) != (strong[0], strong[2]))
+                     if (r.slot, r.first) != (strong[0], strong[2]))
     variants = []
-    lags = (0, 60) if strong is not None else (0,)
-    starts = (write_index, write_index + 40, write_index + 100)
-    for start, lag in [(s, g) for s in starts for g in lags]:
-        for delay in (1, 4, 7):
-            timing = dataclasses.replace(loops, start=start, delay=delay)
-            per_antenna = []
-            for antenna in range(4):
-                if strong is not None and antenna == strong[1]:
-                    timing = dataclasses.replace(timing, iq_change=(iq_index + lag, 4095, 0))
-                else:
-                    timing = dataclasses.replace(timing, iq_change=None)
-                per_antenna.append(run_partition_loops(*case.streams[antenna], setups[antenna],
-                                                       timing))
-            outputs = [[per_antenna[a][s] for a in range(4)] for s in range(SLOTS)]
-            records = decode_all(outputs, [(0, top)])
-            early = [(r.slot, r.detect, r.bits) for r in records if r.detect < write_index // 8]
-            if early != [(r.slot, r.detect, r.bits) for r in exact]:
-                raise RuntimeError(f"{case.name}: loop model differs before the loops start")
-            late = [r for r in records if r.detect >= write_index // 8]
-            got = sorted((r.slot, r.detect, r.bits) for r in late if not distorted(r))
-            if got != planned:
-                raise RuntimeError(f"{case.name}: loops variant {start} {delay} gives "
-                                   f"{[(r.slot, r.detect, r.bits) for r in late]}")
-            if strong is not None:
-                slot, antenna, first = strong
-                own = [(r.slot, r.detect) for r in late if distorted(r)]
-                strongest = [r.bits for r in late if distorted(r) and r.slot == slot]
-                if variants:
-                    reference = [r for r in variants[0] if distorted(r)]
-                    same = own == [(r.slot, r.detect) for r in reference]
-                    same &= strongest == [r.bits for r in reference if r.slot == slot]
-                else:
-                    same = len(strongest) == 1
-                if not own or not same:
-                    raise RuntimeError(f"{case.name}: strong reply gives "
-                                       f"{[(r.slot, r.detect, r.bits) for r in late if distorted(r)]}"
-                                       f" in variant {start} {delay}")
-                if outputs[slot][antenna].vq[first:first + 8].min() > -32768:
-                    raise RuntimeError(f"{case.name}: strong reply does not saturate")
-            variants.append(late)
-    for index, record in enumerate(variants[0]):
+    for lag in IQ_LAGS:
+        timing = dataclasses.replace(loops, iq_change=(iq_index + lag, 4095, 0))
+        outputs = loop_outputs(case.streams, setups, timing, strong[1])
+        records = decode_all(outputs, [(0, top)])
+        early = [r for r in records if r.end < iq_index // 8]
+        late = [r for r in records if r.end >= iq_index // 8]
+        got = sorted((r.slot, r.detect, r.bits) for r in records if not distorted(r))
+        if got != planned:
+            raise RuntimeError(f"{case.name}: IQ lag {lag} gives "
+                               f"{[(r.slot, r.detect, r.bits) for r in records]}")
+        slot, antenna, first = strong
+        own = [(r.slot, r.detect) for r in late if distorted(r)]
+        strongest = [r.bits for r in late if distorted(r) and r.slot == slot]
+        if variants:
+            reference_early, reference = variants[0]
+            same = own == [(r.slot, r.detect) for r in reference if distorted(r)]
+            same &= strongest == [r.bits for r in reference if distorted(r) and r.slot == slot]
+            if [(r.slot, r.detect, r.bits, r.phase, r.magnitude) for r in early] != \
+               [(r.slot, r.detect, r.bits, r.phase, r.magnitude) for r in reference_early]:
+                raise RuntimeError(f"{case.name}: IQ lag {lag} changes a record before the write")
+        else:
+            same = len(strongest) == 1
+        if not own or not same:
+            raise RuntimeError(f"{case.name}: strong reply gives "
+                               f"{[(r.slot, r.detect, r.bits) for r in late if distorted(r)]}"
+                               f" under IQ lag {lag}")
+        if outputs[slot][antenna].vq[first:first + 8].min() > -32768:
+            raise RuntimeError(f"{case.name}: strong reply does not saturate")
+        variants.append((early, late))
+
+    add_exact(case, variants[0][0])
+    for index, record in enumerate(variants[0][1]):
         rel = [[], [], []]
         mags = [[], [], [], []]
         ignored = 0
-        for records in variants:
+        for _, records in variants:
             other = [r for r in records if r.slot == record.slot and r.detect == record.detect][0]
             ignored |= other.bits_value ^ record.bits_value
             for a in range(1, 4):
@@ -562,44 +605,69 @@ def case_round():
     top = TopSetup(det_en=1, weight_shift=3, reply_bits=1, preamble=0x0FF0)
     setups = base_setups()
     replies = [make_reply(case, s, first, top, 60) for first in (60, 150) for s in range(SLOTS)]
-    tracked = [make_reply(case, s, first, top, 60) for first in (290, 350) for s in range(SLOTS)]
     strong = carried(case, STRONG_SLOT, 440, top, 430, STRONG_ANTENNA, angle=0.0)
-    for reply in tracked + [strong]:
-        reply.offset = TRACK_OFFSET
+    strong.offset = TRACK_OFFSET
+
+    # Phase seeds first, since the leakage and the exciter take their
+    # pattern angles in the slots' mixed frames. The strong reply's slot
+    # seed puts that reply on the Q axis.
+    phases = case.rng.integers(0, 4096, (4, SLOTS))
+    gains = case.rng.integers(640, 900, (4, SLOTS))
+    turns = (TRACK_OFFSET * reply_start(strong, SLOTS) + slot_frequency(STRONG_SLOT)) / 2**24 - 0.25
+    phases[STRONG_ANTENNA][STRONG_SLOT] = int(round(turns * 4096)) % 4096
+    gains[STRONG_ANTENNA][STRONG_SLOT] = 1023
+    chosen = {(a, s): (int(phases[a][s]), int(gains[a][s])) for a in range(4) for s in range(SLOTS)}
+
+    # Each slot's two tracked replies come from one tag. At the exciter's
+    # onset a reply is the exciter mirrored in the Q axis, and it outweighs
+    # the exciter, so within the reply the carrier that the detector reads
+    # changes sign on I while the lane's estimate keeps its sign.
+    tracked = []
+    for slot in range(SLOTS):
+        size = case.rng.uniform(0.55, 1.0, 4)
+        mirrored = [size[a] * np.exp(1j * pattern_phase(0.5 - pattern_turns(a, slot), slot,
+                                                        phases[a][slot], TRACK_OFFSET,
+                                                        8 * TRACK_START))
+                    for a in range(4)]
+        for first in (290, 350):
+            bits = [int(b) for b in case.rng.integers(0, 2, top.bits)]
+            tracked.append(Reply(slot, first, bits, mirrored, 60, top, TRACK_OFFSET))
+
+    # Leakage and exciter at their pattern angles, the leakage cancelled by
+    # the seeds
     leak = 12.0
     length = 8 * 480
-    tone = exciter_step(length, 8 * 215, TRACK_OFFSET, 24.0)
-    tone_phase = plan_exact(case, length, replies + tracked + [strong], setups, top, leak=leak,
-                            extra=tone)
-
-    # The slot's phase seed puts the strong reply on the Q axis
-    turns = (TRACK_OFFSET * reply_start(strong, SLOTS) + slot_frequency(STRONG_SLOT)) / 2**24 - 0.25
-    chosen = {(STRONG_ANTENNA, STRONG_SLOT): (int(round(turns * 4096)) % 4096, 1023)}
+    tones = pattern_tones(length, phases, leak)
+    exciter = pattern_tones(length, phases, TRACK_LEVEL, TRACK_OFFSET, 8 * TRACK_START, TRACK_RAMP)
+    extra = [tones[a] + exciter[a] for a in range(4)]
+    plan_exact(case, length, replies + tracked + [strong], setups, top, leak=0.0, extra=extra)
+    tone_phase = np.array([[pattern_phase(pattern_turns(a, s), s, phases[a][s])
+                            for s in range(SLOTS)] for a in range(4)])
     channels = {s: (11 * s + 5) % CAL_CHANNELS for s in range(SLOTS)}
     entries = hop_seeds(case, tone_phase, setups, leak, channels, chosen)
-    _, records = finish_exact(case, replies, setups, top, limit=8 * 200)
+
+    # Both loops on before the stream, then an exciter tone and replies off
+    # the FREQ words. The thresholds come from the outputs before the IQ write.
+    loops = Loops(start=0, delay=4, ki=6, kp=2, lshift=7)
+    head = loop_outputs(case.streams, setups, loops)
+    finish_exact(case, replies + tracked, setups, top, outputs=first_outputs(head, 385))
     configure(case, top, setups, entries, channels)
+    case.write(BROADCAST + P_CTRL, loops.ctrl)
+    case.read(partition_base(3) + P_CTRL, loops.ctrl)
     case.command("stream")
     start_time_after_start(case)
     case.command("wait_records", 8, 0, 200)
     case.read(T_STATUS, 0, 0x3)
-    case.command("wait_records", len(records), 0, 200)
-
-    # Both loops on, then an exciter tone and replies off the FREQ words
-    case.command("wait_index", 8 * 200)
-    loops = Loops(start=0, delay=0, ki=6, kp=2, lshift=7)
-    case.write(BROADCAST + P_CTRL, loops.ctrl)
-    case.read(partition_base(3) + P_CTRL, loops.ctrl)
+    case.command("wait_records", len(replies), 0, 200)
 
     # Four times the gain in Q on one antenna, so that its strong reply
     # saturates the scaled output
     case.command("wait_index", 8 * 385)
     case.write(partition_base(STRONG_ANTENNA) + P_IQ, 4095)
     case.read(partition_base(STRONG_ANTENNA) + P_IQ, 4095)
-    add_exact(case, records)
-    tracked_epoch(case, tracked + [strong], setups, top, loops, records, 8 * 200,
-                  strong=(STRONG_SLOT, STRONG_ANTENNA, strong.first), iq_index=8 * 385)
-    final_checks(case, len(records) + len(case.robust))
+    tracked_epoch(case, replies + tracked + [strong], setups, top, loops,
+                  (STRONG_SLOT, STRONG_ANTENNA, strong.first), 8 * 385)
+    final_checks(case, len(case.exact) + len(case.robust))
     return case
 
 
