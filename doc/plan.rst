@@ -715,13 +715,15 @@ pad row (3,540 um with its I/O fillers) needs a core 3,500.28 um tall
 rule Pad.dR (runs/chip_ring_inset.rst). The column of four partitions,
 three channels and two 40 um margins must fit in that height, which caps a
 partition at 817.57 um; the partition takes 214 rows of core (816.48 um
-with its margins) and 1269.60 um of width at 64%, within its area goal.
+with its margins) and 1294.08 um of width at 64%. Since the carrier
+tracker's mend (section 4.4) that is above the partition's area goal
+(design review DR-32).
 The top's own cells (636,310 um2 at release 1.2's synthesis with the scan
 flops counted, 90,468 um2 of them in the ADC receiver; release 1.3's
 synthesis is 1,374 um2 smaller) fill the west strip at its minimum of 60 um
 and an east strip of 259.20 um at 60%, the highest top density that routed
 (runs/chip_dataflow.rst section 4). The table gives the floor that this
-leaves, measured on the layout of runs/chip_gate_taps.rst.
+leaves, measured on the layout of runs/chip_tracker_detector.rst.
 
 .. table:: Die area floor from the measured areas and the built ring
 
@@ -729,16 +731,17 @@ leaves, measured on the layout of runs/chip_gate_taps.rst.
    item                                          value
    ============================================  =====================
    core height, west pad row                     3,500.28 um
-   partition, 214 rows at 64%                    1269.60 x 816.48 um
+   partition, 214 rows at 64%                    1294.08 x 816.48 um
    west strip, minimum                           60.00 um
    east strip, top cells at 60%                  259.20 um
-   core                                          1588.80 x 3500.28 um
-   die, ring inset 330 um                        2249.28 x 4165.56 um
-   die area                                      9.37 mm2
+   core                                          1613.28 x 3500.28 um
+   die, ring inset 330 um                        2273.28 x 4165.56 um
+   die area                                      9.47 mm2
    ============================================  =====================
 
-The built die of runs/chip_gate_taps.rst is this floor; release 1.2's
-(runs/chip_flat_partition.rst) was 0.96 um wider. The earlier
+The built die of runs/chip_tracker_detector.rst is 1.92 um wider than
+this floor (9.48 mm2). Before the tracker's mend the floor was 2249.28 um
+wide (9.37 mm2). The earlier
 estimate of about 9.3 mm2 took the top's cells at their routed area and a
 core 3.57 mm tall with a 330 um ring; against it the core is 0.07 mm
 shorter and the east strip wider by the cells that the scan flops add. A

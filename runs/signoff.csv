@@ -2,18 +2,18 @@ name,figure,value
 antenna_channel,bench_latency_max_cycles,9
 antenna_channel,bench_sample_rate_pct,100
 antenna_channel,bench_slot_rate_pct,100
-antenna_channel,cell_area_um2,419589
-antenna_channel,core_area_um2,1.01924e+06
-antenna_channel,die_area_um2,1.0366e+06
+antenna_channel,cell_area_um2,436537
+antenna_channel,core_area_um2,1.03904e+06
+antenna_channel,die_area_um2,1.05659e+06
 antenna_channel,excepted_endpoints,0
 antenna_channel,exceptions,4
-antenna_channel,hold_slack_ns,0.054235
+antenna_channel,hold_slack_ns,0.100611
 antenna_channel,period_ns,7.8125
-antenna_channel,power_mw,23.8328
-antenna_channel,setup_slack_ns,0.787393
-antenna_channel,synth_cells,21395
-antenna_channel,timed_endpoints,20292
-antenna_channel,wire_length_um,1.11274e+06
+antenna_channel,power_mw,24.8714
+antenna_channel,setup_slack_ns,0.948799
+antenna_channel,synth_cells,21853
+antenna_channel,timed_endpoints,21174
+antenna_channel,wire_length_um,1.16113e+06
 bsr_top,bench_latency_max_cycles,9
 bsr_top,bench_sample_rate_pct,100
 bsr_top,bench_slot_rate_pct,100
