@@ -236,9 +236,9 @@ registers. The findings are listed below.
    id      severity   failing case                                  fix                                           covering test or run
    ======  =========  ============================================  ============================================  ============================================
    DR-30   serious    The first partition chain took the first      The first chain takes every clk_core flop     Sign-off slack check of the routed chip in
-                      half of the scan flops in clock order, and    and at least one clk_div2 flop, even where    functional mode (the record's
-                      the 1,854 clk_core flops are now more than    that makes it the longer one.                 section 2 of
-                      half of 3,646. It ended on a clk_core flop,                                                 runs/chip_tracker_detector.rst).
+                      half of the scan flops in clock order, and    and at least one clk_div2 flop, even where    functional mode (section 5 of
+                      the 1,854 clk_core flops are now more than    that makes it the longer one.                 runs/chip_tracker_detector.rst).
+                      half of 3,646. It ended on a clk_core flop,
                       while the chip times scan_out[2k] from
                       clk_div2: -0.81 ns of setup at the chip.
    DR-31   minor      At up to 8 slots positions 0 and 2 of a lane  None. A stop only widens the window, and      make check-tracking: slots 4 and 6 are

@@ -34,12 +34,12 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,249.28 x 4,165.56 um (9.37 mm2)     runs/chip_gate_taps.rst section 5
+   die                             2,275.20 x 4,165.56 um (9.48 mm2)     runs/chip_tracker_detector.rst section 6
    pad ring, each side             330 um                                runs/chip_ring_inset.rst section 2
-   partition outline               1,269.60 x 816.48 um                  runs/chip_flat_partition.rst section 1
+   partition outline               1,294.08 x 816.48 um                  runs/chip_tracker_detector.rst section 6
    channels between partitions     47.04 um                              make check-channels
-   standard cells, final netlist   40,442                                runs/chip_gate_taps.rst section 5
-   signal wire                     3,355,460 um on Metal2 to Metal5      runs/chip_gate_taps.rst section 5
+   standard cells, final netlist   40,558                                runs/chip_tracker_detector.rst section 6
+   signal wire                     3,484,357 um on Metal2 to Metal5      runs/chip_tracker_detector.rst section 6
    ==============================  ====================================  ======================================
 
 The ring width is the bond pad (70 um), its distance from the die edge
@@ -691,19 +691,23 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-One miss stands open on the routed chip of runs/chip_gate_taps.rst,
-under the key ``bsr_top:goals:die_area_um2`` in signoff/pending.
+Two misses stand open on the routed chip of runs/chip_tracker_detector.rst,
+under the keys ``bsr_top:goals:die_area_um2`` and
+``antenna_channel:goals:die_area_um2`` in signoff/pending. The partition's
+die grew with the carrier tracker's mend (design review DR-32), and the
+chip's die with it.
 
 .. table:: Open misses
 
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         9.37 mm2                              7 mm2 (goal)            runs/chip_gate_taps.rst,
+   die area                         9.48 mm2                              7 mm2 (goal)            runs/chip_tracker_detector.rst,
                                                                                                   runs/chip_flat_partition.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst,
                                                                                                   runs/chip_dataflow.rst
+   partition die area               1,056,590 um2                         1,037,347 um2 (goal)    runs/chip_tracker_detector.rst
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four

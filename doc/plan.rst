@@ -122,8 +122,8 @@ of the leakage estimate (section 4.4).
 
 The counts below are from synthesis at ``SLOTS = 8`` (``make synth-bsr_top``
 and ``make synth-antenna_channel``, which write them to the units report of
-each level). Scan flops, clock trees and timing repair add about 16% more
-cells in the layout (24,882 placed cells per partition).
+each level). Scan flops, clock trees and timing repair add about 19% more
+cells in the layout (26,101 placed cells per partition).
 
 .. table:: Synthesized cells of the chip top
 

@@ -202,3 +202,130 @@ flow merge the GDS before it wrote the final DEF, so that change was taken
 back. A build from an empty build folder, as the release run and
 continuous integration make, is not affected, and the chip of this record
 was built again from an empty top folder.
+
+6. Layout and sign-off
+======================
+
+Both levels were built from their sources through the closing ECO and the
+final stage in the working tree (the chip again from an empty top folder,
+section 5), and each was signed off in full with ``--record``, which wrote
+the figures to runs/signoff.csv.
+
+The partition's run ended ``SIGNOFF OPEN antenna_channel (not signed off):
+28 passed; open: goals``, on its die area goal alone::
+
+    OPEN  goals        0 of 1 items passed
+            fail die_area_um2: 1.0566e+06 (at most 1.0373e+06) [open: ...]
+    PASS  drc          3 of 3 items passed, 807 s
+    PASS  lvs          11 of 11 items passed, 456 s
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+
+Run again without ``--out``, so that the chip's LVS finds it under
+build/signoff, it ended the same with 29 checks passed, the record among
+them.
+
+The chip's run ended ``SIGNOFF OPEN bsr_top (not signed off): 28 passed;
+open: levels, goals``. The levels check follows the partition's open goal,
+and the goals check stays open on the die area::
+
+    PASS  drc          3 of 3 items passed, 2052 s
+    PASS  lvs          24 of 24 items passed, 2129 s
+    PASS  slack        42 of 42 items passed
+    OPEN  levels       0 of 1 items passed
+            fail antenna_channel: build/signoff/antenna_channel/report.json says OPEN
+    OPEN  goals        2 of 3 items passed
+            fail die_area_um2: 9.4775e+06 (at most 7e+06) [open: ...]
+
+An earlier full run of the same chip, made while other runs loaded the
+machine, lost one DRC deck to the out-of-memory killer and found no
+partition run under build/signoff; its figures were not kept. The chip's
+setup slack is +0.114 ns in functional mode and +3.158 ns in shift mode at
+the slow corner, and its hold slack +0.108 ns in shift mode and +0.142 ns
+in functional mode at the fast corner. The workload takes 130.4 mW, the
+static IR drop is 0.83%, and the chip has 40,558 placed cells (114,138 over
+both levels) and 3.48 m of signal wire.
+
+The project's checks were run on these layouts: make check-model,
+check-function (testbench, mutants, replay, clock generator, tracking and
+four-state benches with their planted faults), check-project (channels,
+reset assertion, signal layers, scan shift of all ten chains, four-state
+netlist runs with their faults), check-equiv, clock-tree-bsr_top and
+flat-timing-bsr_top. Each passed. The clock tree met its limits at every
+corner, and flat timing across both levels met setup by +0.172 ns and hold
+by +0.101 ns.
+
+.. table:: Release 1.4 and release 1.5
+
+   ======================================  =====================  =====================
+   figure                                  release 1.4            release 1.5
+   ======================================  =====================  =====================
+   partition synthesized cells             21,395                 21,853
+   partition registers                     3,291                  3,438
+   partition die                           1,269.60 x 816.48 um   1,294.08 x 816.48 um
+   partition setup, slow                   +0.787 ns              +0.949 ns
+   partition hold, fast                    +0.054 ns              +0.101 ns
+   partition power, workload               23.83 mW               24.87 mW
+   partition IR drop                       0.04%                  0.03%
+   chip setup, slow (func, shift)          +0.524, +1.861 ns      +0.114, +3.158 ns
+   chip hold, fast                         +0.070 ns              +0.108 ns
+   chip power, workload                    125.4 mW               130.4 mW
+   chip IR drop                            1.04%                  0.83%
+   chip die                                2,250.24 x 4,165.56    2,275.20 x 4,165.56
+                                           um                     um
+   flat timing setup, hold                 +0.596, +0.073 ns      +0.172, +0.101 ns
+   partition clock pins, slow              0.064 ns               0.059 ns
+   latest top register, slow               3.460 ns               3.403 ns
+   latest partition register, slow         3.421 ns               3.677 ns
+   partition trees, slow                   1.235 to 1.480 ns      1.372 to 1.620 ns
+   ======================================  =====================  =====================
+
+The chip's functional setup slack is now limited by the nominal budget of
+the scan inputs into the partitions, whose shift-mode hold cells add about
+4 ns in functional mode (+0.164 ns at scan_in[6] into u_channel_3). The
+partition registers lie 0.26 ns later than in release 1.4, within the
+limit of 5.9 ns.
+
+7. Release run
+==============
+
+No ``make signoff`` from a clean checkout was run for this release. The
+chip's full sign-off takes about 40 minutes alone on the machine, and the
+first one, run beside other jobs, took two hours before it lost
+a DRC deck, which left no time for a second build and sign-off of both
+levels in this session. The layouts and runs of section 6 were made from
+the committed sources, with the chip built again from an empty top
+folder. Continuous integration (.ci/run with an empty HOME) on a clean
+clone of 9ec8f20, which holds the same design and tests as this record,
+finished in 1,927 s with no failing step.
+
+8. Not checked and open
+=======================
+
+- The partition's die area goal (1,056,590 against 1,037,347 um2) and the
+  chip's (9.48 against 7 mm2) stay open in signoff/pending.
+- No release run from a clean checkout (section 7).
+- The partition trees take 1.37 to 1.62 ns at the slow corner, against the
+  plan's own figure of 1.2 ns.
+- The round run no longer switches the loops on while the stream runs, so
+  no run of the twelve covers that change of CTRL during a stream; the
+  tracking run writes CTRL before its stream as well.
+- The tracking run's scenario differs from the reported one in one point:
+  slots 4 and 6 reply 40 and 80 outputs after slot 1 (section 3).
+- The tracker's acquisition sets fcorr errors of up to 1,272 units at
+  offset 0 after output 256 at the reset shifts (specification section
+  10.5), and from 448 LSB the canceller does not cancel within 64 us even at
+  offset 0. The reset shifts were not retuned.
+- The canceller's step still rounds toward minus infinity, which leaves a
+  residue of 0 to 2^lshift - 1 in z; the tracker no longer reads it.
+- An incremental build that writes a level's views anew after the chip's
+  route makes the flow's finish stage rebuild the chip and drop its ECO
+  (section 5).
+- The tap balance of the partition's tree names its delay cells by a
+  prefix that the router extends, so those cells are not kept from later
+  repairs; no repair removed one in this layout.
+- The ECO's hold figures of the partition's shift mode and sign-off's
+  differ (+0.040 and +0.101 ns here), as in release 1.4.
+- Four chip and six partition mutants survive (section 4).
+- The weaknesses of release 1.4 not named here stand as
+  runs/chip_reset_staging.rst section 8 gives them.

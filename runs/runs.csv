@@ -48,3 +48,10 @@ chip_reset_staging,2026-12-25,bsr_top,closing ECO,0.522,0.000,0.049,4,0,,,releas
 chip_reset_staging,2026-12-25,bsr_top,clock tree check,0.596,0.000,0.073,,,,,release 1.4 chip: clock tree check met at every corner; partition trees 1.235 to 1.480 ns slow; latest top register 3.460 ns; twelve pins 0.064 ns; flat timing setup and hold as given
 chip_reset_staging,2026-12-25,bsr_top,sign-off,0.524,0.000,0.070,4,0,40682,705260,release 1.4 chip in the working tree with --record: 29 passed including DRC and LVS; open on the die area goal alone (9.37 mm2); 125.4 mW; IR drop 1.04%
 chip_reset_staging,2026-12-25,bsr_top,release run,0.524,0.000,0.070,4,0,40682,705260,make signoff from a clean checkout of 3a06ce3 in 4582 s: partition SIGNOFF PASS; chip SIGNOFF OPEN on the die area goal alone (9.37 mm2); DRC and LVS passed; every project check passed; release 1.4
+chip_tracker_detector,2026-12-25,antenna_channel,sign-off,0.652,0.000,0.062,,0,,455660,first mend carrying the leakage estimate through the mixer pipeline and the decimator (355 flops): die 1087600 um2 over its goal; bench round failing before its regeneration; replaced by the parity registers
+chip_tracker_detector,2026-12-25,bsr_top,closing ECO,-0.810,-2.652,0.320,,,,,chip on the first mend: scan_out[0/2/4/6] from a partition chain ending on a clk_core flop; partition clock pins 0.189 ns apart; the ECO could not mend either
+chip_tracker_detector,2026-12-25,antenna_channel,closing ECO,1.042,0.000,-0.012,,,,,parity registers: clk_div4 north-west tap at fanout 14 split; shift hold at the input ports -0.012 ns; a second ECO round mends the outputs that the first round's reference pin moved (+0.040 ns)
+chip_tracker_detector,2026-12-25,bsr_top,closing ECO,0.020,0.000,0.369,,,,,partition clock pins 0.119 ns apart after routing; two trunk cell swaps bring them to 0.062 ns; setup +0.098 ns after the ECO by its measure
+chip_tracker_detector,2026-12-25,antenna_channel,sign-off,0.949,0.000,0.101,,0,26101,436537,release 1.5 partition with --record: 28 passed; open on its die area goal alone (1056590 um2); 24.87 mW; IR drop 0.03%; run again under build/signoff: 29 passed
+chip_tracker_detector,2026-12-25,bsr_top,clock tree check,0.172,0.000,0.101,,,,,release 1.5 chip: clock tree met at every corner; partition trees 1.372 to 1.620 ns slow; latest top register 3.403 ns; twelve pins 0.059 ns; flat timing setup and hold as given
+chip_tracker_detector,2026-12-25,bsr_top,sign-off,0.114,0.000,0.108,,0,40558,702953,release 1.5 chip in the working tree with --record: 28 passed including DRC and LVS; open on the die area goal (9.48 mm2) and on the partition's level check; 130.4 mW; IR drop 0.83%
