@@ -169,7 +169,7 @@ check-model: check-pull-in test-check-pull-in
 
 # The loop sweep against the ranges that the specification states, and the
 # same sweep on a model whose phase detector reads the cancelled output
-PULL_IN_JOBS ?= 4
+PULL_IN_JOBS ?= $(shell nproc)
 
 .PHONY: check-pull-in test-check-pull-in
 check-pull-in:

@@ -923,9 +923,10 @@ The range of the two loops comes from the reference model, at the reset
 shifts of CTRL (ki 6, kp 2, lshift 8) with track_en and leak_en set
 (CTRL = 0x8263), since the reset value 0x8260 leaves both loops off. Each run
 feeds one antenna of slot 2 with the exciter's tone at the slot's FREQ word
-plus an offset, from sample 0 and at a random phase, with noise of 1 LSB rms
-on I and on Q, for 8192 outputs (2.048 ms). Every point is run with four
-seeds, and a correction is used four samples after its output (section 4.4).
+plus an offset, from sample 0, with noise of 1 LSB rms on I and on Q, for
+8192 outputs (2.048 ms). Every point is run at 256 starting phases of the
+tone, evenly spaced over a turn, each with its own draw of the noise, and a
+correction is used four samples after its output (section 4.4).
 Offsets are in FREQ units (1.907 Hz), and the level is the tone's amplitude
 in ADC LSB. The criteria are the following.
 
@@ -947,14 +948,14 @@ offset 0 after output 256, which the tracker's acquisition sets.
    ===========  =================  =================  ===============================
    level (LSB)  offsets cancelled  offsets pulled in  largest fcorr error at offset 0
    ===========  =================  =================  ===============================
-   64           -6000 to +4000     -500 to +500       677 (1.29 kHz)
-   128          -2000 to +2000     -2000 to +1500     945 (1.80 kHz)
-   192          -2000 to +1500     -3000 to +3000     1167 (2.23 kHz)
-   256          -1000 to +2000     -4000 to +4000     1272 (2.43 kHz)
-   320          -1500 to +1000     -6000 to +4000     1271 (2.42 kHz)
-   384          -2000 to +750      -6000 to +6000     1202 (2.29 kHz)
-   448          -375 to +0         -8000 to +8000     1094 (2.09 kHz)
-   480          none               -8000 to +8000     1031 (1.97 kHz)
+   64           -6000 to +4000     -375 to +375       705 (1.34 kHz)
+   128          -2000 to +2000     -1500 to +1500     985 (1.88 kHz)
+   192          -1500 to +1000     -3000 to +3000     1219 (2.33 kHz)
+   256          none               -4000 to +4000     1340 (2.56 kHz)
+   320          none               -6000 to +4000     1345 (2.57 kHz)
+   384          none               -6000 to +6000     1278 (2.44 kHz)
+   448          none               -8000 to +8000     1167 (2.23 kHz)
+   480          none               -8000 to +8000     1102 (2.10 kHz)
    ===========  =================  =================  ===============================
 
 The tracker pulls in the exciter's carrier at every level, over a range that
@@ -962,12 +963,12 @@ grows with the level, because the detector's gain is proportional to the
 carrier it reads. Once the carrier is pulled in, the canceller's estimate stands
 still and its residue stays small. The residue grows with the product of the
 tracker's remaining error and the level, so at high levels the frequency
-swings of acquisition leave residues above the limit. From 448 LSB the
+swings of acquisition leave residues above the limit. From 256 LSB the
 leakage is not cancelled within 64 us even at offset 0, and the canceller's
 seed from the calibration memory must then bring the estimate close
 beforehand.
 
 The figures are printed by ``python3 model/pull_in.py``, run from the
-repository root in about a minute on four processes. With ``--check`` the
+repository root, in about 14,000 processor-seconds. With ``--check`` the
 script fails unless every offset within each range of this table meets its
 criterion in every run (``make check-pull-in``).

@@ -27,7 +27,7 @@ LSHIFT = (CTRL >> 12) & 0xF
 # Run
 SLOT = 2
 OUTPUTS = 8192
-SEEDS = (1, 2, 3, 4)
+PHASES = 256
 NOISE = 1.0
 DELAY = 4
 
@@ -50,12 +50,13 @@ TABLE_TITLE = "Loop range at the reset shifts"
 # One run
 # ---------------------------------------------------------------------------
 
-def exciter(offset, level, seed):
-    """ADC samples of one antenna: the slot's exciter tone and noise."""
-    rng = np.random.default_rng(seed)
+def exciter(offset, level, phase, phases):
+    """ADC samples of one antenna: the slot's exciter tone, starting at
+    phase / phases of a turn, and noise seeded by phase."""
+    rng = np.random.default_rng(phase)
     samples = np.arange(8 * OUTPUTS)
     omega = 2 * np.pi * (slot_frequency(SLOT) + offset) / 2**24
-    x = level * np.exp(1j * (omega * samples + rng.uniform(0, 2 * np.pi)))
+    x = level * np.exp(1j * (omega * samples + 2 * np.pi * phase / phases))
     x += NOISE * (rng.standard_normal(len(samples)) + 1j * rng.standard_normal(len(samples)))
     xi = np.clip(np.round(x.real), -512, 511).astype(np.int64)
     xq = np.clip(np.round(x.imag), -512, 511).astype(np.int64)
@@ -63,22 +64,27 @@ def exciter(offset, level, seed):
 
 
 def run(point):
-    """Cancelled, pulled in and the largest frequency error after SETTLE, over the seeds."""
-    offset, level = point
+    """Cancelled and pulled in at every phase, and at offset 0 the largest
+    frequency error after SETTLE over the phases. A point other than offset 0
+    stops at the first phase that fails both criteria, since no later phase
+    can change its result."""
+    offset, level, phases = point
     setup = ChannelSetup()
     setup.freq = [slot_frequency(slot) for slot in range(12)]
     loops = Loops(start=0, delay=DELAY, ki=KI, kp=KP, lshift=LSHIFT)
     cancelled = pulled_in = True
     worst = 0.0
-    for seed in SEEDS:
-        ci, cq = condition(*exciter(offset, level, seed))
+    for phase in range(phases):
+        ci, cq = condition(*exciter(offset, level, phase, phases))
         output = track_slot(ci, cq, setup, SLOT, loops)
         energy = np.abs(output.vi) + np.abs(output.vq)
         error = np.convolve(output.fcorr - offset, np.ones(AVERAGE) / AVERAGE, "valid")
         cancelled &= bool(energy[SETTLE:].max() < ENERGY_LIMIT)
         pulled_in &= bool(np.abs(error[-HOLD:]).max() <= FREQUENCY_ERROR)
         worst = max(worst, float(np.abs(error[SETTLE:]).max()))
-    return point, (cancelled, pulled_in, worst)
+        if offset != 0 and not cancelled and not pulled_in:
+            break
+    return (offset, level), (cancelled, pulled_in, worst)
 
 
 def largest(offsets, passes):
@@ -151,20 +157,22 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="fail unless every range the specification states is met")
     parser.add_argument("--levels", type=int, nargs="+", default=list(LEVELS))
+    parser.add_argument("--phases", type=int, default=PHASES,
+                        help="carrier phases of each point, evenly spaced over a turn")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--specification", default=SPECIFICATION)
     options = parser.parse_args()
 
     stated = stated_ranges(options.specification) if options.check else {}
     offsets = [0] + [sign * offset for offset in GRID for sign in (1, -1)]
-    points = [(offset, level) for level in options.levels for offset in offsets]
+    points = [(offset, level, options.phases) for level in options.levels for offset in offsets]
     with Pool(options.jobs) as pool:
-        results = dict(pool.map(run, points))
+        results = dict(pool.imap_unordered(run, points))
 
     print(f"CTRL 0x{CTRL:04X} (reset shifts ki {KI}, kp {KP}, lshift {LSHIFT}, both loops on), "
           f"slot {SLOT}, one antenna")
-    print(f"exciter tone from sample 0, noise {NOISE} LSB rms per component, {OUTPUTS} outputs "
-          f"({OUTPUTS / 4e3:.3f} ms), seeds {' '.join(str(seed) for seed in SEEDS)}, "
+    print(f"exciter tone from sample 0 at {options.phases} phases evenly spaced over a turn, "
+          f"noise {NOISE} LSB rms per component, {OUTPUTS} outputs ({OUTPUTS / 4e3:.3f} ms), "
           f"correction used {DELAY} samples after its output")
     print(f"cancelled: |vi| + |vq| < {ENERGY_LIMIT} at every output from output {SETTLE} on")
     print(f"pulled in: fcorr within {FREQUENCY_ERROR} units of the offset ({AVERAGE}-output mean) "
