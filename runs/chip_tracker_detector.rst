@@ -289,22 +289,34 @@ limit of 5.9 ns.
 7. Release run
 ==============
 
-No ``make signoff`` from a clean checkout was run for this release. The
-chip's full sign-off takes about 40 minutes alone on the machine, and the
-first one, run beside other jobs, took two hours before it lost
-a DRC deck, which left no time for a second build and sign-off of both
-levels in this session. The layouts and runs of section 6 were made from
-the committed sources, with the chip built again from an empty top
-folder. Continuous integration (.ci/run with an empty HOME) on a clean
-clone of 9ec8f20, which holds the same design and tests as this record,
-finished in 1,927 s with no failing step.
+``make signoff`` ran from a clean checkout of f9a0b3d (tag ``v1.5``), on
+the machine alone, and ended with exit 0 in 4,529 s. It rebuilt both levels
+from their sources through the closing ECO and the metal fill, wrote the
+hand-off views, ran the full sign-off of both levels and every project
+check. The partition ended ``SIGNOFF OPEN antenna_channel (not signed
+off): 28 passed; open: goals`` and the chip ``SIGNOFF OPEN bsr_top (not
+signed off): 28 passed; open: levels, goals``, as in section 6. The lock
+comparison is not applicable outside the working tree::
+
+    PASS  drc          3 of 3 items passed, 2078 s
+    PASS  lvs          24 of 24 items passed, 1964 s
+    PASS  slack        42 of 42 items passed, 117 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+
+Every sign-off figure repeated that of section 6 to the last digit given:
+setup +0.949 and +0.114 ns, hold +0.101 and +0.108 ns, 24.87 and 130.4 mW,
+IR drop 0.03% and 0.83%, the dies, the cell counts and the wire length.
+Flat timing (+0.172 / +0.101 ns), the clock tree check, scan shift of every
+chain, the four-state runs, the replay, clock generator and tracking runs,
+the loop sweep and both equivalence proofs passed. The loop sweep of this
+checkout is the four-seed method that runs/model_loop_range.rst replaces.
 
 8. Not checked and open
 =======================
 
 - The partition's die area goal (1,056,590 against 1,037,347 um2) and the
   chip's (9.48 against 7 mm2) stay open in signoff/pending.
-- No release run from a clean checkout (section 7).
 - The partition trees take 1.37 to 1.62 ns at the slow corner, against the
   plan's own figure of 1.2 ns.
 - The round run no longer switches the loops on while the stream runs, so
@@ -312,10 +324,11 @@ finished in 1,927 s with no failing step.
   tracking run writes CTRL before its stream as well.
 - The tracking run's scenario differs from the reported one in one point:
   slots 4 and 6 reply 40 and 80 outputs after slot 1 (section 3).
-- The tracker's acquisition sets fcorr errors of up to 1,272 units at
-  offset 0 after output 256 at the reset shifts (specification section
-  10.5), and from 448 LSB the canceller does not cancel within 64 us even at
-  offset 0. The reset shifts were not retuned.
+- The tracker's acquisition sets fcorr errors of up to 1,345 units at
+  offset 0 after output 256 at the reset shifts, and from 256 LSB the
+  canceller does not cancel within 64 us even at offset 0 (specification
+  section 10.5, measured over 256 carrier phases in
+  runs/model_loop_range.rst). The reset shifts were not retuned.
 - The canceller's step still rounds toward minus infinity, which leaves a
   residue of 0 to 2^lshift - 1 in z; the tracker no longer reads it.
 - An incremental build that writes a level's views anew after the chip's
