@@ -248,9 +248,9 @@ registers. The findings are listed below.
                       the same register is loaded again 9 cycles
                       later at the earliest: one cycle of margin.
    DR-32   minor      The estimate registers and the tracker's      None in the RTL. The die area goal of the     Sign-off goals check of the partition
-                      detector add 147 flops and 12,744 um2 of      partition stays open in signoff/pending.      (1,056,590 um2 against 1,037,347).
-                      cells, so the outline at 64% exceeds the
-                      partition's die area goal, which was set
-                      from the cell area at the RTL freeze.
+                      detector add 147 flops and 12,744 um2 of      partition stays open in signoff/pending.      (1,056,590 um2 against 1,037,347). The
+                      cells, so the outline at 64% exceeds the                                                    placer's kept buffers left out gave the same
+                      partition's die area goal, which was set                                                    cell area and 67.1% utilization,
+                      from the cell area at the RTL freeze.                                                       runs/antenna_channel_placement_buffers.rst.
    ======  =========  ============================================  ============================================  ============================================
 

@@ -56,3 +56,4 @@ chip_tracker_detector,2026-12-25,antenna_channel,sign-off,0.949,0.000,0.101,,0,2
 chip_tracker_detector,2026-12-25,bsr_top,clock tree check,0.172,0.000,0.101,,,,,release 1.5 chip: clock tree met at every corner; partition trees 1.372 to 1.620 ns slow; latest top register 3.403 ns; twelve pins 0.059 ns; flat timing setup and hold as given
 chip_tracker_detector,2026-12-25,bsr_top,sign-off,0.114,0.000,0.108,,0,40558,702953,release 1.5 chip in the working tree with --record: 28 passed including DRC and LVS; open on the die area goal (9.48 mm2) and on the partition's level check; 130.4 mW; IR drop 0.83%
 chip_tracker_detector,2026-12-26,bsr_top,release run,0.114,0.000,0.108,,0,40558,702953,make signoff from a clean checkout of f9a0b3d (v1.5) in 4529 s: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF OPEN on the die area goal and the partition's level check; DRC and LVS passed; every project check passed; every sign-off figure as in the working tree
+antenna_channel_placement_buffers,2026-12-26,antenna_channel,closing ECO,1.079,0.000,0.002,,0,,435512,placer keeps no repair buffers and outline cut to the die area goal (1037387 um2): same cell area and 67.1% utilization against 66%; not kept; slack from the ECO report; no sign-off run
