@@ -76,6 +76,7 @@ asynchronous-assert inputs, timed for release.
    pre_slot         in   4      clk_div2   east     slot to replay
    pre_valid        out  1      clk_div2   east     replayed sample present
    pre_last         out  1      clk_div2   east     last replayed sample of the slot
+   pre_id           out  4      clk_div2   east     slot of the replayed sample
    pre_i            out  10     clk_div2   east     replayed sample, I
    pre_q            out  10     clk_div2   east     replayed sample, Q
    cfg_valid        in   1      clk_div2   east     configuration request
@@ -111,18 +112,22 @@ that does not exist returns 0, and a write to one is ignored.
 ---------------------------
 
 ``slot_valid`` is high for one cycle with each tracker output. ``pre_valid`` is
-high for one cycle with each replayed sample, and never in the same cycle as
-``slot_valid``. A replay requested by ``pre_req`` (one cycle, with
-``pre_slot``) delivers the slot's samples oldest first, from the sample 16
-before the slot's next ``slot_valid``, until the sample marked by
-``pre_last``. A request taken in the three clk_div2 cycles before a
-``slot_valid`` of its slot starts one sample later, since that sample is
-already in the buffer. Replayed samples carry ``slot_i >>> 6`` and
-``slot_q >>> 6`` of the same samples, and the first live sample after
-``pre_last`` follows it by at least one cycle. The first replayed sample follows the request within 250 ns
-when no other replay is queued. Requests are served in arrival order. A
-request for a slot that is already queued or in replay, or for a slot at or
-above ``SLOTS``, is ignored.
+high for one cycle with each replayed sample, and ``pre_id`` gives the slot of
+that sample. A replay requested by ``pre_req`` (one cycle, with ``pre_slot``)
+delivers the slot's samples oldest first, from the sample 16 before the slot's
+next ``slot_valid``, until the sample marked by ``pre_last``. A request taken
+in the three clk_div2 cycles before a ``slot_valid`` of its slot starts one
+sample later, since that sample is already in the buffer. Replayed samples
+carry ``slot_i >>> 6`` and ``slot_q >>> 6`` of the same samples, and the first
+live sample after ``pre_last`` follows it by at least one cycle. The first
+replayed sample follows the request within 250 ns when no other slot is held.
+
+A request holds its slot from the next cycle until the slot's ``pre_last``. A
+request for a held slot, or for a slot at or above ``SLOTS``, is ignored. The
+replays of the held slots run side by side, so their samples interleave, each
+slot's in order. ``pre_valid`` is high in the same cycle as ``slot_valid``
+only when ``slot_id`` is a held slot. The receiver then takes the replayed
+sample, because the held slot's live sample also reaches it in the replay.
 
 3. Partition registers
 ======================
@@ -174,9 +179,9 @@ calibration entries are not reset.
    =====================================  ===========================================================
    requests                               outcome
    =====================================  ===========================================================
-   tracker write and replay read          the write takes the macros, the read waits one cycle
-   replay reaches the write count         the sample read last carries ``pre_last``
-   request during a replay                queued, served after the replays before it
+   tracker write and replay fetch         the write takes the macros, the fetch waits one cycle
+   replay reaches the write count         the sample sent last carries ``pre_last``
+   request during a replay                held, its replay runs beside the others
    =====================================  ===========================================================
 
 4. Host link
@@ -266,8 +271,8 @@ Bits outside the listed fields read 0, and writes to them are ignored.
                                              (after a reset, or after it found the FIFO empty)
    0x8012   TIME             ro    0         [23:0] time base, clk_div4 cycles since rst_div4_n
                                              was released, wrapping
-   0x8013   SAMPLES          ro    0         [31:0] live slot samples taken by the combiner since
-                                             reset, one per slot output in any state, wrapping
+   0x8013   SAMPLES          ro    0         [31:0] live slot samples received by the combiner
+                                             since reset, one per slot output in any state, wrapping
    0x8014   RECORDS          ro    0         [15:0] records put in the record queue since reset,
                                              wrapping
    0x8015   INFO             ro    note 1    [3:0] SLOTS

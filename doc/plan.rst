@@ -43,9 +43,9 @@ clocking and the floorplan.
 ``SLOTS`` is the number of exciter slots that each antenna channel serves. It
 is a constant of the package ``bsr_pkg`` and is set once for the chip, so the
 partition is instantiated without a parameter override. The RTL elaborates and
-keeps full throughput for every value from 4 to 12, except the preamble replay
-at 9 to 12 slots, which holds for at most five slots detecting together
-(section 4.5). One mixer lane serves four
+keeps full throughput for every value from 4 to 12, the preamble replay
+included for any number of slots detecting together (section 10.3). One mixer
+lane serves four
 slots, so a partition has ``LANES = ceil(SLOTS/4)`` lanes. Slot ``s`` is served
 by lane ``l = s div 4`` at position ``p = s mod 4``.
 
@@ -491,43 +491,63 @@ output after the load.
 
 Every preamble sample ``b`` of slot ``s`` is written at the slot's write count
 ``w[s]`` (7 bits, wrapping), at sample ``k = w[s] mod 64`` of the slot's
-region. The write always takes the macros in its cycle. The stored sample is
+region (the write count counts a sample that waits in its stage register,
+below). The stored sample is
 ``b = v >>> 6`` of the same 16-bit tracker output ``v`` that leaves on
 ``slot_i`` and ``slot_q``, and the combiner takes ``b`` from a live sample in
 exactly this way, so replayed and live samples share one scale. The tracker's
 gain acts ahead of both, and no other scaling exists.
 
 A replay is requested by ``pre_req`` with ``pre_slot``. The request latches the
-start count ``r[s] = w[s] - 16`` and queues the slot. ``w[s]`` counts a sample
+start count ``r[s] = w[s] - 16`` as the slot's replay pointer. ``w[s]`` counts a sample
 from its write into the buffer, three clk_div2 cycles before its
 ``slot_valid`` at the pins, so a request taken in those three cycles starts
 one sample later. The combiner's request is taken five cycles after the
 sixteenth correlated sample's ``slot_valid``, so its replay begins at the
 first sample of the preamble that it has just correlated.
-Requests are served in arrival order, one replay at a time. A request for a
-slot that is already queued or in replay is ignored.
+A request holds the slot from the next cycle until its replay sends
+``pre_last``, and a request for a slot that is already held is ignored. The
+replays of all held slots run side by side, and every replayed sample leaves
+with its slot number on ``pre_id``.
 
-The replay reads one row in each cycle without a write and delivers one sample
-of the slot per read, oldest first. The sample read with ``r + 1 = w[s]`` (at
-the time of the read) carries ``pre_last``, and the replay then ends. Since
-the replay reads at least twice as fast as the slot is written, it catches the
-write count, and ``pre_last`` marks the sample after which the slot's samples
-come live from ``slot_*`` again. The latency from a row read to ``pre_valid``
-equals the latency from a write to ``slot_valid`` of the same sample, so
-``pre_valid`` and ``slot_valid`` are never high together, and the first live
-sample after the replay leaves the partition after ``pre_last``.
+Above 10 slots the writes alone would leave too few cycles for the replays.
+There a sample whose row also holds the slot's next sample waits in a stage
+register of the slot and is written together with that next sample, so only
+two writes in three take the macros. A sample at row position 2 or at the end
+of the slot's region is written at once. Up to 10 slots every sample is
+written at once.
+
+The replay fetches rows. In each cycle without a macro write, the first held
+slot with unread samples, counted from the slot after the one fetched last,
+gets one fetch. The fetch reads the row of the slot's next unread sample and
+takes that sample and the slot's following samples in the same row, up to
+three, into a replay FIFO of six samples. It takes no sample that is not yet
+written and none past the end of the slot's region, and it takes a sample
+that still waits in its stage register from there. No fetch starts while the
+FIFO could not take three more samples. The FIFO sends one sample, oldest
+first, in every cycle that has no tracker write or writes a held slot. In a
+cycle that writes a held slot the replayed sample leaves on ``pre_valid``
+together with that slot's live sample on ``slot_valid``, and the combiner
+takes the replayed one. The live sample of a held slot is never needed, since
+the combiner ignores it in REPLAY and the slot's replay carries it.
+
+A slot's sample carries ``pre_last`` when it is sent with no other sample of
+the slot in the FIFO or on its way, every written sample of the slot fetched,
+and no write of the slot in the same cycle. The replay then ends, and it is
+the sample with ``r + 1 = w[s]`` at that time, so ``pre_last`` marks the
+sample after which the slot's samples come live from ``slot_*`` again. The
+latency from a send to ``pre_valid`` equals the latency from a tracker write
+to ``slot_valid`` of the same sample, so ``pre_valid`` comes with
+``slot_valid`` only for a held slot, and the first live sample after the
+replay leaves the partition after ``pre_last``.
 
 A replay request in the first 16 samples of a slot after reset replays
 whatever the buffer held.
 
-The replay bound: replays run one after another, each reading while the slot
-is written at 4 MS/s. At ``SLOTS = 8`` the replays use the 8 free cycles of 16,
-32 MS/s, and a queued slot's start falls behind the oldest stored sample only
-after 48 samples (12 us). With all eight slots requesting at once, the last
-replay starts after about 4 us (section 10.3), so no preamble sample is
-overwritten before it is read. At 9 to 12 slots the free rate is 16 MS/s and
-the bound no longer holds when more than five slots request together (design
-review table).
+The replay bound: a replay's start must be read before the slot writes 64
+samples past it. Section 10.3 shows that every held slot's replay gains on
+its writes from its first fetch on, at every ``SLOTS``, so a start is read
+while it is at most about 19 samples old.
 
 4.6 Calibration memory
 ----------------------
@@ -610,9 +630,9 @@ at positions 2 and 3, where ``n`` is the index, among the reads since the
 reader's latest start, of the sample that completes the reply's first ACQUIRE
 output.
 
-Replayed samples arrive oldest first from the preamble's first sample. The
-combiner keeps the order of its own requests, so it knows the slot of each
-replay. Each replayed or live sample ``b_a`` of a slot in REPLAY or LIVE gives
+Replayed samples of a slot arrive oldest first from the preamble's first
+sample, each with its slot on ``pre_id``, and the replays of several slots
+interleave. Each replayed or live sample ``b_a`` of a slot in REPLAY or LIVE gives
 the combined value ``y = sum over a of (wi_a bi_a + wq_a bq_a)`` (the real part
 of ``conj(w) b``), which is 25 bits. The first 16 samples are the preamble and
 are not decoded.
@@ -648,9 +668,11 @@ miller or chip field or REPLY_BITS is written is decoded under both settings,
 so its bits and the sample at which it ends are free.
 
 The combiner checks on every input cycle that the four partitions agree on
-``slot_valid`` and ``slot_id``, and on ``pre_valid`` and ``pre_last``. A
+``slot_valid`` and ``slot_id``, and on ``pre_valid``, ``pre_last`` and ``pre_id``. A
 disagreement sets the sticky ALIGN_ERROR bit of the STATUS register. It also
-counts the live slot samples that it processes (SAMPLES register).
+counts the live slot samples that it receives (SAMPLES register). A replayed
+sample that comes with a live one is taken in its place, since the live sample
+belongs to a held slot (section 4.5) and is counted all the same.
 
 5.4 Host link
 -------------
@@ -876,12 +898,54 @@ between 2 and 6 of the 8 entries.
 10.3 Replay backlog
 -------------------
 
-At ``SLOTS = 8`` a replay of a slot whose start lies ``A`` samples back takes
-``A * 32 / 28`` reads. The first replay starts at ``A = 16``. Each later slot's
-start has aged by the time of the replays before it, by a factor of 32/28 per
-replay, so the eighth starts at ``A = 16 * (32/28)^7 = 41`` samples, below the
-64 that the buffer holds. At 12 slots the factor is 16/12 and the sixth slot
-reaches 67 samples.
+A slot writes one sample in every 16 clk_div2 cycles. With ``h`` held slots
+the FIFO can send in ``16 - SLOTS + h`` cycles of 16, the cycles without a
+tracker write and those of the held slots, while the held slots write ``h``
+samples, so the replays together gain ``16 - SLOTS`` samples in every slot
+period. The fetches get the cycles of 16 that no write takes, ``F = 16 -
+SLOTS`` up to 10 slots and ``F = 16 - ceil(2 SLOTS / 3)`` above, where only
+two writes in three take the macros (8 at 12 slots). A fetch takes up to
+three samples, so the fetches keep up with the sends while ``3 F`` exceeds
+``16 - SLOTS + h``, which holds at every ``SLOTS`` and ``h`` (24 against 16
+at 12 slots). Without paired writes 12 slots would leave ``F = 4``, 12
+samples in a period, no more than twelve held slots write, and the replays
+of twelve slots detecting together would not end.
+
+The fetches serve the held slots in turn. After its first fetch, each fetch of
+a slot starts at row position 0 and takes three samples while the slot has
+three unread. One turn of ``h`` fetches sends at most ``3 h`` samples, which
+takes at most ``3 h / (16 - SLOTS + h)`` slot periods, 2.25 at 12 held slots
+of 12. In that time the slot writes at most 2.25 samples and its replay
+reads 3, so each held slot gains on its writes in every turn, from its first
+fetch on. A start is therefore read within about one turn of its request,
+at an age of 16 samples plus at most three, against the 64 that the buffer
+holds. Since no start is older than 64, the 7-bit counts never wrap between a
+start and its write count.
+
+The table gives the largest start age that the replay testbench measures at
+each ``SLOTS`` (samples that have left live past the start when its first
+replayed sample leaves), with all slots requesting within one slot period
+(case A) and with every slot requesting again 16 of its samples after each
+``pre_last``, the densest succession that the combiner can make (case D), and
+the latest first sample of a lone request (make check-replay, recorded in
+runs/partition_replay.rst). The model of the buffer gives at most 19 over
+every request order at all 16 phases of a slot period (make check-model).
+
+.. table:: Replay start ages measured
+
+   =======  ===============  ===============  ===========================
+   SLOTS    all at once      in succession    first sample, lone request
+   =======  ===============  ===============  ===========================
+   4        17               17               125.0 ns
+   5        17               17               125.0 ns
+   6        17               17               125.0 ns
+   7        17               17               125.0 ns
+   8        18               17               125.0 ns
+   9        18               17               125.0 ns
+   10       18               18               156.2 ns
+   11       18               18               156.2 ns
+   12       18               18               187.5 ns
+   =======  ===============  ===============  ===========================
 
 10.4 Host link load
 -------------------

@@ -27,6 +27,7 @@ module antenna_channel
   input  logic [3:0]  pre_slot,
   output logic        pre_valid,
   output logic        pre_last,
+  output logic [3:0]  pre_id,
   output logic [9:0]  pre_i,
   output logic [9:0]  pre_q,
 
@@ -355,6 +356,7 @@ module antenna_channel
 
   logic        replay_valid;
   logic        replay_last;
+  logic [3:0]  replay_slot;
   logic [19:0] replay_sample;
 
   preamble_buffer u_preamble_buffer (
@@ -368,6 +370,7 @@ module antenna_channel
     .request_slot  (request_slot),
     .read_valid    (replay_valid),
     .read_last     (replay_last),
+    .read_slot     (replay_slot),
     .read_sample   (replay_sample)
   );
 
@@ -383,6 +386,7 @@ module antenna_channel
       slot_q     <= '0;
       pre_valid  <= 1'b0;
       pre_last   <= 1'b0;
+      pre_id     <= '0;
       pre_i      <= '0;
       pre_q      <= '0;
       cfg_ready  <= 1'b0;
@@ -395,6 +399,7 @@ module antenna_channel
       slot_q     <= tracker_q;
       pre_valid  <= replay_valid;
       pre_last   <= replay_last;
+      pre_id     <= replay_slot;
       pre_i      <= replay_sample[9:0];
       pre_q      <= replay_sample[19:10];
       cfg_ready  <= ready_next;

@@ -388,6 +388,7 @@ module bsr_top
   logic [3:0][15:0]  channel_slot_q;
   logic [3:0]        channel_pre_valid;
   logic [3:0]        channel_pre_last;
+  logic [3:0][3:0]   channel_pre_id;
   logic [3:0][9:0]   channel_pre_i;
   logic [3:0][9:0]   channel_pre_q;
   logic [3:0]        channel_cfg_ready;
@@ -401,6 +402,7 @@ module bsr_top
   logic [3:0][15:0]  slot_q;
   logic [3:0]        pre_valid;
   logic [3:0]        pre_last;
+  logic [3:0][3:0]   pre_id;
   logic [3:0][9:0]   pre_i;
   logic [3:0][9:0]   pre_q;
   logic [3:0]        cfg_ready;
@@ -423,6 +425,7 @@ module bsr_top
     slot_id   <= channel_slot_id;
     slot_i    <= channel_slot_i;
     slot_q    <= channel_slot_q;
+    pre_id    <= channel_pre_id;
     pre_i     <= channel_pre_i;
     pre_q     <= channel_pre_q;
   end
@@ -497,6 +500,7 @@ module bsr_top
     .slot_q          (slot_q),
     .pre_valid       (pre_valid),
     .pre_last        (pre_last),
+    .pre_id          (pre_id),
     .pre_i           (pre_i),
     .pre_q           (pre_q),
     .pre_req         (combiner_pre_req),
@@ -605,6 +609,7 @@ module bsr_top
     .pre_slot   (pre_slot),
     .pre_valid  (channel_pre_valid[0]),
     .pre_last   (channel_pre_last[0]),
+    .pre_id     (channel_pre_id[0]),
     .pre_i      (channel_pre_i[0]),
     .pre_q      (channel_pre_q[0]),
     .cfg_valid  (cfg_valid[0]),
@@ -639,6 +644,7 @@ module bsr_top
     .pre_slot   (pre_slot),
     .pre_valid  (channel_pre_valid[1]),
     .pre_last   (channel_pre_last[1]),
+    .pre_id     (channel_pre_id[1]),
     .pre_i      (channel_pre_i[1]),
     .pre_q      (channel_pre_q[1]),
     .cfg_valid  (cfg_valid[1]),
@@ -673,6 +679,7 @@ module bsr_top
     .pre_slot   (pre_slot),
     .pre_valid  (channel_pre_valid[2]),
     .pre_last   (channel_pre_last[2]),
+    .pre_id     (channel_pre_id[2]),
     .pre_i      (channel_pre_i[2]),
     .pre_q      (channel_pre_q[2]),
     .cfg_valid  (cfg_valid[2]),
@@ -707,6 +714,7 @@ module bsr_top
     .pre_slot   (pre_slot),
     .pre_valid  (channel_pre_valid[3]),
     .pre_last   (channel_pre_last[3]),
+    .pre_id     (channel_pre_id[3]),
     .pre_i      (channel_pre_i[3]),
     .pre_q      (channel_pre_q[3]),
     .cfg_valid  (cfg_valid[3]),

@@ -16,6 +16,7 @@ module combiner
 
   input  logic [3:0]  pre_valid,
   input  logic [3:0]  pre_last,
+  input  logic [15:0] pre_id,
   input  logic [39:0] pre_i,
   input  logic [39:0] pre_q,
   output logic        pre_req,
@@ -81,31 +82,23 @@ module combiner
                                            || (slot_id[11:8] != slot_id[3:0])
                                            || (slot_id[15:12] != slot_id[3:0])));
   assign replay_mismatch = (pre_valid != {4{pre_valid[0]}})
-                        || (pre_valid[0] && (pre_last != {4{pre_last[0]}}));
+                        || (pre_valid[0] && ((pre_last != {4{pre_last[0]}})
+                                          || (pre_id[7:4] != pre_id[3:0])
+                                          || (pre_id[11:8] != pre_id[3:0])
+                                          || (pre_id[15:12] != pre_id[3:0])));
 
   // ---------------------------------------------------------------------------
-  // Replay order
+  // Replayed or live sample
   // ---------------------------------------------------------------------------
 
-  // Antenna 0 stands for all four. A replayed sample takes the slot at the
-  // head of the requests sent, and its last sample retires that request.
-  logic       replay_empty;
-  logic [3:0] replay_slot;
-  logic       replay_take;
-  logic       live_take;
+  // Antenna 0 stands for all four. A replayed sample comes with a live one
+  // only when the live one belongs to a held slot, whose replay carries it
+  // again, so the replayed sample is taken.
+  logic replay_take;
+  logic live_take;
 
-  assign replay_take = pre_valid[0] && !replay_empty;
+  assign replay_take = pre_valid[0];
   assign live_take   = slot_valid[0] && !replay_take;
-
-  slot_queue u_replay_order (
-    .clk       (clk),
-    .rst_n     (local_rst_n),
-    .push      (pre_req),
-    .push_slot (pre_slot),
-    .pop       (replay_take && pre_last[0]),
-    .empty     (replay_empty),
-    .head      (replay_slot)
-  );
 
   // ---------------------------------------------------------------------------
   // Preamble samples and energy
@@ -162,11 +155,11 @@ module combiner
     end else begin
       in_valid    <= replay_take || live_take;
       align_error <= slot_mismatch || replay_mismatch;
-      sample_tick <= live_take;
+      sample_tick <= slot_valid[0];
       if (replay_take || live_take) begin
         in_replayed <= replay_take;
         in_last     <= pre_last[0];
-        in_slot     <= replay_take ? replay_slot : slot_id[3:0];
+        in_slot     <= replay_take ? pre_id[3:0] : slot_id[3:0];
         in_detect   <= detect;
         in_sample_i <= sample_i;
         in_sample_q <= sample_q;

@@ -82,8 +82,8 @@ set_output_delay {*}$div2_clock -min 0.0                                    [get
 # Preamble read
 set_input_delay  {*}$div2_clock -max [expr {$input_share * $div2_period}]  [get_ports {pre_req pre_slot*}]
 set_input_delay  {*}$div2_clock -min 0.0                                    [get_ports {pre_req pre_slot*}]
-set_output_delay {*}$div2_clock -max [expr {$output_share * $div2_period}] [get_ports {pre_valid pre_last pre_i* pre_q*}]
-set_output_delay {*}$div2_clock -min 0.0                                    [get_ports {pre_valid pre_last pre_i* pre_q*}]
+set_output_delay {*}$div2_clock -max [expr {$output_share * $div2_period}] [get_ports {pre_valid pre_last pre_id* pre_i* pre_q*}]
+set_output_delay {*}$div2_clock -min 0.0                                    [get_ports {pre_valid pre_last pre_id* pre_i* pre_q*}]
 
 # Configuration
 set_input_delay  {*}$div2_clock -max [expr {$input_share * $div2_period}]  [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]

@@ -63,7 +63,7 @@ set output_share 0.6
 set scan_clock [at_mean_arrival scan_clk]
 
 set data_inputs [get_ports {rst_core_n rst_div2_n rst_div4_n core_phase* smp_* pre_req pre_slot* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
-set data_outputs [get_ports {slot_* pre_valid pre_last pre_i* pre_q* cfg_ready cfg_rvalid cfg_rdata* scan_out*}]
+set data_outputs [get_ports {slot_* pre_valid pre_last pre_id* pre_i* pre_q* cfg_ready cfg_rvalid cfg_rdata* scan_out*}]
 
 set_input_delay  {*}$scan_clock -max [expr {$input_share * $scan_period}]  $data_inputs
 set_input_delay  {*}$scan_clock -min 0.0                                    $data_inputs
