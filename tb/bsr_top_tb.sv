@@ -8,7 +8,6 @@ module bsr_top_tb;
   // ---------------------------------------------------------------------------
   // Sizes and addresses
   // ---------------------------------------------------------------------------
-  localparam int SLOTS_CASES = 8;
   localparam int CMD_DEPTH   = 8192;
   localparam int STIM_DEPTH  = 131072;
   localparam int REC_DEPTH   = 2048;
@@ -95,6 +94,7 @@ module bsr_top_tb;
   int    adc_delay_ps;
   int    host_delay_ps;
   int    limit_us;
+  int    slots_cases;
 
   logic [127:0] cmd_mem  [CMD_DEPTH];
   logic [79:0]  stim_mem [STIM_DEPTH];
@@ -120,6 +120,7 @@ module bsr_top_tb;
     if (!$value$plusargs("adc_delay_ps=%d", adc_delay_ps)) adc_delay_ps = 3000;
     if (!$value$plusargs("host_delay_ps=%d", host_delay_ps)) host_delay_ps = 10000;
     if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 4000;
+    if (!$value$plusargs("slots=%d", slots_cases)) slots_cases = 8;
     adc_phase_ns  = adc_phase_ps / 1000.0;
     host_phase_ns = host_phase_ps / 1000.0;
     adc_delay_ns  = adc_delay_ps / 1000.0;
@@ -708,7 +709,7 @@ module bsr_top_tb;
     if (lowest < 99.0 || lowest > 101.0)
       fail($sformatf("partition sample rate %0.2f %% of clk_div4 cycles", lowest));
     cycles = real'(24'(rate_time[1][4] + rate_time[1][5] - rate_time[0][4] - rate_time[0][5])) / 2.0;
-    percent = 100.0 * real'(32'(rate_count[1][4] - rate_count[0][4])) * 8.0 / (SLOTS_CASES * cycles);
+    percent = 100.0 * real'(32'(rate_count[1][4] - rate_count[0][4])) * 8.0 / (slots_cases * cycles);
     $display("combiner: %0d slot samples in %0.1f clk_div4 cycles, %0.2f %% of 4 MS/s per slot",
              32'(rate_count[1][4] - rate_count[0][4]), cycles, percent);
     $display("FIGURE slot_rate_pct %0d", $rtoi(percent + 0.5));
@@ -878,8 +879,8 @@ module bsr_top_tb;
         OP_MASK: read_mask = data;
         OP_STREAM: begin
           host_read(T_INFO, value);
-          if (value[3:0] != 4'(SLOTS_CASES))
-            fail($sformatf("the cases are written for SLOTS = %0d, the chip has %0d", SLOTS_CASES, value[3:0]));
+          if (value[3:0] != 4'(slots_cases))
+            fail($sformatf("the cases are written for SLOTS = %0d, the chip has %0d", slots_cases, value[3:0]));
           streaming = 1'b1;
         end
         OP_WAIT_IDX: begin

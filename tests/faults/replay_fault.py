@@ -10,8 +10,10 @@ import sys
 FAULTS = {
     "start": ("request_slot_count - 7'd16",
               "request_slot_count - 7'd15"),
-    "last":  ("(replay_count + 7'd1) == replay_slot_count",
-              "(replay_count + 7'd2) == replay_slot_count"),
+    "last":  ("send && !slot_waiting && (send_written == '0)",
+              "send && (send_written == '0)"),
+    "held":  ("(!write_valid || held_flags[write_slot])",
+              "(!write_valid || !held_flags[write_slot])"),
 }
 
 
@@ -36,5 +38,5 @@ def main(fault, source_path, fault_path):
 
 if __name__ == "__main__":
     if len(sys.argv) != 4:
-        sys.exit("usage: replay_fault.py start|last SOURCE COPY")
+        sys.exit("usage: replay_fault.py start|last|held SOURCE COPY")
     main(*sys.argv[1:])

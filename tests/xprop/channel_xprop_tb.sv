@@ -92,6 +92,7 @@ module channel_xprop_tb;
   wire  [15:0] slot_q;
   wire         pre_valid;
   wire         pre_last;
+  wire  [3:0]  pre_id;
   wire  [9:0]  pre_i;
   wire  [9:0]  pre_q;
   wire         cfg_ready;
@@ -118,6 +119,7 @@ module channel_xprop_tb;
     .pre_slot   (pre_slot),
     .pre_valid  (pre_valid),
     .pre_last   (pre_last),
+    .pre_id     (pre_id),
     .pre_i      (pre_i),
     .pre_q      (pre_q),
     .cfg_valid  (cfg_valid),
