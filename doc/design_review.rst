@@ -71,11 +71,12 @@ the RTL of the laid-out chip. A check that does not exist yet is marked as open.
    DR-11   minor      test_mode falling mid-cycle, shifted zeros    test_mode changes only under reset; resets    make scan-bsr_top and scan-antenna_channel
                       through reset synchronizers, SRAM writes      from the pads in test mode; SRAMs disabled    (every chain shifts); four-state run of the
                       during shift.                                 in test mode.                                 DR-11 sequence in make xprop-bsr_top (pass).
-   DR-12   serious    At 9 to 12 slots replays run at 16 MS/s       None in this release. SLOTS is 8, where the   Plan section 10.3 (arithmetic); testbench
-                      against 4 MS/s of writes per slot. With six   eighth replay starts at 41 samples of 64. A   run round at SLOTS = 8.
-                      or more slots detecting together the sixth    larger SLOTS needs a faster replay or a
-                      replay's start is 67 samples old and is       longer buffer region.
-                      overwritten before it is read.
+   DR-12   serious    At 9 to 12 slots replays run at 16 MS/s       The replays of all held slots run side by     make check-replay (cases A to D at SLOTS 4
+                      against 4 MS/s of writes per slot. With six   side, each sample tagged with its slot on     to 12, start ages); make check-slots (chip
+                      or more slots detecting together the sixth    pre_id, and above 10 slots two writes in      at SLOTS = 12, seven and all twelve slots in
+                      replay's start is 67 samples old and is       three take the macros (plan sections 4.5 and  one slot period, records exact); model tests
+                      overwritten before it is read.                10.3). No start is older than 19 samples at   of the buffer.
+                                                                    any SLOTS.
    DR-13   serious    Zero-delay simulation: the divided clocks     Registers feeding a slower clock change only  Testbench run workload (slot rate 100%).
                       rise after the clk_core registers of the      between its edges (plan section 3.1);
                       same edge have updated, so a clk_core         decimator output, seed acknowledge and reset
@@ -254,3 +255,50 @@ registers. The findings are listed below.
                       from the cell area at the RTL freeze.                                                       runs/antenna_channel_placement_buffers.rst.
    ======  =========  ============================================  ============================================  ============================================
 
+
+4. Review of the interleaved replay
+===================================
+
+The mend of DR-12 changes the partition's replay and its port, so it was
+reviewed in the same way, by working cases through plan sections 4.5 and
+10.3, interface section 2.2, the buffer and combiner RTL and the model of the
+buffer: all slots detecting in one slot period at every SLOTS from 4 to 12,
+every slot detecting again as soon as the combiner can, requests in the cycles
+around a slot's own write and its pre_last, the end of a slot's region and the
+count wrap, and the partition's area. The findings are listed below.
+
+.. table:: Review findings of the interleaved replay
+
+   ======  =========  ============================================  ============================================  ============================================
+   id      severity   failing case                                  fix                                           covering test or run
+   ======  =========  ============================================  ============================================  ============================================
+   DR-33   serious    A first form of the mend kept one replay at   The replays of all held slots interleave,     make check-replay, cases A and D at SLOTS 4
+                      a time and fetched up to three samples per    each sample tagged with its slot on pre_id,   to 12; make check-slots.
+                      row read. The replay testbench still found    so no slot waits for another's catch-up.
+                      overwritten starts at 11 and 12 slots: the
+                      last of twelve slots detecting together
+                      started 71 samples back, and in succession
+                      the ages grew without bound at 12 slots,
+                      where every sample is replayed.
+   DR-34   serious    With the live samples of held slots replaced  The last sample is never sent in a cycle      Handover check of make check-replay on every
+                      by replayed ones, a slot's last replayed      that writes its slot (plan section 4.5).      replay; fault last of make test-check-
+                      sample sent in a cycle that writes the same                                                 replay; model test of the last rule.
+                      slot would end the replay while that cycle's
+                      sample is neither replayed nor delivered
+                      live.
+   DR-35   serious    At 12 slots the writes take 12 cycles of 16.  Above 10 slots a sample whose row also holds  Model test of paired writes; make check-
+                      Twelve held slots then write as many samples  the slot's next sample waits in a stage       replay at SLOTS 11 and 12; make check-slots.
+                      as the 4 free cycles can fetch, 12 in a slot  register and is written with it, and a fetch
+                      period, and their replays never end (model:   takes a staged sample from there.
+                      none of twelve ended in 750 us).
+   DR-36   minor      SAMPLES counted the live samples that the     The combiner counts every live sample that    Sign-off testbench figure
+                      combiner took, so each live sample replaced   it receives (plan section 5.3).               bench_slot_rate_pct (100%) and the readback
+                      by a replayed one would lower it and the                                                    run.
+                      testbench's slot rate figure.
+   DR-37   minor      The replay FIFO, its slot tags and the        None. The die area goal of the partition      Sign-off goals check of the partition.
+                      replay pointers add 1,741 synthesized cells   stays open in signoff/pending.
+                      to the partition (23,594 against 21,853),
+                      and its outline at 64% grows to 1,113,418
+                      um2, further from its die area goal of
+                      1,037,347 um2.
+   ======  =========  ============================================  ============================================  ============================================
