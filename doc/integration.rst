@@ -492,8 +492,8 @@ driven by an ``sg13g2_buf_4`` and outputs carry 20 fF.
                                                              scan_in, scan_out (functional mode)
    clk_div2    15.625       6.25            9.375            rst_div2_n, pre_req, pre_slot, cfg_valid,
                                                              cfg_write, cfg_addr, cfg_wdata, slot_*,
-                                                             pre_valid, pre_last, pre_i, pre_q, cfg_ready,
-                                                             cfg_rvalid, cfg_rdata
+                                                             pre_valid, pre_last, pre_id, pre_i, pre_q,
+                                                             cfg_ready, cfg_rvalid, cfg_rdata
    clk_div4    31.25        12.5            18.75            rst_div4_n, smp_valid, smp_i, smp_q
    scan_clk    40.0         16.0            24.0             every port (shift mode, one clock on the three
                                                              clock pins)

@@ -82,7 +82,7 @@ module preamble_buffer
     if (!rst_div2_n) begin
       stage  <= '0;
       staged <= '0;
-    end else if (PAIR_WRITES) begin
+    end else begin
       for (int slot = 0; slot < SLOTS; slot++)
         if (write_valid && (write_slot == 4'(slot))) begin
           if (write_staged)
