@@ -74,9 +74,9 @@ the RTL of the laid-out chip. A check that does not exist yet is marked as open.
    DR-12   serious    At 9 to 12 slots replays run at 16 MS/s       The replays of all held slots run side by     make check-replay (cases A to D at SLOTS 4
                       against 4 MS/s of writes per slot. With six   side, each sample tagged with its slot on     to 12, start ages); make check-slots (chip
                       or more slots detecting together the sixth    pre_id, and above 10 slots two writes in      at SLOTS = 12, seven and all twelve slots in
-                      replay's start is 67 samples old and is       three take the macros (plan sections 4.5 and  one slot period, records exact); model tests
-                      overwritten before it is read.                10.3). No start is older than 19 samples at   of the buffer.
-                                                                    any SLOTS.
+                      replay's start is 67 samples old and is       three take the macros (plan sections 4.5 and  one slot period, records exact); make check-
+                      overwritten before it is read.                10.3). No start is older than 19 samples at   buffer (RTL against the model, cycle by
+                                                                    any SLOTS.                                    cycle); model tests of the buffer.
    DR-13   serious    Zero-delay simulation: the divided clocks     Registers feeding a slower clock change only  Testbench run workload (slot rate 100%).
                       rise after the clk_core registers of the      between its edges (plan section 3.1);
                       same edge have updated, so a clk_core         decimator output, seed acknowledge and reset
@@ -295,10 +295,10 @@ count wrap, and the partition's area. The findings are listed below.
                       combiner took, so each live sample replaced   it receives (plan section 5.3).               bench_slot_rate_pct (100%) and the readback
                       by a replayed one would lower it and the                                                    run.
                       testbench's slot rate figure.
-   DR-37   minor      The replay FIFO, its slot tags and the        None. The die area goal of the partition      Sign-off goals check of the partition.
-                      replay pointers add 1,741 synthesized cells   stays open in signoff/pending.
-                      to the partition (23,594 against 21,853),
-                      and its outline at 64% grows to 1,113,418
+   DR-37   minor      The replay FIFO, its slot tags and the        None. The die area goal of the partition      Sign-off goals check of the partition
+                      replay pointers add 1,713 synthesized cells   stays open in signoff/pending.                (runs/partition_replay.rst).
+                      to the partition (23,566 against 21,853),
+                      and its outline at 64% grows to 1,119,296
                       um2, further from its die area goal of
                       1,037,347 um2.
    ======  =========  ============================================  ============================================  ============================================

@@ -113,31 +113,32 @@ Words 400 to 511 and bits 63:62 of odd words are unused.
 -----------------
 
 The first synthesis replaces the plan's estimate. The top's own logic was
-planned at 27,000 cells and synthesizes to 32,485 (pad ring excluded), so the
+planned at 27,000 cells and synthesizes to 32,524 (pad ring excluded), so the
 estimate is corrected to the synthesized figure. Most of the difference lies
-in the combiner, whose weight adaptation and record assembly take 21,315
-cells. The partition was planned at 22,000 cells and synthesizes to 21,853,
+in the combiner, whose weight adaptation and record assembly take 21,177
+cells. The partition was planned at 22,000 cells and synthesizes to 23,566,
 of which 458 came with the tracker's phase detector and the lanes' registers
-of the leakage estimate (section 4.4).
+of the leakage estimate (section 4.4) and 1,713 with the interleaved replays
+(section 4.5), so the estimate is corrected to the synthesized figure.
 
-The counts below are from synthesis at ``SLOTS = 8`` (``make synth-bsr_top``
-and ``make synth-antenna_channel``, which write them to the units report of
-each level). Scan flops, clock trees and timing repair add about 19% more
-cells in the layout (26,101 placed cells per partition).
+The counts below are from the synthesis of release 1.6 at ``SLOTS = 8``
+(``make synth-bsr_top`` and ``make synth-antenna_channel``, which write them
+to the units report of each level). Scan flops, clock trees and timing repair add about 20% more
+cells in the layout (28,213 placed cells per partition).
 
 .. table:: Synthesized cells of the chip top
 
    =====================  ========  ============
    unit                   cells     area (um2)
    =====================  ========  ============
-   ``u_combiner``           21,315       314,572
-   ``u_host_link``           6,557       119,405
-   ``u_adc_fifo``            3,076        57,912
-   ``u_adc_lane_0..3``         662        17,996
-   ``u_clock_gen``              43         1,176
+   ``u_combiner``           21,177       312,618
+   ``u_host_link``           6,435       117,928
+   ``u_adc_fifo``            3,054        57,545
+   ``u_adc_lane_0..3``         657        17,964
+   ``u_clock_gen``              60         1,602
    resets and muxes             11           416
-   chip top, loose cells       821        32,735
-   total                    32,485       544,211
+   chip top, loose cells     1,130        36,879
+   total                    32,524       544,952
    pad ring (95 pads)           95     1,368,000
    =====================  ========  ============
 
@@ -146,15 +147,15 @@ cells in the layout (26,101 placed cells per partition).
    ============================  ========  ============
    unit                          cells     area (um2)
    ============================  ========  ============
-   ``g_lane[0..1].u_mix_lane``      9,626       128,465
-   ``g_lane[0..1].u_decimator``     3,361        60,786
-   ``u_tracker``                    2,957        64,862
-   ``u_sample_cond``                1,632        21,356
-   ``u_preamble_buffer``              941        16,649
-   ``u_cal_memory``                   341         6,759
-   ``u_config``                       310        12,699
-   partition top, loose cells       2,685        34,061
-   total                           21,853       345,636
+   ``g_lane[0..1].u_mix_lane``      9,689       128,791
+   ``g_lane[0..1].u_decimator``     3,320        60,636
+   ``u_tracker``                    2,970        64,998
+   ``u_sample_cond``                1,617        21,281
+   ``u_preamble_buffer``            2,784        46,832
+   ``u_cal_memory``                   341         6,649
+   ``u_config``                       308        12,686
+   partition top, loose cells       2,537        33,155
+   total                           23,566       375,028
    ============================  ========  ============
 
 The partition also holds three SRAMs (two 256x32 and one 512x64) of
@@ -737,15 +738,15 @@ pad row (3,540 um with its I/O fillers) needs a core 3,500.28 um tall
 rule Pad.dR (runs/chip_ring_inset.rst). The column of four partitions,
 three channels and two 40 um margins must fit in that height, which caps a
 partition at 817.57 um; the partition takes 214 rows of core (816.48 um
-with its margins) and 1294.08 um of width at 64%. Since the carrier
-tracker's mend (section 4.4) that is above the partition's area goal
-(design review DR-32).
+with its margins) and 1370.88 um of width at 64%. Since the carrier
+tracker's mend (section 4.4) and the interleaved replays (section 4.5) that
+is above the partition's area goal (design review DR-32 and DR-37).
 The top's own cells (636,310 um2 at release 1.2's synthesis with the scan
 flops counted, 90,468 um2 of them in the ADC receiver; release 1.3's
 synthesis is 1,374 um2 smaller) fill the west strip at its minimum of 60 um
-and an east strip of 259.20 um at 60%, the highest top density that routed
+and an east strip of 258.72 um at 60%, the highest top density that routed
 (runs/chip_dataflow.rst section 4). The table gives the floor that this
-leaves, measured on the layout of runs/chip_tracker_detector.rst.
+leaves, measured on the layout of runs/partition_replay.rst.
 
 .. table:: Die area floor from the measured areas and the built ring
 
@@ -753,17 +754,17 @@ leaves, measured on the layout of runs/chip_tracker_detector.rst.
    item                                          value
    ============================================  =====================
    core height, west pad row                     3,500.28 um
-   partition, 214 rows at 64%                    1294.08 x 816.48 um
+   partition, 214 rows at 64%                    1370.88 x 816.48 um
    west strip, minimum                           60.00 um
-   east strip, top cells at 60%                  259.20 um
-   core                                          1613.28 x 3500.28 um
-   die, ring inset 330 um                        2273.28 x 4165.56 um
-   die area                                      9.47 mm2
+   east strip, top cells at 60%                  258.72 um
+   core                                          1689.60 x 3500.28 um
+   die, ring inset 330 um                        2350.08 x 4165.56 um
+   die area                                      9.79 mm2
    ============================================  =====================
 
-The built die of runs/chip_tracker_detector.rst is 1.92 um wider than
-this floor (9.48 mm2). Before the tracker's mend the floor was 2249.28 um
-wide (9.37 mm2). The earlier
+The built die of runs/partition_replay.rst is this floor. Release 1.5's die
+was 2275.20 um wide (9.48 mm2), and before the tracker's mend the floor was
+2249.28 um wide (9.37 mm2). The earlier
 estimate of about 9.3 mm2 took the top's cells at their routed area and a
 core 3.57 mm tall with a 330 um ring; against it the core is 0.07 mm
 shorter and the east strip wider by the cells that the scan flops add. A

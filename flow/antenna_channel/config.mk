@@ -47,10 +47,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # margins) and the width then gives the utilization.
 export PARTITION_UTILIZATION = 0.64
 export PARTITION_ROWS        = 214
-# Growth of the cell area from synthesis to the routed partition. At 1.045
-# the routed partition came to 66.04% against the check's 66% at most; 1.051
-# keeps the die within its goal of 1,037,347 um2.
-export PLACEMENT_GROWTH      = 1.051
+# Growth of the cell area from synthesis to the routed partition. With the
+# interleaved replays 1.051 came to 66.2% routed against the check's 66% at
+# most, and 1.060 leaves about 0.2% of margin.
+export PLACEMENT_GROWTH      = 1.060
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
 
 # Scan flops go in before the power grid is built
