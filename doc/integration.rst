@@ -34,12 +34,12 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,275.20 x 4,165.56 um (9.48 mm2)     runs/chip_tracker_detector.rst section 6
+   die                             2,350.08 x 4,165.56 um (9.79 mm2)     runs/partition_replay.rst section 6
    pad ring, each side             330 um                                runs/chip_ring_inset.rst section 2
-   partition outline               1,294.08 x 816.48 um                  runs/chip_tracker_detector.rst section 6
+   partition outline               1,370.88 x 816.48 um                  runs/partition_replay.rst section 6
    channels between partitions     47.04 um                              make check-channels
-   standard cells, final netlist   40,558                                runs/chip_tracker_detector.rst section 6
-   signal wire                     3,484,357 um on Metal2 to Metal5      runs/chip_tracker_detector.rst section 6
+   standard cells, final netlist   40,119                                runs/partition_replay.rst section 6
+   signal wire                     3,581,000 um on Metal2 to Metal5      runs/partition_replay.rst section 6
    ==============================  ====================================  ======================================
 
 The ring width is the bond pad (70 um), its distance from the die edge
@@ -691,23 +691,23 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-Two misses stand open on the routed chip of runs/chip_tracker_detector.rst,
+Two misses stand open on the routed chip of runs/partition_replay.rst,
 under the keys ``bsr_top:goals:die_area_um2`` and
 ``antenna_channel:goals:die_area_um2`` in signoff/pending. The partition's
-die grew with the carrier tracker's mend (design review DR-32), and the
-chip's die with it.
+die grew with the carrier tracker's mend (design review DR-32) and the
+interleaved replays (DR-37), and the chip's die with it.
 
 .. table:: Open misses
 
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         9.48 mm2                              7 mm2 (goal)            runs/chip_tracker_detector.rst,
+   die area                         9.79 mm2                              7 mm2 (goal)            runs/partition_replay.rst,
                                                                                                   runs/chip_flat_partition.rst,
                                                                                                   runs/chip_reshape.rst,
                                                                                                   runs/chip_ring_inset.rst,
                                                                                                   runs/chip_dataflow.rst
-   partition die area               1,056,590 um2                         1,037,347 um2 (goal)    runs/chip_tracker_detector.rst
+   partition die area               1,119,296 um2                         1,037,347 um2 (goal)    runs/partition_replay.rst
    ===============================  ====================================  ======================  =========================================
 
 The die area is set by the 43 pads of the west edge, the column of four

@@ -57,3 +57,7 @@ chip_tracker_detector,2026-12-25,bsr_top,clock tree check,0.172,0.000,0.101,,,,,
 chip_tracker_detector,2026-12-25,bsr_top,sign-off,0.114,0.000,0.108,,0,40558,702953,release 1.5 chip in the working tree with --record: 28 passed including DRC and LVS; open on the die area goal (9.48 mm2) and on the partition's level check; 130.4 mW; IR drop 0.83%
 chip_tracker_detector,2026-12-26,bsr_top,release run,0.114,0.000,0.108,,0,40558,702953,make signoff from a clean checkout of f9a0b3d (v1.5) in 4529 s: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF OPEN on the die area goal and the partition's level check; DRC and LVS passed; every project check passed; every sign-off figure as in the working tree
 antenna_channel_placement_buffers,2026-12-26,antenna_channel,closing ECO,1.079,0.000,0.002,,0,,435512,placer keeps no repair buffers and outline cut to the die area goal (1037387 um2): same cell area and 67.1% utilization against 66%; not kept; slack from the ECO report; no sign-off run
+partition_replay,2026-12-26,antenna_channel,closing ECO,0.772,0.000,0.090,,0,,1083622,first form of the mend (one replay at a time with three-sample fetches); dropped when the replay testbench found overwritten starts at 11 and 12 slots; no sign-off run
+partition_replay,2026-12-26,antenna_channel,sign-off,0.736,0.000,0.099,,0,,1113026,interleaved replays with PLACEMENT_GROWTH 1.051: SIGNOFF OPEN on the die area goal alone; routed utilization 66.2% failed make check-channels (66% at most); layout replaced
+partition_replay,2026-12-26,antenna_channel,sign-off,0.705,0.000,0.088,,0,28213,1119296,release 1.6 partition with --record (PLACEMENT_GROWTH 1.060): 28 passed; open on the die area goal; 65.9% routed; 26.17 mW
+partition_replay,2026-12-26,bsr_top,sign-off,0.427,0.000,0.103,,0,40119,697943,release 1.6 chip with --record: 28 passed including DRC and LVS; open on the die area goal (9.79 mm2) and the partition's level check; 134.4 mW; IR drop 0.93%; every project check passed
