@@ -198,10 +198,21 @@ loops nor the lanes changed.
 .. image:: bsr_top_partition_replay.png
    :width: 200
 
-The picture is the routed chip of this record. ``make signoff`` from a clean
-checkout of the release has not been run for this record.
+The picture is the routed chip of this record.
 
-7. Not checked, and misses
+7. Release run
+==============
+
+``make signoff`` from a clean checkout of 066729f (tag ``v1.6``), with only
+a continuous integration run finished before it on the machine, ended with
+exit 0 after 5,573 s. The partition ended ``SIGNOFF OPEN antenna_channel
+(not signed off): 28 passed; open: goals`` (DRC 754 s, LVS 414 s) and the
+chip ``SIGNOFF OPEN bsr_top (not signed off): 28 passed; open: levels,
+goals`` (DRC 1,968 s, LVS 1,485 s). Every sign-off figure of both levels
+equals the working tree's (section 6), and no project check failed.
+
+
+8. Not checked, and misses
 ==========================
 
 - The partition's die area goal moves further off (DR-37): the FIFO, tags

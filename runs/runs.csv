@@ -61,3 +61,4 @@ partition_replay,2026-12-26,antenna_channel,closing ECO,0.772,0.000,0.090,,0,,10
 partition_replay,2026-12-26,antenna_channel,sign-off,0.736,0.000,0.099,,0,,1113026,interleaved replays with PLACEMENT_GROWTH 1.051: SIGNOFF OPEN on the die area goal alone; routed utilization 66.2% failed make check-channels (66% at most); layout replaced
 partition_replay,2026-12-26,antenna_channel,sign-off,0.705,0.000,0.088,,0,28213,1119296,release 1.6 partition with --record (PLACEMENT_GROWTH 1.060): 28 passed; open on the die area goal; 65.9% routed; 26.17 mW
 partition_replay,2026-12-26,bsr_top,sign-off,0.427,0.000,0.103,,0,40119,697943,release 1.6 chip with --record: 28 passed including DRC and LVS; open on the die area goal (9.79 mm2) and the partition's level check; 134.4 mW; IR drop 0.93%; every project check passed
+partition_replay,2026-12-26,bsr_top,release run,0.427,0.000,0.103,,0,40119,697943,make signoff from a clean checkout of 066729f (v1.6) in 5573 s: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF OPEN on the die area goal and the partition's level check; DRC and LVS passed; every project check passed; every sign-off figure as in the working tree
