@@ -116,6 +116,35 @@ test-check-signal-layers: $(TOP_RESULTS)/5_route.def
 	grep -q 'FAIL 1 routed shapes of signal nets outside' $(BUILD)/bad_signal_layers.log
 
 # ---------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ---------------------------------------------------------------------------
+
+# The kit's rule TM2.bR measured on both lines of each pair, since the kit's
+# deck reports no pair of two wide lines. The chip's GDS holds the
+# partitions, whose grid has no TopMetal2.
+KIT_RULE_VALUES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+WIDE_SPACE_BUILD := $(BUILD)/wide_space
+
+# $(call wide_space,GDS,TOPCELL,NAME)
+wide_space = mkdir -p $(WIDE_SPACE_BUILD) && rm -f $(WIDE_SPACE_BUILD)/$(3).txt $(WIDE_SPACE_BUILD)/$(3).lyrdb && \
+  klayout -b -r scripts/check_wide_space.drc -rd input=$(1) -rd topcell=$(2) -rd rules=$(KIT_RULE_VALUES) \
+    -rd report=$(WIDE_SPACE_BUILD)/$(3).lyrdb -rd summary=$(WIDE_SPACE_BUILD)/$(3).txt \
+    > $(WIDE_SPACE_BUILD)/$(3).log 2>&1 && \
+  cat $(WIDE_SPACE_BUILD)/$(3).txt && grep -q '^wide-line spacing: PASS' $(WIDE_SPACE_BUILD)/$(3).txt
+
+.PHONY: check-wide-space-bsr_top test-check-wide-space
+
+check-wide-space-bsr_top: $(TOP_RESULTS)/6_final.gds
+	$(call wide_space,$<,bsr_top,bsr_top)
+
+# The check must fail on two TopMetal2 ring lines 8 um wide and 2 um apart
+test-check-wide-space:
+	mkdir -p $(WIDE_SPACE_BUILD)
+	klayout -b -r tests/faults/wide_ring.py -rd output=$(WIDE_SPACE_BUILD)/wide_ring.gds
+	! ( $(call wide_space,$(WIDE_SPACE_BUILD)/wide_ring.gds,wide_ring,wide_ring) )
+	grep -q '^wide-line spacing: FAIL (1 markers)' $(WIDE_SPACE_BUILD)/wide_ring.txt
+
+# ---------------------------------------------------------------------------
 # Reset assertion
 # ---------------------------------------------------------------------------
 
@@ -234,7 +263,8 @@ endef
 check-project: check-channels test-check-channels check-reset-assertion test-check-reset-assertion \
                scan-antenna_channel scan-bsr_top test-scan-fails xprop-antenna_channel \
                check-xprop-netlist-listed test-xprop-netlist-fails check-clock-tree-listed test-clock-tree-fails \
-               check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers
+               check-flat-timing-listed check-signal-layers-bsr_top test-check-signal-layers \
+               check-wide-space-bsr_top test-check-wide-space
 
 check-clock-tree-listed: routed-bsr_top
 	$(call listed_miss,clock-tree-bsr_top,clock_tree_chip)
@@ -259,7 +289,8 @@ signoff:
 	$(MAKE) --no-print-directory final-antenna_channel final-bsr_top views || exit 1; \
 	signoff run signoff/antenna_channel.toml || status=1; \
 	signoff run signoff/bsr_top.toml || status=1; \
-	for target in check-channels check-reset-assertion check-signal-layers-bsr_top scan-antenna_channel scan-bsr_top \
+	for target in check-channels check-reset-assertion check-signal-layers-bsr_top check-wide-space-bsr_top \
+	              test-check-wide-space scan-antenna_channel scan-bsr_top \
 	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist test-xprop-netlist-fails check-replay \
 	              check-slots check-buffer check-clock-gen check-tracking check-pull-in clock-tree-bsr_top flat-timing-bsr_top \
 	              equiv-antenna_channel equiv-bsr_top; do \
