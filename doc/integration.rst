@@ -579,7 +579,11 @@ those of section 4.2.
 
 The chip's grid uses TopMetal1 and TopMetal2 with a core ring on both
 layers, fed at the six VDD and six VSS pads, and joins each partition from
-TopMetal2. The partition grid uses Metal5 and TopMetal1. The static IR drop
+TopMetal2. The ring spans 18 um on each side: two 8 um TopMetal1 lines 2 um
+apart on the east and west sides, and two 6.5 um TopMetal2 lines 5 um apart
+on the north and south sides, since the kit's rule TM2.bR asks for 5 um
+beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+(make check-wide-space-bsr_top). The partition grid uses Metal5 and TopMetal1. The static IR drop
 limit of 3% per rail is shared as 1.0% in the partition and 2.0% at the
 top. Power comes from the activity of the testbench's workload run. The
 figures are given below.

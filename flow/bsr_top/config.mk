@@ -52,8 +52,9 @@ export EAST_STRIP_MIN     = 120.0
 # opening lies 2.135 um inside the bond pad's metal and is kept 25 um from
 # the seal ring, the kit's recommended space for wire bonding (Pad.dR), so
 # the bond pad starts 59.265 um in, taken up to the 1 um I/O site. The
-# core ring takes 2 um of clearance to the pad cells, two 8 um rings and
-# the 2 um TopMetal2 spacing (TM2.b).
+# core ring takes 2 um of clearance to the pad cells and 18 um of ring:
+# two 8 um lines 2 um apart on TopMetal1, two 6.5 um lines 5 um apart on
+# TopMetal2 (TM2.bR).
 export IO_BONDPAD_SIZE    = 70
 export IO_SEALRING_OFFSET = 60
 export IO_LENGTH          = 180

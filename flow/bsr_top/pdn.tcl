@@ -27,8 +27,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 
 # The ring holds only TopMetal1 and TopMetal2, which no standard cell uses,
-# so it starts at the core's edge. Its two nets keep the TopMetal2 spacing.
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 \
+# so it starts at the core's edge. Both layers span 18 um. On TopMetal1 (the
+# east and west sides) two 8 um lines stand 2 um apart. On TopMetal2 (the
+# north and south sides) a line wider than 5 um needs 5 um of space over a
+# run of more than 50 um (TM2.bR), so two 6.5 um lines stand 5 um apart.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {8.0 6.5} -spacings {2.0 5.0} \
   -core_offsets 0.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
