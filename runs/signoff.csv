@@ -22,11 +22,11 @@ bsr_top,core_area_um2,5.91407e+06
 bsr_top,die_area_um2,9.7894e+06
 bsr_top,excepted_endpoints,314
 bsr_top,exceptions,9
-bsr_top,hold_slack_ns,0.102864
+bsr_top,hold_slack_ns,0.096145
 bsr_top,max_delays_ns,7.8
 bsr_top,period_ns,7.8125
-bsr_top,power_mw,134.423
-bsr_top,setup_slack_ns,0.426827
+bsr_top,power_mw,134.427
+bsr_top,setup_slack_ns,0.452397
 bsr_top,synth_cells,32599
 bsr_top,timed_endpoints,28804
-bsr_top,wire_length_um,3.58073e+06
+bsr_top,wire_length_um,3.58015e+06
