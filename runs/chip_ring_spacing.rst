@@ -150,7 +150,33 @@ figures move by 0.025 ns at most.
    :width: 200
 
 
-6. Not checked, and misses
+6. Release run
+==============
+
+``make signoff`` from a clean checkout of c832809, the code and flow of
+release 1.7 (the later commits change only this record and the documents),
+ended with exit 0 after 8,758 s, while a continuous integration run of the
+same commit ran beside it. The partition ended ``SIGNOFF OPEN
+antenna_channel (not signed off): 28 passed; open: goals`` (DRC 925 s, LVS
+466 s) and the chip ``SIGNOFF OPEN bsr_top (not signed off): 28 passed;
+open: levels, goals`` (DRC 2,763 s, LVS 1,554 s); in a checkout the lock
+check has nothing to compare and is not applicable, so each run counts one
+check fewer than in the working tree. Every sign-off figure of both levels
+equals the working tree's (section 5), and no project check failed:
+
+- check-wide-space-bsr_top: 0 markers over 6,725 TopMetal2 shapes; its
+  planted fault failed with 1 marker;
+- flat timing: setup +0.467 ns (func, slow), hold +0.095 ns (fast);
+- clock tree: top insertion 3.483 ns slow, 2.236 typical, 1.513 fast;
+  partition registers 3.613 ns slow; partition pins within 0.081 ns slow,
+  0.051 typical, 0.054 fast; partition trees 1.39 to 1.69 ns slow;
+- the channels (47.04 um) and utilization (65.9% routed), reset assertion,
+  signal layers, scan shift of both levels, the four-state runs, the replay
+  bench at every SLOTS, the twelve-slot chip runs, the buffer trace, the
+  clock generator and tracking runs, the loop sweep, and the equivalence of
+  both levels.
+
+7. Not checked, and misses
 ==========================
 
 - The other rules that the kit's deck measures as a separation against wide
