@@ -224,8 +224,10 @@ packets.
                      phase (2), magnitude (4)
    ======  ========  ==================================================================  ==================
 
-``N`` is REPLY_BITS. The first decoded bit is the most significant bit of the
-first bits nibble. A waiting RESPONSE goes before a waiting RECORD. Every READ
+``N`` is the reply length that REPLY_BITS set when the record's last bit was
+decided, so a later write changes neither the length nor the bits of a record
+that waits in the combiner or the record queue. The first decoded bit is the
+most significant bit of the first bits nibble. A waiting RESPONSE goes before a waiting RECORD. Every READ
 gets exactly one RESPONSE, and the RESPONSE to a broadcast READ carries its
 address 0x4xxx.
 

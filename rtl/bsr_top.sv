@@ -477,6 +477,7 @@ module bsr_top
   logic        rec_valid;
   logic        rec_ready;
   logic [3:0]  rec_slot;
+  logic [4:0]  rec_nibbles;
   logic [23:0] rec_time;
   logic [63:0] rec_bits;
   logic [31:0] rec_phase;
@@ -519,6 +520,7 @@ module bsr_top
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_slot        (rec_slot),
+    .rec_nibbles     (rec_nibbles),
     .rec_time        (rec_time),
     .rec_bits        (rec_bits),
     .rec_phase       (rec_phase),
@@ -570,6 +572,7 @@ module bsr_top
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_slot        (rec_slot),
+    .rec_nibbles     (rec_nibbles),
     .rec_time        (rec_time),
     .rec_bits        (rec_bits),
     .rec_phase       (rec_phase),

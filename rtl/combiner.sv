@@ -39,6 +39,7 @@ module combiner
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [3:0]  rec_slot,
+  output logic [4:0]  rec_nibbles,
   output logic [23:0] rec_time,
   output logic [63:0] rec_bits,
   output logic [31:0] rec_phase,
@@ -196,6 +197,7 @@ module combiner
   logic [39:0]             decode_weight_q;
   logic                    finish_valid;
   logic [3:0]              finish_slot;
+  logic [5:0]              finish_last_bit;
   logic [SLOTS-1:0][119:0] correlation;
   logic [SLOTS-1:0][23:0]  stamp;
   logic [SLOTS-1:0]        record_pending;
@@ -233,6 +235,7 @@ module combiner
     .decode_weight_q (decode_weight_q),
     .finish_valid    (finish_valid),
     .finish_slot     (finish_slot),
+    .finish_last_bit (finish_last_bit),
     .correlation     (correlation),
     .stamp           (stamp)
   );
@@ -284,22 +287,23 @@ module combiner
   );
 
   record_build u_record_build (
-    .clk            (clk),
-    .rst_n          (local_rst_n),
-    .finish_valid   (finish_valid),
-    .finish_slot    (finish_slot),
-    .correlation    (correlation),
-    .stamp          (stamp),
-    .bits           (bits),
-    .last_bit       (last_bit),
-    .record_pending (record_pending),
-    .rec_valid      (rec_valid),
-    .rec_ready      (rec_ready),
-    .rec_slot       (rec_slot),
-    .rec_time       (rec_time),
-    .rec_bits       (rec_bits),
-    .rec_phase      (rec_phase),
-    .rec_mag        (rec_mag)
+    .clk             (clk),
+    .rst_n           (local_rst_n),
+    .finish_valid    (finish_valid),
+    .finish_slot     (finish_slot),
+    .finish_last_bit (finish_last_bit),
+    .correlation     (correlation),
+    .stamp           (stamp),
+    .bits            (bits),
+    .record_pending  (record_pending),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_slot        (rec_slot),
+    .rec_nibbles     (rec_nibbles),
+    .rec_time        (rec_time),
+    .rec_bits        (rec_bits),
+    .rec_phase       (rec_phase),
+    .rec_mag         (rec_mag)
   );
 
 endmodule

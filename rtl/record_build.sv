@@ -10,16 +10,17 @@ module record_build
 
   input  logic                    finish_valid,
   input  logic [3:0]              finish_slot,
+  input  logic [5:0]              finish_last_bit,
   input  logic [SLOTS-1:0][119:0] correlation,
   input  logic [SLOTS-1:0][23:0]  stamp,
   input  logic [SLOTS-1:0][63:0]  bits,
-  input  logic [5:0]              last_bit,
 
   output logic [SLOTS-1:0]        record_pending,
 
   output logic                    rec_valid,
   input  logic                    rec_ready,
   output logic [3:0]              rec_slot,
+  output logic [4:0]              rec_nibbles,
   output logic [23:0]             rec_time,
   output logic [63:0]             rec_bits,
   output logic [31:0]             rec_phase,
@@ -61,6 +62,21 @@ module record_build
           record_pending[s] <= 1'b1;
         else if (handover && (rec_slot == 4'(s)))
           record_pending[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Each slot keeps the last bit of its own reply from the decision on,
+  // because REPLY_BITS may be written while the record still waits here.
+  logic [SLOTS-1:0][5:0] slot_last_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_last_bit <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (finish_valid && (finish_slot == 4'(s)))
+          slot_last_bit[s] <= finish_last_bit;
       end
     end
   end
@@ -184,12 +200,13 @@ module record_build
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_valid <= 1'b0;
-      rec_slot  <= '0;
-      rec_time  <= '0;
-      rec_bits  <= '0;
-      rec_phase <= '0;
-      rec_mag   <= '0;
+      rec_valid   <= 1'b0;
+      rec_slot    <= '0;
+      rec_nibbles <= '0;
+      rec_time    <= '0;
+      rec_bits    <= '0;
+      rec_phase   <= '0;
+      rec_mag     <= '0;
     end else begin
       if (record_done)
         rec_valid <= 1'b1;
@@ -205,9 +222,10 @@ module record_build
           rec_phase[8*a +: 8] <= cordic_phase_out;
       end
       if (record_done) begin
-        rec_slot <= slot;
-        rec_time <= stamp[index];
-        rec_bits <= bits[index] << (6'd63 - last_bit);
+        rec_slot    <= slot;
+        rec_nibbles <= 5'(slot_last_bit[index][5:2]) + 5'd1;
+        rec_time    <= stamp[index];
+        rec_bits    <= bits[index] << (6'd63 - slot_last_bit[index]);
       end
     end
   end

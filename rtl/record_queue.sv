@@ -9,7 +9,7 @@ module record_queue
   input  logic        rst_n,
 
   input  logic        push,
-  input  logic [4:0]  reply_bits,
+  input  logic [4:0]  push_nibbles,
   input  logic [3:0]  push_slot,
   input  logic [23:0] push_time,
   input  logic [63:0] push_bits,
@@ -34,22 +34,21 @@ module record_queue
   // Entries
   // ---------------------------------------------------------------------------
 
-  // The bit count goes with each record, so a later REPLY_BITS write never
-  // changes a queued packet's length.
+  // Each record brings the nibble count of the length that decoded it, set
+  // when its last bit was decided, so a REPLY_BITS write after that decision
+  // changes neither its bits nor its packet's length.
   logic [1:0]       write_ptr;
   logic [1:0]       read_ptr;
   logic [2:0]       count;
   logic             full;
-  logic [4:0]       nibbles;
   logic [WIDTH-1:0] entry [4];
 
-  assign full    = count[2];
-  assign ready   = !full;
-  assign nibbles = ((reply_bits == 5'd0) || (reply_bits > 5'd16)) ? 5'd16 : reply_bits;
+  assign full  = count[2];
+  assign ready = !full;
 
   always_ff @(posedge clk) begin
     if (push && !full)
-      entry[write_ptr] <= {nibbles, push_slot, push_time, push_bits, push_phase, push_mag};
+      entry[write_ptr] <= {push_nibbles, push_slot, push_time, push_bits, push_phase, push_mag};
   end
 
   assign {head_nibbles, head_slot, head_time, head_bits, head_phase, head_mag} = entry[read_ptr];

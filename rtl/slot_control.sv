@@ -42,6 +42,7 @@ module slot_control
 
   output logic                    finish_valid,
   output logic [3:0]              finish_slot,
+  output logic [5:0]              finish_last_bit,
 
   output logic [SLOTS-1:0][119:0] correlation,
   output logic [SLOTS-1:0][23:0]  stamp
@@ -341,6 +342,7 @@ module slot_control
       decode_weight_q <= '0;
       finish_valid    <= 1'b0;
       finish_slot     <= '0;
+      finish_last_bit <= '0;
     end else begin
       decode_valid <= decode;
       finish_valid <= finish;
@@ -355,8 +357,10 @@ module slot_control
         decode_weight_i <= weight_i;
         decode_weight_q <= weight_q;
       end
-      if (finish)
-        finish_slot <= in_slot;
+      if (finish) begin
+        finish_slot     <= in_slot;
+        finish_last_bit <= last_bit;
+      end
     end
   end
 
