@@ -60,6 +60,7 @@ include tools/sim.mk
 include tests/checks.mk
 include tests/replay/replay.mk
 include tests/slots/slots.mk
+include tests/length/length.mk
 include tests/buffer/buffer.mk
 include tests/clock_gen/clock_gen.mk
 include tests/tracking/tracking.mk
@@ -218,8 +219,8 @@ test-check-pull-in:
 	  "$$(tail -1 $(BUILD)/pull_in/fault.log)"
 
 check-function: check-replay check-slots check-buffer check-clock-gen check-tracking test-check-replay \
-                test-check-slots test-check-buffer test-check-clock-gen test-check-tracking xprop-bsr_top \
-                test-xprop-fails
+                test-check-slots test-check-length test-check-buffer test-check-clock-gen test-check-tracking \
+                xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
 	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
 

@@ -1625,11 +1625,102 @@ def case_burst_all():
     return burst_case("burst_all", 32, carriers, range(8), partners)
 
 
+# ---------------------------------------------------------------------------
+# Reply length written while records wait
+# ---------------------------------------------------------------------------
+
+# Miller 2 at two samples a chip, and the reply length of each round. After
+# each round has decided its last bits, REPLY_BITS takes the next value in
+# the list while the round's later records still wait in the combiner.
+CHANGE_LENGTHS = (14, 6, 15, 2)
+CHANGE_FIRST = 128
+CHANGE_GAP = 60
+CHANGE_AMPLITUDE = 150
+
+# From the last reply sample to the start of the WRITE, in ADC samples (1 us)
+CHANGE_DELAY = 32
+
+
+def length_change_case(name, seed, carriers, slots, partners=None):
+    """Rounds of replies that end together, each followed by a REPLY_BITS write.
+
+    Every slot of a round detects within one slot output. The write reaches
+    the registers about 0.9 us after it starts, when every last bit of the
+    round is decided and the round's first records are still on the link or
+    in the record queue, so the later ones wait in the combiner. Each record
+    must still carry exactly the bits of the length that decoded it.
+    """
+    case = Case(name, seed)
+    rounds = [TopSetup(det_en=1, miller=1, chip=1, weight_shift=4, reply_bits=length,
+                       preamble=0x1D2B) for length in CHANGE_LENGTHS[:-1]]
+    setups = base_setups()
+    for setup in setups:
+        setup.freq = list(carriers)
+
+    replies = []
+    heard = []
+    segments = []
+    writes = []
+    first = CHANGE_FIRST
+    for number, top in enumerate(rounds):
+        segments.append((first - CHANGE_GAP // 2, top))
+        for slot in slots:
+            bits = [int(b) for b in case.rng.integers(0, 2, top.bits)]
+            gains = random_gains(case.rng, 0.9, 1.1)
+            replies.append(Reply(slot, first, bits, gains, CHANGE_AMPLITUDE, top,
+                                 carriers[slot] - slot_frequency(slot)))
+        for slot, source in sorted((partners or {}).items()):
+            reply = [r for r in replies if r.slot == source and r.first == first][0]
+            heard.append(dataclasses.replace(reply, slot=slot))
+        end = first + top.reply_length
+        writes.append((8 * end + CHANGE_DELAY, CHANGE_LENGTHS[number + 1]))
+        first = end + CHANGE_GAP
+    segments[0] = (0, rounds[0])
+
+    # Exciter leakage on every slot's own carrier
+    length = 8 * first
+    span = np.arange(length)
+    extra = [np.zeros(length, dtype=complex) for _ in range(4)]
+    for antenna in range(4):
+        for slot in range(SLOTS):
+            angle = case.rng.uniform(0, 2 * np.pi)
+            omega = 2 * np.pi * carriers[slot] / 2**24
+            extra[antenna] += BURST_LEAK * np.exp(1j * (omega * span + angle))
+
+    plan_exact(case, length, replies, setups, rounds[0], leak=0.0, extra=extra)
+    _, records = finish_exact(case, replies + heard, setups, rounds[0], segments)
+    configure(case, rounds[0], setups)
+    case.command("stream")
+    start_time_after_start(case)
+    for index, value in writes:
+        case.command("wait_index", index)
+        case.write(T_BITS, value)
+    final_checks(case, len(records))
+    add_exact(case, records)
+    return case
+
+
+def case_length_change():
+    # Seven slots reply, each alone in a 4 MHz group
+    slots = (0, 2, 3, 4, 5, 6, 7)
+    carriers = [null_carrier(slot) for slot in range(SLOTS)]
+    return length_change_case("length_change", 41, carriers, slots)
+
+
+def case_length_change_all():
+    # Every slot decodes a reply, slots 8 to 11 through the groups of slots
+    # 2, 3, 0 and 1 as in burst_all
+    partners = {8: 2, 9: 3, 10: 0, 11: 1}
+    carriers = [null_carrier(slot) for slot in range(8)] + [null_carrier(partners[slot], 1)
+                                                             for slot in range(8, 12)]
+    return length_change_case("length_change", 42, carriers, range(8), partners)
+
+
 # Runs of the release's SLOTS, and the replay bursts of SLOTS = 12
 RUNS_OF_SLOTS = {
     8: (case_workload, case_round, case_replay, case_calibration, case_modes, case_readback,
         case_host_reset, case_core_reset, case_adc_reset, case_min_resets, case_antennas,
-        case_replay_end, case_tracking),
-    12: (case_burst_seven, case_burst_all),
+        case_replay_end, case_tracking, case_length_change),
+    12: (case_burst_seven, case_burst_all, case_length_change_all),
 }
 RUNS = RUNS_OF_SLOTS.get(SLOTS, ())
