@@ -218,9 +218,9 @@ test-check-pull-in:
 	@echo "test-check-pull-in: the detector on the cancelled output fails the sweep," \
 	  "$$(tail -1 $(BUILD)/pull_in/fault.log)"
 
-check-function: check-replay check-slots check-buffer check-clock-gen check-tracking test-check-replay \
-                test-check-slots test-check-length test-check-buffer test-check-clock-gen test-check-tracking \
-                xprop-bsr_top test-xprop-fails
+check-function: check-replay check-slots check-length check-buffer check-clock-gen check-tracking \
+                test-check-replay test-check-slots test-check-length test-check-buffer test-check-clock-gen \
+                test-check-tracking xprop-bsr_top test-xprop-fails
 	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bsr_top_function
 	signoff run signoff/antenna_channel.toml --only lock,design --out $(BUILD)/ci/antenna_channel_function
 
@@ -293,7 +293,8 @@ signoff:
 	for target in check-channels check-reset-assertion check-signal-layers-bsr_top check-wide-space-bsr_top \
 	              test-check-wide-space scan-antenna_channel scan-bsr_top \
 	              xprop-bsr_top xprop-antenna_channel xprop-bsr_top-netlist test-xprop-netlist-fails check-replay \
-	              check-slots check-buffer check-clock-gen check-tracking check-pull-in clock-tree-bsr_top flat-timing-bsr_top \
+	              check-slots check-length check-buffer check-clock-gen check-tracking check-pull-in clock-tree-bsr_top \
+	              flat-timing-bsr_top \
 	              equiv-antenna_channel equiv-bsr_top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
 	done; \

@@ -101,8 +101,7 @@
       "+test=adc_reset +adc_phase_ps=19500 +host_phase_ps=36100",
       "+test=min_resets +adc_phase_ps=21800 +host_phase_ps=2700",
       "+test=antennas +adc_phase_ps=24100 +host_phase_ps=11900",
-      "+test=replay_end +adc_phase_ps=1400 +host_phase_ps=19500",
-      "+test=length_change +adc_phase_ps=3700 +host_phase_ps=27500"
+      "+test=replay_end +adc_phase_ps=1400 +host_phase_ps=19500"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,10 +32,9 @@ slots_rtl = $(foreach file,$(patsubst rtl/bsr_pkg.sv,$(SLOTS_PACKAGE),$(SLOTS_DE
   $(if $(filter $(basename $(notdir $(file))),$(2)),$(1)/$(notdir $(file)),$(file)))
 
 # Runs, each at its own clock phases
-SLOTS_CASES                := burst_seven burst_all length_change
-SLOTS_PHASES_burst_seven   := +adc_phase_ps=7400 +host_phase_ps=16100
-SLOTS_PHASES_burst_all     := +adc_phase_ps=20900 +host_phase_ps=31700
-SLOTS_PHASES_length_change := +adc_phase_ps=11300 +host_phase_ps=23900
+SLOTS_CASES              := burst_seven burst_all
+SLOTS_PHASES_burst_seven := +adc_phase_ps=7400 +host_phase_ps=16100
+SLOTS_PHASES_burst_all   := +adc_phase_ps=20900 +host_phase_ps=31700
 SLOTS_CASE_FILES         := $(foreach name,$(SLOTS_CASES),$(addprefix tests/cases/slots$(SLOTS_VALUE)/$(name),.cmd.hex .stim.hex .rec.hex))
 
 $(SLOTS_CELLS): tests/tracking/verilator_cells.py
@@ -73,10 +72,10 @@ slots_run = $(1)/obj/Vbsr_top_tb +verilator+seed+1 +test=slots$(SLOTS_VALUE)/$(2
 # Every run goes ahead, and the status fails if any of them did. A run
 # passes when it exits cleanly and the bench's verdict is its last line,
 # after Verilator's closing lines, which start with a dash.
-# $(call slots_runs,DIR[,NAMES])
+# $(call slots_runs,DIR)
 define slots_runs
 status=0; \
-$(foreach name,$(or $(2),$(SLOTS_CASES)),\
+$(foreach name,$(SLOTS_CASES),\
   $(call slots_run,$(1),$(name)) || status=1; \
   verdict=$$(sed '/^- /d; /^$$/d' $(1)/$(name).log | tail -n 1); \
   grep '^ERROR' $(1)/$(name).log | head -20; \
@@ -102,16 +101,15 @@ SLOTS_FAULT         := $(SLOTS_BUILD)/fault
 SLOTS_FAULT_VERSION := 28ec08f
 SLOTS_FAULT_MODULES := preamble_buffer antenna_channel combiner bsr_top slot_control record_build \
                        record_queue host_link
-SLOTS_FAULT_CASES   := burst_seven burst_all
 
 test-check-slots: $(SLOTS_CELLS) $(SLOTS_PACKAGE) $(SLOTS_DESIGN) $(SLOTS_BENCH) $(SLOTS_CASE_FILES)
 	mkdir -p $(SLOTS_FAULT)
 	for module in $(SLOTS_FAULT_MODULES); do \
 	  git show $(SLOTS_FAULT_VERSION):rtl/$$module.sv > $(SLOTS_FAULT)/$$module.sv || exit 1; done
 	$(call slots_build,$(call slots_rtl,$(SLOTS_FAULT),$(SLOTS_FAULT_MODULES)),$(SLOTS_FAULT))
-	@if ( $(call slots_runs,$(SLOTS_FAULT),$(SLOTS_FAULT_CASES)) ) > $(SLOTS_FAULT)/runs.log; then \
+	@if ( $(call slots_runs,$(SLOTS_FAULT)) ) > $(SLOTS_FAULT)/runs.log; then \
 	  echo "test-check-slots: the bench passed on the replay of $(SLOTS_FAULT_VERSION)"; exit 1; fi; \
-	for name in $(SLOTS_FAULT_CASES); do \
+	for name in $(SLOTS_CASES); do \
 	  grep -q '^BENCH FAIL' $(SLOTS_FAULT)/$$name.log || \
 	    { echo "test-check-slots: no BENCH FAIL in run $$name"; exit 1; }; \
 	  grep -q '^ERROR .* record [0-9]* bits: expected' $(SLOTS_FAULT)/$$name.log || \
