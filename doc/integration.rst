@@ -34,12 +34,12 @@ The main figures of the routed die are given below.
    ==============================  ====================================  ======================================
    figure                          value                                 source
    ==============================  ====================================  ======================================
-   die                             2,350.08 x 4,165.56 um (9.79 mm2)     runs/chip_ring_spacing.rst section 5
+   die                             2,354.40 x 4,165.56 um (9.81 mm2)     runs/chip_record_length.rst section 5
    pad ring, each side             330 um                                runs/chip_ring_inset.rst section 2
    partition outline               1,370.88 x 816.48 um                  runs/partition_replay.rst section 6
    channels between partitions     47.04 um                              make check-channels
-   standard cells, final netlist   40,119                                runs/chip_ring_spacing.rst section 5
-   signal wire                     3,580,000 um on Metal2 to Metal5      runs/chip_ring_spacing.rst section 5
+   standard cells, final netlist   40,940                                runs/chip_record_length.rst section 5
+   signal wire                     3,669,000 um on Metal2 to Metal5      runs/chip_record_length.rst section 5
    ==============================  ====================================  ======================================
 
 The ring width is the bond pad (70 um), its distance from the die edge
@@ -695,7 +695,7 @@ builds the final stage of its level, with the filled GDS.
 8. Open misses
 ==============
 
-Two misses stand open on the routed chip of runs/chip_ring_spacing.rst,
+Two misses stand open on the routed chip of runs/chip_record_length.rst,
 under the keys ``bsr_top:goals:die_area_um2`` and
 ``antenna_channel:goals:die_area_um2`` in signoff/pending. The partition's
 die grew with the carrier tracker's mend (design review DR-32) and the
@@ -706,7 +706,7 @@ interleaved replays (DR-37), and the chip's die with it.
    ===============================  ====================================  ======================  =========================================
    item                             figure                                limit                   source
    ===============================  ====================================  ======================  =========================================
-   die area                         9.79 mm2                              7 mm2 (goal)            runs/chip_ring_spacing.rst,
+   die area                         9.81 mm2                              7 mm2 (goal)            runs/chip_record_length.rst,
                                                                                                   runs/partition_replay.rst,
                                                                                                   runs/chip_flat_partition.rst,
                                                                                                   runs/chip_reshape.rst,

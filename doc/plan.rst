@@ -124,7 +124,9 @@ of the leakage estimate (section 4.4) and 1,713 with the interleaved replays
 The counts below are from the synthesis of release 1.6 at ``SLOTS = 8``
 (``make synth-bsr_top`` and ``make synth-antenna_channel``, which write them
 to the units report of each level). Scan flops, clock trees and timing repair add about 20% more
-cells in the layout (28,213 placed cells per partition).
+cells in the layout (28,213 placed cells per partition). In release 1.8 the
+records that keep their own reply length (interface, section 4.2) add 685 cells to the
+top's synthesis, 472 of them in the record builder.
 
 .. table:: Synthesized cells of the chip top
 
@@ -744,9 +746,10 @@ is above the partition's area goal (design review DR-32 and DR-37).
 The top's own cells (636,310 um2 at release 1.2's synthesis with the scan
 flops counted, 90,468 um2 of them in the ADC receiver; release 1.3's
 synthesis is 1,374 um2 smaller) fill the west strip at its minimum of 60 um
-and an east strip of 258.72 um at 60%, the highest top density that routed
+and an east strip at 60%, the highest top density that routed
 (runs/chip_dataflow.rst section 4). The table gives the floor that this
-leaves, measured on the layout of runs/partition_replay.rst.
+leaves, measured on the layout of runs/chip_record_length.rst, whose top
+cells take 642,679 um2.
 
 .. table:: Die area floor from the measured areas and the built ring
 
@@ -756,13 +759,15 @@ leaves, measured on the layout of runs/partition_replay.rst.
    core height, west pad row                     3,500.28 um
    partition, 214 rows at 64%                    1370.88 x 816.48 um
    west strip, minimum                           60.00 um
-   east strip, top cells at 60%                  258.72 um
-   core                                          1689.60 x 3500.28 um
-   die, ring inset 330 um                        2350.08 x 4165.56 um
-   die area                                      9.79 mm2
+   east strip, top cells at 60%                  263.04 um
+   core                                          1693.92 x 3500.28 um
+   die, ring inset 330 um                        2354.40 x 4165.56 um
+   die area                                      9.81 mm2
    ============================================  =====================
 
-The built die of runs/partition_replay.rst is this floor. Release 1.5's die
+The built die of runs/chip_record_length.rst is this floor. The records
+that keep their own length (interface, section 4.2) widen the east strip by 4.32 um
+against release 1.7's die of 2350.08 um (9.79 mm2). Release 1.5's die
 was 2275.20 um wide (9.48 mm2), and before the tracker's mend the floor was
 2249.28 um wide (9.37 mm2). The earlier
 estimate of about 9.3 mm2 took the top's cells at their routed area and a

@@ -64,3 +64,6 @@ partition_replay,2026-12-26,bsr_top,sign-off,0.427,0.000,0.103,,0,40119,697943,r
 partition_replay,2026-12-26,bsr_top,release run,0.427,0.000,0.103,,0,40119,697943,make signoff from a clean checkout of 066729f (v1.6) in 5573 s: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF OPEN on the die area goal and the partition's level check; DRC and LVS passed; every project check passed; every sign-off figure as in the working tree
 chip_ring_spacing,2026-12-27,bsr_top,sign-off,0.452,0.000,0.096,,0,40119,697943,release 1.7 chip with --record: core ring TopMetal2 lines 6.5 um wide and 5 um apart; 28 passed including DRC and LVS; open on the die area goal (9.79 mm2) and the partition's level check; 134.4 mW; IR drop 0.93%; check-wide-space-bsr_top 0 markers (2 on release 1.6)
 chip_ring_spacing,2026-12-27,bsr_top,release run,0.452,0.000,0.096,,0,40119,697943,make signoff from a clean checkout of c832809 (release 1.7 code) in 8758 s beside a CI run: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF OPEN on the die area goal and the partition's level check; DRC and LVS passed; every project check passed including check-wide-space-bsr_top (0 markers); every sign-off figure as in the working tree
+chip_record_length,2026-12-27,antenna_channel,sign-off,,,-0.032,,,,,partition of an incremental build whose finish stage laid it out anew from its floorplan; hold in shift mode at the fast corner missed (cfg_wdata[30]); run stopped after the slack check and the build discarded
+chip_record_length,2026-12-27,antenna_channel,sign-off,0.705,0.000,0.088,,0,28213,1119296,partition built in an empty folder (final netlist and DEF equal to release 1.7): 29 passed; open on the die area goal; 17 figures equal to release 1.6
+chip_record_length,2026-12-27,bsr_top,sign-off,0.776,0.000,0.040,,0,40940,708823,release 1.8 chip with --record: each record keeps its reply length; 28 passed including DRC and LVS; open on the die area goal (9.81 mm2) and the partition's level check; 134.3 mW; IR drop 0.85%

@@ -17,16 +17,16 @@ antenna_channel,wire_length_um,1.27812e+06
 bsr_top,bench_latency_max_cycles,9
 bsr_top,bench_sample_rate_pct,100
 bsr_top,bench_slot_rate_pct,100
-bsr_top,cell_area_um2,697943
-bsr_top,core_area_um2,5.91407e+06
-bsr_top,die_area_um2,9.7894e+06
+bsr_top,cell_area_um2,708823
+bsr_top,core_area_um2,5.92919e+06
+bsr_top,die_area_um2,9.80739e+06
 bsr_top,excepted_endpoints,314
 bsr_top,exceptions,9
-bsr_top,hold_slack_ns,0.096145
+bsr_top,hold_slack_ns,0.039793
 bsr_top,max_delays_ns,7.8
 bsr_top,period_ns,7.8125
-bsr_top,power_mw,134.427
-bsr_top,setup_slack_ns,0.452397
-bsr_top,synth_cells,32599
-bsr_top,timed_endpoints,28804
-bsr_top,wire_length_um,3.58015e+06
+bsr_top,power_mw,134.287
+bsr_top,setup_slack_ns,0.77611
+bsr_top,synth_cells,33284
+bsr_top,timed_endpoints,29099
+bsr_top,wire_length_um,3.66869e+06
