@@ -175,6 +175,45 @@ mutants are drawn as before and survive as before (numbers 1, 7, 16 and
 6. Release run
 ==============
 
+``make signoff`` from a clean checkout of ad6cc56, the code and flow of
+release 1.8 (the later commits change only this record, the documents and
+runs/signoff.csv), ended with exit 2 after 11,051 s, beside a continuous
+integration run of 5048548. The partition ended ``SIGNOFF OPEN
+antenna_channel (not signed off): 28 passed; open: goals`` (DRC 1,473 s,
+LVS 753 s). The chip ended ``SIGNOFF FAIL bsr_top (not signed off): 27
+passed; failed: record; open: levels, goals`` (DRC 4,024 s, LVS 3,227 s).
+The record check compared the chip's figures with those that
+runs/signoff.csv held at ad6cc56, which were release 1.7's::
+
+    FAIL  record       15 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.77611, recorded as 0.4524 (within 0.156)
+            fail synth_cells: 33284, recorded as 32599 (within 652)
+            fail wire_length_um: 3.6687e+06, recorded as 3.5802e+06 (within 7.16e+04)
+
+Every figure of the run equals the one that the working tree's run of
+section 5 wrote with ``--record`` (setup 0.77611 ns, hold 0.039793 ns,
+33,284 cells, 3.6687e+06 um of wire), and that commit, 5048548, carries
+them. The chip's full sign-off run was then repeated on the same build from a
+clean checkout of 5048548 and ended ``SIGNOFF OPEN bsr_top (not signed
+off): 28 passed; open: levels, goals``, with ``PASS record 18 of 18 items
+passed`` (DRC 3,647 s, LVS 3,258 s). In a checkout the lock check has nothing to compare and is
+not applicable, so each run counts one check fewer than in the working
+tree. No project check failed:
+
+- check-length: 21 and 36 records exact; check-slots: 35 and 60;
+- check-wide-space-bsr_top: 0 markers; its planted fault failed with 1;
+- flat timing: setup +0.627 ns (func, slow), hold +0.046 ns (func, fast);
+- clock tree: top insertion 3.418 ns slow, 2.205 typical, 1.513 fast;
+  partition registers 3.559 ns slow; partition pins within 0.052 ns slow,
+  0.042 typical, 0.053 fast; partition trees 1.40 to 1.68 ns slow; skew
+  0.380 ns in adc_clk, 0.231 ns in clk_div2 (capture earlier), 0.240 ns at
+  the crossings;
+- the channels (47.04 um) and utilization (65.9% routed), reset assertion,
+  signal layers, scan shift of both levels, the four-state runs, the replay
+  bench at every SLOTS, the buffer trace, the clock generator and tracking
+  runs, the loop sweep, and the equivalence of both levels (the chip 700 of
+  700 compare points).
+
 7. Not checked, and misses
 ==========================
 

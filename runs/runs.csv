@@ -67,3 +67,4 @@ chip_ring_spacing,2026-12-27,bsr_top,release run,0.452,0.000,0.096,,0,40119,6979
 chip_record_length,2026-12-27,antenna_channel,sign-off,,,-0.032,,,,,partition of an incremental build whose finish stage laid it out anew from its floorplan; hold in shift mode at the fast corner missed (cfg_wdata[30]); run stopped after the slack check and the build discarded
 chip_record_length,2026-12-27,antenna_channel,sign-off,0.705,0.000,0.088,,0,28213,1119296,partition built in an empty folder (final netlist and DEF equal to release 1.7): 29 passed; open on the die area goal; 17 figures equal to release 1.6
 chip_record_length,2026-12-27,bsr_top,sign-off,0.776,0.000,0.040,,0,40940,708823,release 1.8 chip with --record: each record keeps its reply length; 28 passed including DRC and LVS; open on the die area goal (9.81 mm2) and the partition's level check; 134.3 mW; IR drop 0.85%
+chip_record_length,2026-12-27,bsr_top,release run,0.776,0.000,0.040,,0,40940,708823,make signoff from a clean checkout of ad6cc56 (release 1.8 code) in 11051 s beside a CI run: partition SIGNOFF OPEN on its die area goal alone; chip SIGNOFF FAIL on the record check alone against the release 1.7 figures of that checkout; DRC and LVS passed; every project check passed; the chip's sign-off repeated from a checkout of 5048548 on the same build: SIGNOFF OPEN with the record check passed
